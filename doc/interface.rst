@@ -1,0 +1,210 @@
+Buxton-PMB interface
+====================
+
+Buxton-PMB takes leaves and configuration on one AXI4-Stream and returns every
+internal node of each Merkle tree, and status replies, on a second one. Both
+streams are synchronous to ``core_clk``. This note gives what is seen at the
+ports, fully enough to write a testbench from. Field elements are 256-bit
+little-endian integers (``tdata[0]`` is the least significant bit). The field
+is the BN254 scalar field, with modulus
+
+``r = 0x30644e72e131a029b85045b68181585d2833e84879b9709143e1f593f0000001``
+
+Ports
+-----
+
+=====================  ===  =====  ==============================================
+Port                   Dir  Width  Use
+=====================  ===  =====  ==============================================
+``core_clk``           in   1      the only functional clock, 1.0 GHz
+``rst_n``              in   1      reset, active low, asynchronous to the clock
+``s_axis_tdata``       in   256    leaf value or configuration word
+``s_axis_tvalid``      in   1
+``s_axis_tready``      out  1      driven straight from a flop
+``s_axis_tlast``       in   1      last beat of a packet
+``s_axis_tuser``       in   8      beat flags, see below
+``m_axis_tdata``       out  256    node value or status word
+``m_axis_tvalid``      out  1
+``m_axis_tready``      in   1      goes straight into a flop
+``m_axis_tlast``       out  1      always 1: every output beat is a packet
+``m_axis_tuser``       out  32     beat kind and node identity, see below
+``scan_en``            in   1      0 in functional mode
+``scan_in``            in   8      scan chain inputs
+``scan_out``           out  8      scan chain outputs
+=====================  ===  =====  ==============================================
+
+A transfer takes place in a cycle in which ``tvalid`` and ``tready`` are both
+high. The block never withdraws ``m_axis_tvalid`` or changes the output beat
+before it is taken.
+
+Input beats
+-----------
+
+========================  ================================================
+``s_axis_tuser`` bit      Meaning
+========================  ================================================
+0                         1: configuration beat, 0: leaf beat
+1                         1: first beat of a packet
+7:2                       reserved, ignored
+========================  ================================================
+
+Every packet starts with a beat that has bit 1 set and ends with a beat that
+has ``tlast`` set. A one-beat packet has both.
+
+Trees
+~~~~~
+
+The block builds arity-4 trees of depth D (4^D leaves), with D set by a depth
+packet and 4 after reset. The leaves of a tree are the next 4^D leaf beats
+that are accepted, in order. Leaf k is node (level 0, position k). The
+compression of the four nodes (l, 4g) to (l, 4g+3) gives node (l+1, g), and
+the root is node (D, 0). A compression is the Poseidon permutation of width 5
+(x^5 S-box, 8 full and 60 partial rounds) on the state [0, c0, c1, c2, c3],
+where c0 to c3 are the four children in position order, and its result is
+element 0 of the permuted state. The round constants and matrices are the
+loaded ones (see Constants load), used in the sparse partial-round form.
+
+A leaf may be any 256-bit value. A leaf at or above r is taken modulo r and
+counted in ``leaves_reduced``.
+
+A tree should be sent as one leaf packet. Packet boundaries do not delimit
+trees, however: a ``tlast`` on a leaf other than a tree's last, or a tree's
+last leaf without ``tlast``, is counted in ``framing_errors`` and changes
+nothing else.
+
+Trees are numbered from 0 after reset, in the order of their first leaf,
+modulo 256. At most two trees are in flight (first leaf accepted, root not yet
+sent), so the first leaf of tree n is held until the root of tree n - 2 has
+been sent.
+
+Configuration packets
+~~~~~~~~~~~~~~~~~~~~~
+
+The first beat of a configuration packet is its header, with the opcode in
+``tdata[7:0]``.
+
+======  ===========  =====  ===================================================
+Opcode  Packet       Beats  Header fields
+======  ===========  =====  ===================================================
+0x01    load         691    header and 690 constants
+0x02    depth        1      ``tdata[11:8]``: D, 1 to 8
+0x03    status       1      none
+other   (dropped)    any    consumed through ``tlast``, counted
+======  ===========  =====  ===================================================
+
+A depth packet with D outside 1 to 8 is dropped and counted in
+``packets_dropped``. Header bits that the table does not name are ignored.
+
+Loads and depth packets wait for the trees before them. While a tree expects
+more leaves (some but not all of its leaves accepted), a load or depth packet
+is consumed through its ``tlast``, dropped and counted in ``packets_dropped``.
+Otherwise, while any tree is in flight, the header is held
+(``s_axis_tready`` low) until every root before it has been sent.
+
+Status requests are accepted at any time, including in the middle of a tree,
+and are answered in the order received.
+
+Constants load
+~~~~~~~~~~~~~~
+
+The 690 constants follow the header in this order: the 100 compressed round
+constants C[0..99], the 5x5 matrix M row by row, the 5x5 matrix P row by row,
+and the 540 sparse-matrix entries S[0..539]. This is the layout of the
+optimized Poseidon of circomlib. ``model/poseidon.py`` states the indexing
+exactly.
+
+Accepting the header clears the constants-valid bit. The load is taken when its
+690th constant carries ``tlast``. The block then converts the constants into
+Montgomery form, which takes about 5,600 cycles, and sets the constants-valid
+bit after the last conversion. A load whose ``tlast`` comes early, whose 690th
+constant lacks ``tlast``, or that is cut by a beat with ``tuser[1]`` set is
+rejected: constants-valid stays clear, ``load_errors`` counts it, and beats up
+to its ``tlast`` are consumed and dropped. A constant may be any 256-bit value
+and is taken modulo r.
+
+Leaves and the constants-valid bit:
+
+- With constants-valid set, leaves are accepted.
+- With a load taken and its conversion still running, leaves are held
+  (``s_axis_tready`` low) until constants-valid is set.
+- With constants-valid clear and no load taken since the last reset or
+  rejected load, every leaf is consumed, dropped and counted in
+  ``leaves_dropped``. A dropped leaf belongs to no tree.
+
+Output beats
+------------
+
+``m_axis_tlast`` is 1 on every beat.
+
+==================  =====================================================
+``m_axis_tuser``    Meaning
+==================  =====================================================
+0                   0: node, 1: status reply
+1                   1: the node is its tree's root
+5:2                 node level, 1 to 8
+21:6                node position
+29:22               tree number, modulo 256
+31:30               0
+==================  =====================================================
+
+A status reply has ``m_axis_tuser[31:1]`` zero. A node beat carries the node's
+value in ``tdata``, canonical (below r).
+
+Every internal node is sent exactly once, leaves never. The order of node
+beats is free, with one rule: a node is sent before its parent, so a tree's
+root is its last node beat. Nodes of two trees in flight can interleave.
+Status replies keep their request order, and their place among node beats is
+free.
+
+Status reply
+~~~~~~~~~~~~
+
+==============  ====================  =========================================
+``tdata`` bits  Field                 Meaning
+==============  ====================  =========================================
+0               ``constants_valid``   constants loaded and converted
+1               ``converting``        a load was taken, conversion running
+7:4             ``depth``             D for the next tree
+15:8            ``trees_in_flight``   0 to 2
+31:16           ``trees_done``        roots sent since reset
+47:32           ``leaves_reduced``    leaves at or above r
+63:48           ``leaves_dropped``    leaves dropped without constants
+79:64           ``packets_dropped``   loads and depth packets mid-tree, bad
+                                      depth, unknown opcodes
+95:80           ``load_errors``       rejected loads
+111:96          ``framing_errors``    see Trees
+255:112         0
+==============  ====================  =========================================
+
+Every counter is 16 bits wide, cleared by reset, and stops at 0xffff.
+``depth``, ``leaves_reduced``, ``leaves_dropped``, ``packets_dropped``,
+``load_errors`` and ``framing_errors`` count exactly the beats accepted before
+the request. ``constants_valid``, ``converting``, ``trees_in_flight`` and
+``trees_done`` are sampled when the reply is formed, at most 16 cycles after
+the request is accepted, so they may already include later events.
+
+Reset
+-----
+
+``rst_n`` may fall at any time. It is synchronized on both edges by two flops
+on the free-running clock, so the block acts on it two to three cycles after
+it is sampled. It must stay low for at least 8 ``core_clk`` cycles with the
+clock running.
+
+A reset ends every tree in flight and every packet in progress, empties the
+output stream, clears the constants-valid bit, the counters and the tree
+numbering, and sets D to 4. The constant store keeps its contents but they are
+no longer valid, so a new load is needed before leaves are accepted again.
+From the third cycle after ``rst_n`` falls until reset ends,
+``s_axis_tready`` and ``m_axis_tvalid`` are low. After reset the input
+consumes and drops beats until one with ``tuser[1]`` set, which it processes
+normally, because the sender is not reset with the block and may be in the
+middle of a packet. Dropped beats are not counted. ``s_axis_tready`` rises no
+later than the fourth cycle after ``rst_n`` rises.
+
+Scan
+----
+
+With ``scan_en`` high the registers form eight scan chains from ``scan_in[k]``
+to ``scan_out[k]`` at 100 MHz. With ``scan_en`` low, ``scan_in`` is ignored and
+``scan_out`` carries no function.

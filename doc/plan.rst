@@ -1,0 +1,179 @@
+Buxton-PMB plan
+===============
+
+Buxton-PMB builds arity-4 Merkle trees with the Poseidon permutation over the
+BN254 scalar field. Leaves and configuration arrive on a 256-bit AXI4-Stream,
+and every internal node leaves on a second one with its index. All field
+arithmetic runs through one word-serial Montgomery multiplier, a chain of eight
+identical hardened tiles (``pmb_tile``), and one modular add/subtract unit. The
+block is hardened on ASAP7 at 1.0 GHz with OpenROAD-flow-scripts and the
+project's own Tcl hooks. What is seen at the ports is specified in
+``interface.rst``.
+
+Names
+-----
+
+=====================================  ===============================================
+Item                                   Name
+=====================================  ===============================================
+top level                              ``buxton_pmb`` (``design.json``, ``signoff/buxton_pmb.toml``)
+hardened partition, 8 instances        ``pmb_tile`` (``u_tile_0`` to ``u_tile_7``,
+                                       ``designs/pmb_tile.json``, ``signoff/pmb_tile.toml``)
+clock                                  ``core_clk``
+reset                                  ``rst_n``, active low
+modes                                  ``func`` (1.000 ns, ``scan_en`` = 0),
+                                       ``shift`` (10.0 ns, ``scan_en`` = 1)
+supplies                               ``VDD``, ``VSS``
+=====================================  ===============================================
+
+Arithmetic
+----------
+
+- r is 254 bits wide and values at the ports are canonical. Inside, values are
+  kept in Montgomery form with R = 2^256, W = 32 and s = 8 words.
+- Because 4r < R, operands in [0, 2r) give products in [0, 2r) with no final
+  subtraction. The add/subtract unit keeps its results in [0, 2r) too. A value
+  is made canonical only on its way to the output and the node banks.
+- The quotient digit is q = (t0 + a_i*b0) * n' mod 2^32 with
+  n' = -r^-1 mod 2^32 = 0xefffffff.
+- A leaf or a loaded constant enters only as the A operand of its conversion
+  product with B = R^2 mod r. For any 256-bit A and B below r the product is
+  below 2r and congruent to A*R, so no separate reduction is needed.
+- A node leaves Montgomery form through a product with B = 1, followed by one
+  conditional subtraction of r.
+
+Permutation program
+-------------------
+
+The sparse partial-round form (the layout of circomlib's optimized Poseidon)
+needs 690 constants: 100 compressed round constants, the matrices M and P
+(25 each) and 60 sparse matrices of 9 entries. One compression costs:
+
+======================================  ========  =========
+Part                                    Products  Additions
+======================================  ========  =========
+8 full rounds (S-box 15, matrix 25)     320       200
+60 partial rounds (S-box 3, sparse 9)   720       540
+4 children in, 1 node out               5         1
+total                                   1,045     741
+======================================  ========  =========
+
+At one product every 8 cycles the multiplier needs 8,360 cycles per
+compression, so the target of 9,500 cycles leaves 12%, and the multiplier must
+be issued in at least 88% of its slots.
+
+.. include:: tile.rst
+
+Top units
+---------
+
+=====================  ========================================================
+Module                 Job
+=====================  ========================================================
+``pmb_reset_sync``     two-flop synchronizer for both edges of ``rst_n``
+``pmb_stream_in``      input skid buffer, packet framing, beat dispatch
+``pmb_config``         configuration packets, constants-valid bit, counters,
+                       status replies
+``pmb_node_store``     four node banks, group slots, ready groups, tree count
+``pmb_sched``          eight permutation contexts, working and constant
+                       stores, issue of products and additions
+``pmb_mul_head``       operand registers and word streams into tile 0
+``pmb_mul_tail``       product words out of tile 7
+``pmb_addsub``         modular add, subtract and canonicalize, pipelined
+``pmb_stream_out``     output FIFO with credits, skid buffer
+``pmb_clock_gate``     ICG wrapper, test enable on ``scan_en``
+``pmb_sram_256x256``   wrapper of ``fakeram7_256x256``
+``pmb_sram_64x256``    wrapper of ``fakeram7_64x256``
+=====================  ========================================================
+
+Memories
+--------
+
+All memories are single-port fakeram macros with read data one cycle after the
+address. Their Liberty is typical only, so their timing carries a 10% derate
+and every figure that rests on it is an estimate.
+
+================  ==================  =====  ==================================
+Store             Macro               Banks  Use
+================  ==================  =====  ==================================
+node banks        fakeram7_256x256    4      256 group slots, child k in bank k
+working store     fakeram7_64x256     4      8 contexts of 32 entries
+constant store    fakeram7_256x256    3      690 constants in Montgomery form
+================  ==================  =====  ==================================
+
+Group slots
+~~~~~~~~~~~
+
+The group of nodes (l, 4g) to (l, 4g+3) of tree n lives in slot
+{n[0], l[2:0], g[3:0]}, child k in node bank k. The slot address follows from
+the group, so no tag is stored, and each slot has four presence bits. Leaf
+groups fill in order, and a leaf is held while its slot is still occupied by
+the group 16 places before it. A finished compression of group (l, g) writes
+node (l+1, g) into slot {n[0], l+1, g[5:2]}, bank g[1:0], unless it is the
+root, which goes only to the output. When the fourth child of a group arrives
+the group is ready.
+
+Ready groups of levels 1 and up wait in a short FIFO and are started before
+leaf groups, so a tree is finished depth first and its slots are freed early.
+A slot is freed when the last child of its group has been read. At most two
+trees are in flight, one for each value of n[0].
+
+Node stores write-backs cannot stall, so a slot must never be claimed by two
+groups of one level at once. The upper-level groups of a window of 16 share
+none of their slots, and since groups start in the order in which they become
+ready and no more than eight run at once, a group 16 places later cannot finish
+a child before the earlier group has been read. This rests on the ordering
+argument alone, so the node store carries an assertion that a write never
+meets a presence bit that is already set.
+
+Scheduler interface
+~~~~~~~~~~~~~~~~~~~
+
+``pmb_sched`` owns the working store, the constant store and the add/subtract
+unit, and drives the multiplier through ``pmb_mul_head`` and
+``pmb_mul_tail``. Its ports:
+
+=========================  ===  ====  ==============================================
+Port                       Dir  Bits  Use
+=========================  ===  ====  ==============================================
+``group_valid``            in   1     a ready group is offered
+``group_ready``            out  1     a context takes it in this cycle
+``group_tree``             in   8     tree number
+``group_level``            in   3     level of the children
+``group_index``            in   16    group index g
+``group_slot``             in   8     slot of the children
+``group_root``             in   1     this compression gives the root
+``child_read``             out  1     read one child
+``child_bank``             out  2
+``child_slot``             out  8
+``child_data``             in   256   valid two cycles after ``child_read``
+``group_free``             out  1     last child of ``group_free_slot`` read
+``group_free_slot``        out  8
+``node_valid``             out  1     a compression has finished
+``node_value``             out  256   canonical node value
+``node_tree``              out  8
+``node_level``             out  4     level of the new node, 1 to 8
+``node_position``          out  16
+``node_root``              out  1
+``credit_ok``              in   1     at least two output entries unreserved
+``credit_take``            out  1     reserve one output entry
+``const_write``            in   1     raw constant from a load
+``const_index``            in   10
+``const_data``             in   256
+``convert_start``          in   1     convert all 690 constants
+``convert_done``           out  1     last conversion written back
+``idle``                   out  1     no context busy, no conversion
+``mul_issue``              out  1     start a product
+``mul_a``, ``mul_b``       out  256   operands, valid with ``mul_issue``
+``product_valid``          in   1     a product has left the chain
+``product``                in   256
+=========================  ===  ====  ==============================================
+
+``const_write`` is used only while the scheduler is idle and never stalls. The
+output entry for a node beat is reserved before the operation that produces it
+is issued, because nothing after issue can stall.
+
+``pmb_mul_head`` takes ``issue``, ``operand_a`` and ``operand_b`` and drives
+the ``up_*`` lanes of tile 0. ``pmb_mul_tail`` takes ``dn_valid``,
+``dn_first`` and ``dn_t`` of tile 7 and gives ``product_valid`` and
+``product``.
