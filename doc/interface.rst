@@ -49,7 +49,11 @@ Input beats
 ========================  ================================================
 
 Every packet starts with a beat that has bit 1 set and ends with a beat that
-has ``tlast`` set. A one-beat packet has both.
+has ``tlast`` set. A one-beat packet has both. The first beat of a packet
+decides its kind, and bit 0 of its later beats is ignored. A beat that follows
+a ``tlast`` starts a new packet even without bit 1. A beat with bit 1 set
+always starts a new packet, and a packet in progress ends before it without a
+``tlast``.
 
 Trees
 ~~~~~
@@ -94,10 +98,13 @@ other   (dropped)    any    consumed through ``tlast``, counted
 
 A depth packet with D outside 1 to 8 is dropped and counted in
 ``packets_dropped``. Header bits that the table does not name are ignored.
+Beats that follow the header of a one-beat packet, up to its ``tlast``, are
+consumed and dropped without being counted.
 
 Loads and depth packets wait for the trees before them. While a tree expects
 more leaves (some but not all of its leaves accepted), a load or depth packet
-is consumed through its ``tlast``, dropped and counted in ``packets_dropped``.
+is consumed through its ``tlast``, dropped and counted in ``packets_dropped``,
+and changes nothing else.
 Otherwise, while any tree is in flight, the header is held
 (``s_axis_tready`` low) until every root before it has been sent.
 
@@ -118,8 +125,9 @@ Accepting the header clears the constants-valid bit. The load is taken when its
 Montgomery form, which takes about 5,600 cycles, and sets the constants-valid
 bit after the last conversion. A load whose ``tlast`` comes early, whose 690th
 constant lacks ``tlast``, or that is cut by a beat with ``tuser[1]`` set is
-rejected: constants-valid stays clear, ``load_errors`` counts it, and beats up
-to its ``tlast`` are consumed and dropped. A constant may be any 256-bit value
+rejected: constants-valid stays clear and ``load_errors`` counts it. Beats of
+a rejected load up to its ``tlast`` are consumed and dropped, unless a beat
+with ``tuser[1]`` set cuts it, which starts the next packet. A constant may be any 256-bit value
 and is taken modulo r.
 
 Leaves and the constants-valid bit:
@@ -150,7 +158,9 @@ Output beats
 A status reply has ``m_axis_tuser[31:1]`` zero. A node beat carries the node's
 value in ``tdata``, canonical (below r).
 
-Every internal node is sent exactly once, leaves never. The order of node
+Every internal node is sent exactly once, leaves never. A tree whose last
+leaves never arrive stays in flight until reset, and only the nodes whose four
+children are known are sent. The order of node
 beats is free, with one rule: a node is sent before its parent, so a tree's
 root is its last node beat. Nodes of two trees in flight can interleave.
 Status replies keep their request order, and their place among node beats is
@@ -173,7 +183,7 @@ Status reply
                                       depth, unknown opcodes
 95:80           ``load_errors``       rejected loads
 111:96          ``framing_errors``    see Trees
-255:112         0
+3:2, 255:112    0
 ==============  ====================  =========================================
 
 Every counter is 16 bits wide, cleared by reset, and stops at 0xffff.
