@@ -5,7 +5,8 @@ The plan was read against the requirements by readers who had no part in it,
 each working concrete cases through it. Every finding below came with a case
 that fails, and the plan was changed where the case held. The last column
 names the test or run that must show the fix. A second reading of the plan
-added R2-1 to R2-4.
+added R2-1 to R2-4, and a reading of the changed plan (group slots without
+tags, two trees in flight, first-beat flag) added R3-1 to R3-8.
 
 .. list-table::
    :header-rows: 1
@@ -130,3 +131,57 @@ added R2-1 to R2-4.
      - Both edges of ``rst_n`` pass through two flops with no asynchronous
        clear. The minimum reset length includes their delay.
      - ``crossings`` in sign-off, top bench run ``reset``
+   * - R3-1
+     - With ``m_axis`` throttled to one beat in 6,000 and credits granted to
+       the lowest-numbered context, context 7 is starved while leaves keep
+       arriving, and after 61 more leaf groups a level-1 node lands in a slot
+       still held by the group 16 places before it.
+     - serious
+     - A start window of 32 starts over the oldest running group, and
+       oldest-first grants of multiplier slots, add/subtract slots and credits.
+     - top bench run with a throttled ``m_axis``, node-store assertion
+   * - R3-2
+     - A second load whose header arrives during the first one's conversion
+       writes raw constants into the store while conversions write back.
+     - serious
+     - A load header is held while a conversion runs.
+     - top bench run with two loads back to back
+   * - R3-3
+     - Status requests sent while ``m_axis`` is held off need more output
+       entries than exist, and the spec promised to accept them at any time.
+     - serious
+     - A request waits for a free output entry. The output depth (16 beats)
+       and the rule that ``s_axis`` progress needs ``m_axis`` drained are
+       specified.
+     - top bench run ``backpressure``
+   * - R3-4
+     - Read literally, leaf 4g+1 is held because bit 0 of its own slot is set.
+     - minor
+     - Leaf k waits only on presence bit k[1:0], and the four bits clear
+       together when the group's last child is read.
+     - every top bench run with trees
+   * - R3-5
+     - A node write-back, a child read and a leaf write can meet on one
+       single-port node bank.
+     - minor
+     - Child reads go first, a write-back waits one cycle in a register, and
+       leaves take the cycles that are left.
+     - node-store assertion, top bench
+   * - R3-6
+     - Coinciding events (a load cut by a status request, a bad load
+       mid-tree, a dropped leaf at or above r) had no stated count.
+     - minor
+     - Each outcome is stated in the interface specification.
+     - top bench run ``errors``
+   * - R3-7
+     - "Sent" and the reset window were off by one cycle or undefined.
+     - minor
+     - A root is sent at its handshake, and the reset window is stated with
+       the fate of beats taken in it.
+     - top bench run ``reset``
+   * - R3-8
+     - At depth 1 and 2 the two-tree limit keeps fewer than eight
+       compressions in flight, so the rate cannot be met there.
+     - minor
+     - The rate is specified for depth 3 and more.
+     - top bench run ``workload``

@@ -105,11 +105,32 @@ Loads and depth packets wait for the trees before them. While a tree expects
 more leaves (some but not all of its leaves accepted), a load or depth packet
 is consumed through its ``tlast``, dropped and counted in ``packets_dropped``,
 and changes nothing else.
-Otherwise, while any tree is in flight, the header is held
-(``s_axis_tready`` low) until every root before it has been sent.
 
-Status requests are accepted at any time, including in the middle of a tree,
-and are answered in the order received.
+The throughput target (at most 9,500 cycles per compression) applies to trees
+of depth 3 and more sent back to back, with ``m_axis`` taking every beat. At
+depth 1 and 2 the two-tree limit leaves fewer than eight compressions in
+flight.
+Otherwise, while any tree is in flight or a conversion runs, the header is
+held (``s_axis_tready`` low) until every root before it has been sent and the
+conversion has ended. A root counts as sent at its ``m_axis`` handshake, and
+a held beat is accepted no earlier than the cycle after that handshake.
+
+Status requests are accepted in the middle of a tree as well as between
+trees, and are answered in the order received. A request is held while no
+output entry is free for its reply.
+
+Beats are taken in order, so any beat may wait behind a held one. Progress on
+``s_axis`` needs ``m_axis`` to be drained: the output holds 16 beats, and a
+sender must not make ``m_axis_tready`` wait for ``s_axis_tready``.
+
+Where events meet, the outcome is this:
+
+- A load cut by a status request is counted in ``load_errors`` before the
+  reply is formed.
+- A load or depth packet that arrives while a tree expects leaves is counted
+  once, in ``packets_dropped``, whatever its length or D.
+- A dropped leaf counts only in ``leaves_dropped``, never in
+  ``leaves_reduced`` or ``framing_errors``.
 
 Constants load
 ~~~~~~~~~~~~~~
@@ -197,16 +218,19 @@ Reset
 -----
 
 ``rst_n`` may fall at any time. It is synchronized on both edges by two flops
-on the free-running clock, so the block acts on it two to three cycles after
-it is sampled. It must stay low for at least 8 ``core_clk`` cycles with the
+on the free-running clock, so the block acts on it two or three cycles after
+the first clock edge that sees it low. It must stay low for at least 8 ``core_clk`` cycles with the
 clock running.
 
 A reset ends every tree in flight and every packet in progress, empties the
 output stream, clears the constants-valid bit, the counters and the tree
 numbering, and sets D to 4. The constant store keeps its contents but they are
 no longer valid, so a new load is needed before leaves are accepted again.
-From the third cycle after ``rst_n`` falls until reset ends,
-``s_axis_tready`` and ``m_axis_tvalid`` are low. After reset the input
+From the fourth cycle after ``rst_n`` falls until reset ends,
+``s_axis_tready`` and ``m_axis_tvalid`` are low. Beats taken before that
+belong to the state that the reset clears, and an output beat that is offered
+but not yet taken is withdrawn, the one case in which ``m_axis_tvalid`` falls
+without a handshake. After reset the input
 consumes and drops beats until one with ``tuser[1]`` set, which it processes
 normally, because the sender is not reset with the block and may be in the
 middle of a packet. Dropped beats are not counted. ``s_axis_tready`` rises no

@@ -106,25 +106,38 @@ Group slots
 
 The group of nodes (l, 4g) to (l, 4g+3) of tree n lives in slot
 {n[0], l[2:0], g[3:0]}, child k in node bank k. The slot address follows from
-the group, so no tag is stored, and each slot has four presence bits. Leaf
-groups fill in order, and a leaf is held while its slot is still occupied by
-the group 16 places before it. A finished compression of group (l, g) writes
-node (l+1, g) into slot {n[0], l+1, g[5:2]}, bank g[1:0], unless it is the
-root, which goes only to the output. When the fourth child of a group arrives
-the group is ready.
+the group, so no tag is stored, and each slot has four presence bits. Leaf k
+of a tree is held while presence bit k[1:0] of its slot is still set by the
+group 16 places before it. A finished compression of group (l, g) writes node
+(l+1, g) into slot {n[0], l+1, g[5:2]}, bank g[1:0], unless it is the root,
+which goes only to the output. When the fourth child of a group arrives the
+group is ready, and all four bits are cleared together once its last child has
+been read.
 
 Ready groups of levels 1 and up wait in a short FIFO and are started before
 leaf groups, so a tree is finished depth first and its slots are freed early.
-A slot is freed when the last child of its group has been read. At most two
-trees are in flight, one for each value of n[0].
+At most two trees are in flight, one for each value of n[0].
 
-Node stores write-backs cannot stall, so a slot must never be claimed by two
-groups of one level at once. The upper-level groups of a window of 16 share
-none of their slots, and since groups start in the order in which they become
-ready and no more than eight run at once, a group 16 places later cannot finish
-a child before the earlier group has been read. This rests on the ordering
-argument alone, so the node store carries an assertion that a write never
-meets a presence bit that is already set.
+Node write-backs cannot stall, so a slot must never be claimed by two groups
+of one level at once. Ordering alone does not rule this out: a context that is
+starved of multiplier slots or output credits can be overtaken by many later
+groups. Two rules close it.
+
+- Every start gets a sequence number. A group is not started while the oldest
+  running group began 32 or more starts earlier.
+- The multiplier slot, the add/subtract slot and the output credits are granted
+  to the oldest waiting context first, so the oldest group always progresses.
+
+A child of group (l, g+16) comes from a group at least 60 starts after the
+groups that complete (l, g) at level 1, and further apart above. With the
+window of 32, every group that feeds (l, g) has finished before such a group
+starts, and (l, g), being ready, is then started ahead of any leaf group. The
+node store also carries an assertion that a write never meets a presence bit
+that is already set.
+
+Node banks are single-port. A child read has a fixed latency and goes first, a
+node write-back waits at most one cycle in a register, and leaf writes take the
+cycles that are left, waiting in the input skid buffer.
 
 Scheduler interface
 ~~~~~~~~~~~~~~~~~~~
