@@ -150,7 +150,7 @@ tags, two trees in flight, first-beat flag) added R3-1 to R3-8.
      - Status requests sent while ``m_axis`` is held off need more output
        entries than exist, and the spec promised to accept them at any time.
      - serious
-     - A request waits for a free output entry. The output depth (16 beats)
+     - A request waits for a free output entry. The output depth (4 beats)
        and the rule that ``s_axis`` progress needs ``m_axis`` drained are
        specified.
      - top bench run ``backpressure``

@@ -25,7 +25,7 @@ Port                   Dir  Width  Use
 ``s_axis_tuser``       in   8      beat flags, see below
 ``m_axis_tdata``       out  256    node value or status word
 ``m_axis_tvalid``      out  1
-``m_axis_tready``      in   1      goes straight into a flop
+``m_axis_tready``      in   1      enables the output register
 ``m_axis_tlast``       out  1      always 1: every output beat is a packet
 ``m_axis_tuser``       out  32     beat kind and node identity, see below
 ``scan_en``            in   1      0 in functional mode
@@ -120,7 +120,7 @@ trees, and are answered in the order received. A request is held while no
 output entry is free for its reply.
 
 Beats are taken in order, so any beat may wait behind a held one. Progress on
-``s_axis`` needs ``m_axis`` to be drained: the output holds 16 beats, and a
+``s_axis`` needs ``m_axis`` to be drained: the output holds 4 beats, and a
 sender must not make ``m_axis_tready`` wait for ``s_axis_tready``.
 
 Where events meet, the outcome is this:

@@ -1,0 +1,222 @@
+Stream and node-store units
+---------------------------
+
+Four units sit between the stream ports and the scheduler. ``pmb_stream_in``
+registers each input beat, tracks packet framing and the leaf count of the
+current tree, and dispatches the beat. ``pmb_config`` keeps the
+constants-valid bit, the depth D, the status counters and the status reply.
+``pmb_node_store`` owns the four node banks, the presence bits of the group
+slots, the ready groups and the tree count. ``pmb_stream_out`` holds the output
+FIFO, its credits and the output register. Each unit registers the synchronized
+reset once for its own use.
+
+Input register and dispatch
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The input takes one beat at a time. ``s_axis_tready`` is a flop that is set
+only when the input register is empty and will stay empty, and it drops for the
+cycle after every accepted beat. The register is therefore never loaded while
+it holds a beat, needs no skid entry and no multiplexer, and its clock gate
+opens only in cycles that take a beat. The input runs at one beat every two
+cycles, so a 691-beat load takes about 1,400 cycles, well inside the
+conversion that follows it.
+
+Because nothing is accepted behind a beat that is held, an accepted status
+request never waits behind a held leaf or header, and its reply is formed a
+few cycles after it is accepted.
+
+The beat in the register is decoded in one cycle and either consumed or held.
+
+==================================  ================================================
+Beat                                Action
+==================================  ================================================
+``WAIT_FIRST``, no ``tuser[1]``     dropped, not counted
+leaf, constants valid               written to its node bank, held while it is the
+                                    first leaf of a tree and two trees are in
+                                    flight, or while its slot bit is set
+leaf, conversion running            held
+leaf, otherwise                     dropped, ``leaves_dropped``
+load or depth header, mid-tree      packet dropped through ``tlast``,
+                                    ``packets_dropped``
+load header, block busy             held
+load header, otherwise              constants-valid cleared, enters ``LOAD``
+depth header, tree in flight        held
+depth header, D outside 1 to 8      ``packets_dropped``
+depth header, otherwise             D set for the next tree
+status header                       reply formed, never held
+other opcode                        packet dropped through ``tlast``,
+                                    ``packets_dropped``
+body beat in ``LOAD``               ``const_write`` with the next index
+body beat in ``DISCARD``            dropped, ``tlast`` returns to ``IDLE``
+body beat in ``IDLE``               dropped, not counted
+==================================  ================================================
+
+Mid-tree means that some but not all leaves of the current tree have been
+accepted. A load header finds the block busy while a tree is in flight, a
+conversion runs or the scheduler's ``idle`` is low, because ``const_write``
+is legal only while the scheduler is idle and has no back-pressure.
+
+A beat with ``tuser[1]`` set always starts a new packet. In ``LOAD`` it
+rejects the load (``load_errors``) and is then decoded normally. The load is taken when the 690th constant carries ``tlast``, and
+``convert_start`` follows one cycle later. A ``tlast`` on an earlier constant,
+or a 690th constant without one, rejects the load. In the second case the
+packet is dropped through its ``tlast`` in ``DISCARD``.
+
+``tuser[0]`` is decoded per beat, so a leaf beat inside a configuration packet
+is handled as a leaf. A depth or status header without ``tlast`` has its
+remaining beats dropped through ``tlast`` without a count.
+
+=================  ==========================================================
+Framing state      Entered on
+=================  ==========================================================
+``WAIT_FIRST``     reset
+``IDLE``           a header with ``tlast``, a leaf with ``tuser[1]``, the
+                   ``tlast`` of a load or of a dropped packet
+``LOAD``           an accepted load header without ``tlast``
+``DISCARD``        a dropped header without ``tlast``, a depth or status
+                   header without ``tlast``, a 690th constant without ``tlast``
+=================  ==========================================================
+
+The leaf count runs over accepted leaves only, so dropped leaves belong to no
+tree. It wraps at 4^D - 1, where the tree parity also toggles. A leaf whose
+position and ``tlast`` disagree about the end of the tree adds to
+``framing_errors``. The compare of a leaf with r is split into four 64-bit
+compares registered in the cycle the leaf is written and joined in the next
+one, and only leaves written to a bank count in ``leaves_reduced``.
+
+Status replies
+~~~~~~~~~~~~~~
+
+The input holds one reserved output entry, the status token, whenever
+``s_axis_tready`` can rise. A status request uses the token, so its reply never
+waits for output space. Counter events are registered once in ``pmb_config``
+before they are counted, and the reply is pushed two cycles after the request
+is decoded, when the last event before it has reached its counter. The input
+stays stopped from the request until the reply has been pushed and a new token
+reserved, so the counters cannot move in between. A node push has priority over
+the reply in the same cycle. Nodes come at least three cycles apart, so the
+reply is formed at most four cycles after the request is accepted.
+
+Node store
+~~~~~~~~~~
+
+The slot of a group is {tree[0], level[2:0], group[3:0]} with child k in bank
+k. Each slot has four presence bits, set when the child is written and cleared
+together by ``group_free``.
+
+Every bank port is shared by three users, in this order of priority:
+
+- a child read from the scheduler, which is never delayed, so ``child_data``
+  is valid two cycles after ``child_read`` from a register behind the bank
+  multiplexer
+- the parked node, a one-entry register loaded from ``node_valid`` for every
+  node but the root
+- a leaf from the input register
+
+The parked node and the leaf share one write bus. The bus is steered by the
+parked node's valid bit alone, so a leaf waits for any parked node. The node is
+written in the first cycle in which its bank is not read. The scheduler
+reads at most one child in eight cycles and finishes nodes at least three
+cycles apart, so one entry is enough, and an assertion checks that a node
+never finds the entry full.
+
+The presence bit of the next leaf is looked up one cycle ahead, which is exact
+because leaves arrive at least two cycles apart. A node write that fills its
+slot is found one cycle after the write, so the slot multiplexer carries one
+bit per slot. Such a group enters the ready FIFO (four entries). Leaf groups
+complete in order and are described by a count and the position of the oldest
+one. The offer register loads the head of the ready FIFO first, then the
+oldest complete leaf group, and holds it until ``group_ready``. ``group_root``
+is set when level + 1 equals D.
+
+``trees_in_flight`` rises when leaf 0 of a tree is written and falls one cycle
+after the handshake of a root beat, which also counts ``trees_done``.
+
+Output
+~~~~~~
+
+The output FIFO has four entries of 286 bits (``tdata`` and ``tuser[29:0]``),
+each behind its own clock gate. The entry on the port stays in the FIFO until
+the cycle after its handshake, which lets ``m_axis_tready`` drive only the
+output register and one handshake flop. The FIFO entries act as the skid
+buffer, and the output register is a copy of the oldest entry.
+
+The credit counter holds the number of unreserved entries. It starts at three,
+because the status token holds the fourth from reset. ``credit_ok`` is high
+with two or more. The scheduler takes its credit one cycle after it sees
+``credit_ok``, so a status reservation needs two free entries and no take in
+flight. A credit returns one cycle after each handshake.
+
+Four entries are enough because the scheduler reserves a credit only for the
+final canonicalization of a node, a few cycles before ``node_valid``. With
+``m_axis_tready`` low the scheduler stalls at that step, which is allowed, and
+every entry saved is 286 flops.
+
+Reset
+~~~~~
+
+``s_axis_tready``, ``m_axis_tvalid`` and the handshake flop are cleared by the
+synchronizer output directly. Every other control register is cleared by the
+unit's registered copy, one cycle later. Data registers, FIFO entries, the
+parked node and the banks keep their contents. ``s_axis_tready`` is low from
+the third cycle after ``rst_n`` falls and rises on the fourth cycle after it
+rises. The clock gates have the unit reset ORed into their enables, and their
+test enable is ``scan_en``.
+
+Registers
+~~~~~~~~~
+
+=====================  =====  ==========  ==========================================
+``pmb_stream_in``      Bits   Reset       Use
+=====================  =====  ==========  ==========================================
+``s_axis_tready``      1      0           port flop
+``in_valid``           1      0           input register occupied
+``in_data`` and flags  259    none        beat, ``tlast`` and ``tuser[1:0]``
+``frame_state``        2      WAIT_FIRST  framing state
+``constant_count``     10     0           index of the next constant
+``leaf_count``         16     0           position of the next leaf
+``tree_odd``           1      0           tree parity for the slot address
+``chunk_*_q``          8      none        split compare with r
+=====================  =====  ==========  ==========================================
+
+=====================  =====  ==========  ==========================================
+``pmb_config``         Bits   Reset       Use
+=====================  =====  ==========  ==========================================
+``constants_valid``    1      0
+``converting``         1      0           load taken, conversion running
+``depth``              4      4           D
+counters               5x16   0           saturating at 0xffff
+event registers        6      0           counter events and the status request
+``status_token``       1      1           one output entry reserved
+``status_valid``       1      0           reply waiting for its push
+=====================  =====  ==========  ==========================================
+
+=====================  =====  ==========  ==========================================
+``pmb_node_store``     Bits   Reset       Use
+=====================  =====  ==========  ==========================================
+``presence``           1024   0           four bits per slot
+``pending_valid``      1      0           a node is parked
+``pending_*``          281    none        parked node, its tree, level and position
+``child_data``         256    none        read data register
+``leaf_slot_busy_q``   1      none        presence bit of the next leaf
+``ready_entry``        4x23   none        tree, level, group index
+``ready_count``        3      0
+``leaf_groups``        6      0           complete leaf groups not yet offered
+``leaf_group_*``       22     0           tree and index of the oldest one
+``group_valid``        1      0
+``group_*``            36     none        offer register
+``trees_in_flight``    2      0
+``trees_done``         16     0
+=====================  =====  ==========  ==========================================
+
+=====================  =====  ==========  ==========================================
+``pmb_stream_out``     Bits   Reset       Use
+=====================  =====  ==========  ==========================================
+FIFO entries           4x286  none        ``tdata`` and ``tuser[29:0]``
+``count``              3      0
+``head``, ``tail``     4      0
+``unreserved``         3      3           free entries not reserved
+``out_entry``          286    none        output register
+``m_axis_tvalid``      1      0           port flop
+``taken_q``            1      0           handshake of the last cycle
+=====================  =====  ==========  ==========================================
