@@ -144,6 +144,11 @@ with ``rst_n`` high is taken. The first product after reset needs no cleared
 datapath, because the digit, the quotient and the loop state all load with
 that product's first word.
 
+``rst_n`` must stay low for at least two cycles. After a one-cycle pulse the
+tile upstream, whose own reset register is one cycle behind, can still send one
+word of the cut product, which this tile would then take and forward without a
+``dn_first``. The top holds the tiles' reset for far longer than that.
+
 Latency
 ~~~~~~~
 
