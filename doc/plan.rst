@@ -47,20 +47,24 @@ Permutation program
 
 The sparse partial-round form (the layout of circomlib's optimized Poseidon)
 needs 690 constants: 100 compressed round constants, the matrices M and P
-(25 each) and 60 sparse matrices of 9 entries. One compression costs:
+(25 each) and 60 sparse matrices of 9 entries. Only element 0 of the last
+round's matrix product is used, so that round needs 5 products instead of 25.
+One compression costs:
 
-======================================  ========  =========
-Part                                    Products  Additions
-======================================  ========  =========
-8 full rounds (S-box 15, matrix 25)     320       200
-60 partial rounds (S-box 3, sparse 9)   720       540
-4 children in, 1 node out               5         1
-total                                   1,045     741
-======================================  ========  =========
+=========================================  ========  =========
+Part                                       Products  Additions
+=========================================  ========  =========
+8 full rounds (S-box 15, matrix 25 or 5)   300       184
+60 partial rounds (S-box 3, sparse 9)      720       540
+4 children in, 1 node out                  5         1
+total                                      1,025     725
+=========================================  ========  =========
 
-At one product every 8 cycles the multiplier needs 8,360 cycles per
-compression, so the target of 9,500 cycles leaves 12%, and the multiplier must
-be issued in at least 88% of its slots.
+The additions of the full rounds are the 5 initial constants, 5 constants and
+20 matrix sums in each of rounds 1 to 7, and 4 sums in round 8. At one product
+every 8 cycles the multiplier needs 8,200 cycles per compression, so the
+target of 9,500 cycles leaves 14%, and the multiplier must be issued in at
+least 87% of its slots.
 
 .. include:: tile.rst
 
