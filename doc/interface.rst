@@ -111,15 +111,17 @@ of depth 3 and more sent back to back, with ``m_axis`` taking every beat. At
 depth 1 and 2 the two-tree limit leaves fewer than eight compressions in
 flight.
 Otherwise, while any tree is in flight or a conversion runs, the header is
-held (``s_axis_tready`` low) until every root before it has been sent and the
-conversion has ended. A root counts as sent at its ``m_axis`` handshake, and
-a held beat is accepted no earlier than the cycle after that handshake.
+held until every root before it has been sent and the conversion has ended. A
+root counts as sent at its ``m_axis`` handshake.
 
 Status requests are accepted in the middle of a tree as well as between
 trees, and are answered in the order received. A request is held while no
 output entry is free for its reply.
 
-Beats are taken in order, so any beat may wait behind a held one. Progress on
+A held beat is acted on only once its condition has cleared. It may already
+have been taken into the input register, which holds one beat, and
+``s_axis_tready`` then stays low behind it. Beats are taken in order, so any
+beat may wait behind a held one. Progress on
 ``s_axis`` needs ``m_axis`` to be drained: the output holds 4 beats, and a
 sender must not make ``m_axis_tready`` wait for ``s_axis_tready``.
 
@@ -154,8 +156,8 @@ and is taken modulo r.
 Leaves and the constants-valid bit:
 
 - With constants-valid set, leaves are accepted.
-- With a load taken and its conversion still running, leaves are held
-  (``s_axis_tready`` low) until constants-valid is set.
+- With a load taken and its conversion still running, leaves are held until
+  constants-valid is set.
 - With constants-valid clear and no load taken since the last reset or
   rejected load, every leaf is consumed, dropped and counted in
   ``leaves_dropped``. A dropped leaf belongs to no tree.

@@ -375,6 +375,18 @@ def stream_cutting_status_is_answered():
 
 
 @check
+def stream_first_beat_decides_kind():
+    leaves = [5, 6, 7, 8]
+    flagged = [Beat(leaf, 0b01 if index == 2 else (0b10 if index == 0 else 0), int(index == 3))
+               for index, leaf in enumerate(leaves)]
+    model = run(standard_load() + stream.depth_packet(1) + flagged)
+    assert [beat.tdata for beat in tree_beats(model)] == [merkle.root(leaves)]
+    unknown = [Beat(0xFF, 0b11, 0), Beat(0x5678, 0b00, 1)]
+    model = run(standard_load() + unknown + [stream.status_request()])
+    assert statuses(model)[-1]["leaves_dropped"] == 0
+
+
+@check
 def stream_load_then_hash():
     rng = random.Random(11)
     values = [rng.getrandbits(256) for _ in range(690)]

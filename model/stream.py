@@ -215,7 +215,7 @@ class StreamModel:
         self.counts = {name: 0 for name in EXACT_FIELDS}
         self.counts["depth"] = RESET_DEPTH
         self.load_state = "invalid"         # invalid, converting, valid
-        self.mode = "resync"                # resync, idle, load, drop
+        self.mode = "resync"                # resync, idle, leaf, load, drop
         self.load_values = []
         self.accepted = 0
         self.tree = None                    # tree still expecting leaves
@@ -260,9 +260,17 @@ class StreamModel:
             self._count("load_errors")
             self.mode = "idle"
 
+        # The first beat of a packet decides its kind.
+        if self.mode == "leaf" and not first:
+            self.mode = "idle" if beat.tlast else "leaf"
+            self._leaf(beat)
+            return
+
+        self.mode = "idle"
         if beat.tuser & 1:
             self._header(beat)
         else:
+            self.mode = "idle" if beat.tlast else "leaf"
             self._leaf(beat)
 
     def _header(self, beat):

@@ -46,9 +46,10 @@ module pmb_stream_in
   localparam logic [7:0] OPCODE_DEPTH = 8'h02;
   localparam logic [7:0] OPCODE_STATUS = 8'h03;
 
-  typedef enum logic [1:0] {
+  typedef enum logic [2:0] {
     FRAME_WAIT_FIRST,
     FRAME_IDLE,
+    FRAME_LEAF,
     FRAME_LOAD,
     FRAME_DISCARD
   } frame_state_t;
@@ -71,6 +72,7 @@ module pmb_stream_in
 
   logic         resync_drop;
   logic         load_cut;
+  logic         packet_start;
   logic         leaf_beat;
   logic         header_beat;
   logic         body_beat;
@@ -146,11 +148,14 @@ module pmb_stream_in
   assign opcode_known = opcode_load || opcode_depth || opcode_status;
   assign depth_legal = (in_data[11:8] != 4'd0) && (in_data[11:8] <= 4'd8);
 
+  // The first beat of a packet decides its kind. A packet starts after a
+  // tlast, or at any beat that carries the first flag.
   assign resync_drop = (frame_state == FRAME_WAIT_FIRST) && !in_first;
   assign load_cut = (frame_state == FRAME_LOAD) && in_first;
-  assign leaf_beat = !in_config && !resync_drop;
-  assign header_beat = in_config && in_first;
-  assign body_beat = in_config && !in_first && !resync_drop;
+  assign packet_start = in_first || (frame_state == FRAME_IDLE);
+  assign leaf_beat = !resync_drop && (packet_start ? !in_config : (frame_state == FRAME_LEAF));
+  assign header_beat = !resync_drop && packet_start && in_config;
+  assign body_beat = !resync_drop && !packet_start && ((frame_state == FRAME_LOAD) || (frame_state == FRAME_DISCARD));
   assign load_body = body_beat && (frame_state == FRAME_LOAD);
   assign load_last_constant = constant_count == LAST_CONSTANT;
 
@@ -211,8 +216,11 @@ module pmb_stream_in
           frame_state <= FRAME_LOAD;
         else
           frame_state <= FRAME_DISCARD;
-      end else if (leaf_beat && in_first) begin
-        frame_state <= FRAME_IDLE;
+      end else if (leaf_beat) begin
+        if (in_last)
+          frame_state <= FRAME_IDLE;
+        else
+          frame_state <= FRAME_LEAF;
       end else if (body_beat) begin
         if (in_last)
           frame_state <= FRAME_IDLE;
