@@ -44,12 +44,13 @@
     "data": [
       "tests/cases"
     ],
-    "seconds": 150,
+    "seconds": 10,
     "plusargs": [
       "+test=status",
       "+test=backpressure +seed=1",
       "+test=reset",
       "+test=trees +seed=1",
+      "+test=trees +seed=2",
       "+test=errors",
       "+test=workload"
     ]

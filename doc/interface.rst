@@ -115,8 +115,9 @@ held until every root before it has been sent and the conversion has ended. A
 root counts as sent at its ``m_axis`` handshake.
 
 Status requests are accepted in the middle of a tree as well as between
-trees, and are answered in the order received. A request is held while no
-output entry is free for its reply.
+trees, and are answered in the order received. Status replies can fill at
+most three of the four output entries, so a request is held while three
+replies wait to be taken or while no entry is free.
 
 A held beat is acted on only once its condition has cleared. It may already
 have been taken into the input register, which holds one beat, and

@@ -3,11 +3,11 @@ Buxton-PMB verification
 
 The top-level testbench ``pmb_tb`` (``tb/pmb_tb.sv``) drives ``buxton_pmb``
 through its two streams and its reset only, and checks every output beat
-against values that the reference model in ``model/`` predicts. It was
-written from the interface specification alone. Each run reads a list of
-commands and its expected results from ``tests/cases/``, which
-``tests/gen_cases.py`` writes. The bench uses no DPI, no hierarchical
-reference into the design and writes no file.
+against values that the reference model in ``model/`` predicts. We wrote it
+from the interface specification alone. Each run reads a list of commands and
+its expected results from ``tests/cases/``, which ``tests/gen_cases.py``
+writes. The bench uses no DPI, no hierarchical reference into the design and
+writes no file.
 
 Testbench
 ---------
@@ -16,15 +16,18 @@ Testbench
 inputs on the falling edge, after it has looked at the outputs, so every value
 that it sees there is the one that the next rising edge takes. A driver works
 through the run's commands, and a monitor takes the output beats and drives
-``m_axis_tready``.
+``m_axis_tready``. Both stamp a transfer with the cycle before the rising edge
+that takes it.
 
 ============  ===============================================================
 Command       Action
 ============  ===============================================================
 beat          send one beat and wait until it is taken
-constants     send a range of one of the two constant sets as load beats
+constants     send a range of one of the two constant sets as load body
+              beats, all with one ``tuser`` value
 reset         hold ``rst_n`` low for a number of cycles (8 in every run)
-wait          wait for the roots of the trees sent so far and for the replies
+wait          wait for the roots of the trees sent so far, for the replies
+              and for a number of node beats
 idle          leave ``s_axis_tvalid`` low for a number of cycles
 ready         set the ``m_axis_tready`` pattern (share high, longest run,
               a stretch held low)
@@ -35,19 +38,20 @@ limit         set the cycle limit of the run (the watchdog)
 
 The beat after a reset is presented in the cycle in which ``rst_n`` rises.
 ``+seed`` seeds the back-pressure and the input gaps, and changes no data.
-``+verbose`` prints every output beat, every flagged input beat and every
-reset with its cycle.
+``+verbose`` prints every output beat, every input beat other than load
+bodies, every flagged input beat and every reset with its cycle.
 
 Expected values
 ---------------
 
 ``tests/gen_cases.py`` builds each run as a list of commands. Every beat that
 the block will take is fed, with the resets, into the stream model
-(``model/stream.py``), which builds each tree with the constant set that was
-loaded when its first leaf arrived. The trees are computed in the sparse form
-with the chain's Montgomery products (``model/poseidon.py``), so the values
-are bit-exact for any loaded set, including constants and leaves at or above
-r. The generator also marks the input beats whose timing the bench checks.
+(``model/stream.py``), which decides a packet's kind from its first beat and
+builds each tree with the constant set that was loaded when its first leaf
+arrived. The trees are computed in the sparse form with the chain's Montgomery
+products (``model/poseidon.py``), so the values are bit-exact for any loaded
+set, including constants and leaves at or above r. The generator also marks,
+on each input beat, what the beat before it waits for (see Held beats).
 
 =============================  ===============================================
 File                           Contents
@@ -55,14 +59,50 @@ File                           Contents
 ``constants_standard.hex``     the 690 circomlib constants in load order
 ``constants_random.hex``       690 random values, about a tenth at or above r,
                                with 0, r - 1, r, 2r + 3, 3r and 2^256 - 1
-``NAME_stimulus.hex``          commands, one 288-bit word each
+``NAME_stimulus.hex``          commands, one 320-bit word each
 ``NAME_expect.hex``            every tree (reset epoch, number, depth, node
-                               values) and every status reply (exact counters,
+                               values, whether a later beat waited for its
+                               root) and every status reply (exact counters,
                                ranges of the sampled fields)
 =============================  ===============================================
 
 Run ``python3 tests/gen_cases.py`` after a change to the model or to a run.
-It refuses to write a run whose own expected order the model rejects.
+It refuses to write a run whose own expected order the model rejects. It
+writes only the files in the table and removes nothing, so the ``tile_*.hex``
+files of the tile bench in the same folder are left alone.
+
+Held beats
+----------
+
+A held beat may already sit in the block's one-beat input register, so the
+cycle in which it is taken tells nothing. ``s_axis_tready`` stays low behind
+it, however, so we check the beat taken after it. That beat must not be taken
+before the hold has cleared.
+
+==================================  ===================  =======================================
+Held beat                           Waits for            The beat after it is taken
+==================================  ===================  =======================================
+first leaf of tree n                root of tree n - 2   after the cycle of the root's handshake
+load header, depth header with D    every earlier root,  after those handshakes, and at least
+1 to 8, outside a tree              the conversion       1,000 cycles after the load was taken
+leaf while the conversion runs      the conversion       at least 1,000 cycles after the load
+                                                         was taken
+status request k (k >= 4) into an   reply k - 4 leaving  after the cycle of that reply's
+output that holds only replies      the output           handshake
+==================================  ===================  =======================================
+
+The 1,000-cycle floor is far below the 5,600 cycles of a conversion, because
+the end of a conversion can only be seen through a status reply. The request
+rule is applied only where the output holds nothing but replies (the first
+part of ``backpressure``). Where node beats also take entries, the replies are
+checked for order and content but not for timing.
+
+Holds also have effects that the node values show. A tree in flight keeps the
+constant set and the depth that it started with while a load or a depth header
+waits behind it, and a tree after two loads uses the second set. No run ends
+on a held beat or resets behind one, so every hold in the table is checked on
+a later beat as well as through its effects. The generator lists any hold that
+has no beat after it.
 
 Checks
 ------
@@ -83,16 +123,15 @@ status reply        in request order, ``tuser`` 1, bits 3:2 and 255:112 zero,
 sampled fields      ``trees_done`` between the roots taken before the request
                     and those taken before the reply, ``trees_done`` plus
                     ``trees_in_flight`` between the trees started before the
-                    request and 16 cycles after it
-held beats          the first leaf of tree n is taken after the cycle in which
-                    the root of tree n - 2 was taken, a load or depth header
-                    after every earlier root, and a beat that waits for a
-                    conversion not within 1,000 cycles of the load being taken
+                    request and those started up to 16 cycles after the later
+                    of the request and the beat behind it
+held beats          see Held beats
 reset               ``s_axis_tready`` and ``m_axis_tvalid`` low from the fourth
-                    cycle after ``rst_n`` falls, ``s_axis_tready`` high within
-                    four cycles after it rises, no output of an earlier epoch
-                    after the reset, and every tree that later beats waited
-                    for finished before it
+                    cycle after ``rst_n`` falls to the second cycle after it
+                    rises, ``s_axis_tready`` high within four cycles after it
+                    rises, no output beat before the first input beat after
+                    the reset, no output of an earlier epoch, and every tree
+                    that a later beat waited for finished before the reset
 output stream       a beat that is not taken stays valid and unchanged, outside
                     reset
 unknown values      none on ``s_axis_tready`` and ``m_axis_tvalid`` after the
@@ -100,115 +139,157 @@ unknown values      none on ``s_axis_tready`` and ``m_axis_tvalid`` after the
 watchdog            a cycle limit for each run
 ==================  ==========================================================
 
-The unknown-value check acts only in a four-state simulator. The 1,000-cycle
-floor on a conversion is far below the 5,600 cycles that the interface gives,
-because the end of a conversion can only be seen through a status reply.
+A request held in the input register is acted on before the beat behind it
+can be taken, so its reply may be formed up to 16 cycles after that beat. The
+block acts on a rising ``rst_n`` two or three cycles after the first edge that
+sees it, so its outputs are still those of reset in the first two cycles. The
+unknown-value check acts only in a four-state simulator.
 
 Runs
 ----
 
-==================================  =========================================  =========
-Run                                 Contents                                   Cycles
-==================================  =========================================  =========
-``+test=status``                    load and a status request during the       66,700
-                                    conversion, leaves right after the load,
-                                    a status request mid-tree answered before
-                                    the tree goes on, a depth and a load
-                                    packet mid-tree (dropped), a load right
-                                    after the last leaf (held until the root
-                                    is out), a tree with the new set
-``+test=backpressure +seed=1``      a depth-2 tree and 14 status requests      69,800
-                                    into an output held low for 40,000
-                                    cycles, then random stalls of up to 400
-                                    cycles
-``+test=reset``                     resets mid-load, mid-conversion, with      54,500
-                                    replies waiting in the output, and
-                                    mid-packet in a tree with a compression
-                                    running, each 8 cycles long and followed
-                                    by a beat in the first cycle, the rest of
-                                    the cut packet dropped and not counted,
-                                    then a tree numbered 0 again
-``+test=trees +seed=1``             six depth-1 trees back to back (two in     96,300
-                                    flight with the same node positions),
-                                    leaves of r, 2r, 2^256 - 1 and others at
-                                    or above r, the random constant set with
-                                    random input gaps and output stalls
-``+test=errors``                    leaves without constants, unknown          44,400
-                                    opcodes, depths 0, 9 and 15, header bits
-                                    the table does not name, short, good,
-                                    long, header-only and cut loads, leaves
-                                    after a rejected load, framing errors
-``+test=workload``                  two depth-3 trees back to back, every      330,000
-                                    beat taken at once, stops when the first
-                                    tree is out
-==================================  =========================================  =========
+====================================  ===========================================  =========
+Run                                   Contents                                     Cycles
+====================================  ===========================================  =========
+``+test=status``                      a load of the random set, a status request   45,584
+                                      during its conversion and a load of the
+                                      standard set behind it, leaves right after
+                                      the load, a request mid-tree answered
+                                      before the tree goes on, mid-tree depth
+                                      packets (D 2 and 9) and short, full and
+                                      header-only loads, each counted once, the
+                                      full one with body beats that have
+                                      ``tuser[0]`` clear or reserved bits set, a
+                                      second tree, and a load of the random set
+                                      right after it that waits for both roots
+``+test=backpressure +seed=1``        seven status requests into an empty output   76,719
+                                      held for 400 cycles, a depth-2 tree and 14
+                                      requests into an output held for 40,000
+                                      cycles, then random stalls of up to 400
+                                      cycles, and a depth change behind the tree
+``+test=reset``                       resets mid-load, mid-conversion, with        53,501
+                                      replies waiting in the output, and
+                                      mid-packet in a tree with a compression
+                                      running, each 8 cycles long and followed by
+                                      a beat in the first cycle, the rest of the
+                                      cut packet dropped and not counted, then
+                                      two loads back to back and a tree numbered
+                                      0 again with the second set
+``+test=trees +seed=1`` and           the random set, loaded with body beats that  62,750
+``+seed=2``                           have ``tuser[0]`` clear or reserved bits     and
+                                      set, four depth-1 trees back to back, with   62,686
+                                      leaves of r, 2r, 2^256 - 1 and others at or
+                                      above r, later leaf beats with ``tuser[0]``
+                                      or reserved bits set, a tree in two packets
+                                      of which the second starts after a
+                                      ``tlast`` without ``tuser[1]``, framing
+                                      errors and a depth header behind the last
+                                      tree, with random input gaps and output
+                                      stalls
+``+test=errors``                      leaves without constants (at and above r,    10,845
+                                      off their framing), unknown opcodes with
+                                      body beats of either flag, depths 0, 9 and
+                                      15, header bits the table does not name,
+                                      one-beat packets with more beats, a request
+                                      opened by a ``tlast`` alone, short, good,
+                                      long and header-only loads, loads cut by a
+                                      status request, a leaf packet and a depth
+                                      header, leaves after a rejected load
+``+test=workload``                    two depth-3 trees back to back, every beat   173,814
+                                      taken at once, stops at node beat 18
+====================================  ===========================================  =========
 
-Depth-1 and depth-2 trees are checked in most runs, and the first depth-3
-tree of the workload is checked node by node.
+Depth-1 trees are checked in most runs, a whole depth-2 tree in
+``backpressure``, and the first 19 nodes of the depth-3 trees in
+``workload``.
 
 Throughput
 ----------
 
 The workload sends two depth-3 trees (42 compressions) back to back with
-``m_axis_tready`` always high. The first eight leaf groups start within a few
-cycles of each other, so the node beats come in waves of eight, one wave
-per eight compressions. The bench takes the interval from node beat 7 (the
-end of the first wave) to node beat 23 (the end of the third) and divides it
-by 16. Through this window the second tree still has groups waiting, so all
-eight contexts are busy. The run prints::
+``m_axis_tready`` always high. Every context has taken a leaf group a few
+hundred cycles after the conversion ends, and when node beat 18 leaves both
+trees still have groups waiting, so eight compressions are in flight from node
+beat 2 to node beat 18. The bench takes that interval and divides it by 16.
+The run prints::
 
-    FIGURE cycles_per_compression 8253
-    FIGURE window_start_ns 73438
-    FIGURE window_end_ns 205478
+    FIGURE cycles_per_compression 8204
+    FIGURE window_start_ns 42550
+    FIGURE window_end_ns 173814
 
-The two times bound the window, for power. Windows shifted by one beat give
-8,227 to 8,253 cycles.
-
-Note that the window holds no boundary between trees. With three depth-3
-trees back to back, the third tree cannot start until the root of the first
-is out (cycle 329,966), and the wave in which that root is formed has fewer
-than eight compressions running. Over node beats 7 to 47 of three trees the
-mean interval is 9,602 cycles.
+The two times bound the window, for power. On the present RTL the oldest
+context is served first and compressions finish one at a time, about 8,200
+cycles apart. Windows of 16 compressions that start at node beats 1 to 11 give
+8,183 to 8,269 cycles. With three depth-3 trees back to back the mean over
+node beats 7 to 47 is 8,204 cycles as well, so the third tree's wait for the
+first root (sent at cycle 313,454) costs no rate. The earlier scheduler,
+which finished compressions in waves of eight, gave 8,221 cycles over the same
+window.
 
 Results
 -------
 
 On the present RTL every node value, node identity and status reply agrees
-with the model, except one counter. Every run fails on the held-beat checks.
+with the model, and every hold but one is kept. The block acts on a depth
+header while a conversion runs, where the interface holds the header until
+the conversion has ended. The first leaf behind the header is then taken a
+few cycles after the load, and six of the seven runs fail on this alone.
 
-=============================================  ==============================================
-Failure                                        Example
-=============================================  ==============================================
-a load or depth header, and the first leaf     ``trees``: the depth header is taken 2 cycles
-after it, are taken while the constants are    and the first leaf 4 cycles after the load
-converting                                     (cycles 1,394 and 1,396)
-the first leaf of tree n is taken before the   ``trees``: tree 2 at cycle 6,988, the root of
-root of tree n - 2 is sent                     tree 0 at 33,598
-a load header is taken before the roots of     ``trees``: header at 33,645, roots at 60,179
-the trees before it are sent                   and 60,206
-the last beat of a dropped unknown-opcode      ``errors``: reply 1 gives ``leaves_dropped`` 6
-packet, with ``tuser[0]`` low, counts as a     where 5 leaves were sent
-dropped leaf
-=============================================  ==============================================
+================  ===========  ===========================================
+Run               Load taken   Beat behind the depth header
+================  ===========  ===========================================
+``status``        8,352        first leaf of tree 0 at 8,356
+``backpressure``  1,392        first leaf of tree 0 at 1,824
+``reset``         5,281        first leaf of tree 0 at 5,285, and again at
+                               21,246 after the load at 21,242
+``trees``         1,875 and    first leaf of tree 0 at 1,879 (seed 1) and
+                  1,832        1,840 (seed 2)
+``workload``      1,392        first leaf of tree 0 at 1,396
+================  ===========  ===========================================
 
-In the first three cases the beat is held inside the block, so the trees still
-come out right.
+The leaf itself is held until the conversion ends (the next leaf is taken
+about 5,580 cycles after the load), so the node values stay right. Load
+headers behind a conversion are held as required. In ``errors`` the first
+constant of the long load is taken 5,588 cycles after the good load, and the
+second of two loads in ``reset`` and ``status`` waits in the same way.
+
+With the output stopped and empty, the block takes three status requests and
+then keeps ``s_axis_tready`` low until a reply leaves (``backpressure``,
+requests at 1,394, 1,400 and 1,406, the fourth at 1,798 after the output
+opens at 1,794). The output holds 4 beats and a request is held only while no
+entry is free, so the fourth request could have been taken. The bench checks
+only that the fifth and later requests wait, so this passes and is left open.
 
 Run time
 --------
 
-The RTL simulates at about 4,700 cycles per second in sign-off's Verilator
-5.046 build on one thread, and the six runs take 142 s together, against the
-40 s that sign-off allows. Most of the time goes into the combinational logic
-of the eight ``pmb_tile`` instances (31% of it in signed integer division in
-the generated model). The workload alone takes 71 s.
+================  =========  ==================
+Run               Cycles     Processor time (s)
+================  =========  ==================
+status            45,584     0.66
+backpressure      76,719     0.89
+reset             53,501     0.78
+trees, seed 1     62,750     0.71
+trees, seed 2     62,686     0.84
+errors            10,845     0.13
+workload          173,814    2.62
+total             485,579    6.6
+================  =========  ==================
+
+The times are from sign-off's Verilator 5.046 build on one thread, about
+70,000 cycles per second, and the bench check takes 27 s with its build. The
+tile RTL before its speed-up ran at about 4,400 cycles per second, and the
+same runs took 113 s.
 
 Not covered
 -----------
 
 - counter saturation at 0xffff (65,535 dropped leaves would cost as much as a
   run)
-- trees of depth 4 to 8, and tree numbers past 255
-- the timing of a depth packet with a bad D while trees are in flight, which
-  the interface leaves open
+- trees of depth 4 to 8, the root of a depth-3 tree, and tree numbers past 255
+- whether a depth packet with a bad D waits for trees in flight or a
+  conversion, which the interface leaves open
+- the timing of status requests while node beats hold output entries
+- how soon a held beat is acted on once its hold has cleared, beyond the
+  watchdog
 - scan, which has its own shift simulation

@@ -169,9 +169,9 @@ module pmb_stream_in
   assign leaf_last_of_tree = leaf_count == tree_last;
 
   // HOLDS
-  // A load also waits for a running conversion, because the scheduler takes
-  // raw constants only while it is idle.
-  assign header_hold = header_beat && !mid_tree && ((opcode_load && (trees_in_flight != 2'd0 || converting || !sched_idle)) || (opcode_depth && trees_in_flight != 2'd0));
+  // Loads and depth packets wait for a running conversion too. A load must,
+  // because the scheduler takes raw constants only while it is idle.
+  assign header_hold = header_beat && !mid_tree && ((opcode_load && (trees_in_flight != 2'd0 || converting || !sched_idle)) || (opcode_depth && (trees_in_flight != 2'd0 || converting)));
   assign header_take = header_beat && !header_hold;
 
   assign leaf_wanted = leaf_beat && constants_valid;

@@ -72,7 +72,7 @@ module pmb_tb;
   int unsigned  seed;
   real          period_ns;
 
-  logic [287:0] stimulus [0:STIMULUS_SIZE-1];
+  logic [319:0] stimulus [0:STIMULUS_SIZE-1];
   logic [287:0] expected [0:EXPECT_SIZE-1];
   logic [255:0] constant_sets [0:2*CONSTANT_COUNT-1];
 
@@ -99,9 +99,12 @@ module pmb_tb;
   logic [111:0] reply_exact [REPLY_SIZE];
   logic [63:0]  reply_range [REPLY_SIZE];
   longint       reply_request_time [REPLY_SIZE];
+  longint       reply_next_beat [REPLY_SIZE];      // -1 until a beat follows the request
   int           reply_request_roots [REPLY_SIZE];
+  longint       reply_time [REPLY_SIZE];
   int           replies_requested = 0;
   int           reply_next = 0;
+  bit           request_open = 1'b0;
 
   // ACTIVITY
   event         sampled;
@@ -116,6 +119,7 @@ module pmb_tb;
   int           node_beats = 0;
   int           reply_beats = 0;
   int           beats_sent = 0;
+  int           epoch_beats = 0;
   string        activity = "reset";
 
   int           low_edges = 0;
@@ -280,6 +284,7 @@ module pmb_tb;
     int           pair;
     int           started_low;
     int           started_high;
+    longint       formed_by;
     string        label;
 
     data = m_axis_tdata;
@@ -323,14 +328,19 @@ module pmb_tb;
                      label, done, reply_request_roots[reply_next], roots_received));
     if (flight < int'(range[39:32]) || flight > int'(range[47:40]))
       fail($sformatf("%s: trees_in_flight %0d outside %0d..%0d", label, flight, range[39:32], range[47:40]));
+    // A request held in the input register is acted on before the beat behind it is taken.
+    formed_by = reply_next_beat[reply_next] >= 0 ? reply_next_beat[reply_next] : cycle;
+    if (formed_by < reply_request_time[reply_next])
+      formed_by = reply_request_time[reply_next];
     started_low = trees_started_by(reply_request_time[reply_next]);
-    started_high = trees_started_by(reply_request_time[reply_next] + 16);
+    started_high = trees_started_by(formed_by + 16);
     if (done + flight < started_low || done + flight > started_high)
       fail($sformatf("%s: trees_done %0d and trees_in_flight %0d, but %0d to %0d trees had started",
                      label, done, flight, started_low, started_high));
     if (!range[48 + pair])
       fail($sformatf("%s: constants_valid %b with converting %b", label, data[0], data[1]));
 
+    reply_time[reply_next] = cycle;
     reply_next++;
   endfunction
 
@@ -362,6 +372,11 @@ module pmb_tb;
     // reset behaviour
     if (!rst_n && low_edges >= 4 && (s_axis_tready !== 1'b0 || m_axis_tvalid !== 1'b0))
       fail($sformatf("s_axis_tready %b, m_axis_tvalid %b in cycle %0d of reset", s_axis_tready, m_axis_tvalid, low_edges));
+    if (rst_n && started && high_edges <= 2 && (s_axis_tready !== 1'b0 || m_axis_tvalid !== 1'b0))
+      fail($sformatf("s_axis_tready %b, m_axis_tvalid %b in cycle %0d after rst_n rose, before reset can end",
+                     s_axis_tready, m_axis_tvalid, high_edges));
+    if (rst_n && started && epoch_beats == 0 && m_axis_tvalid === 1'b1)
+      fail("output beat offered after reset before any input beat was taken");
     if (rst_n && started && high_edges >= 1 && high_edges <= 4 && s_axis_tready === 1'b1)
       ready_after_reset = 1'b1;
     if (rst_n && started && high_edges == 4 && !ready_after_reset)
@@ -424,42 +439,57 @@ module pmb_tb;
     return tree_done[tree] && tree_root_time[tree] < cycle;
   endfunction
 
-  // A held beat may be taken in the cycle after the root handshake at the
-  // earliest, so a root taken on the same edge does not count.
-  task automatic beat_taken(input logic [31:0] control);
-    int id;
+  // The beat behind a held one may be taken in the cycle after the handshake
+  // that clears the hold at the earliest, so a root or reply taken on the same
+  // edge does not count.
+  task automatic beat_taken(input logic [63:0] control);
+    int tree;
+    int bound;
+    int reply;
 
     beats_sent++;
-    id = int'(control[31:22]);
-    if (verbose && control[21:17] != 5'b00000)
-      $display("cycle %0d: in tuser %h tdata %h%s%s%s%s%s", cycle, s_axis_tuser, s_axis_tdata,
-               control[17] ? $sformatf(", first leaf of tree %0d", id) : "",
-               control[18] ? $sformatf(", header after tree %0d", id - 1) : "",
-               control[19] ? ", status request" : "",
-               control[20] ? ", waits for the conversion" : "",
-               control[21] ? ", load taken" : "");
-    if (control[21])
-      load_taken_time = cycle;
+    epoch_beats++;
+    tree = int'(control[41:32]);
+    bound = int'(control[51:42]);
+    reply = int'(control[61:52]);
+    if (verbose && (int'(control[3:0]) == COMMAND_BEAT || control[22:17] != '0))
+      $display("cycle %0d: in tuser %h tdata %h%s%s%s%s%s%s", cycle, s_axis_tuser, s_axis_tdata,
+               control[17] ? $sformatf(", first leaf of tree %0d", tree) : "",
+               control[18] ? ", status request" : "",
+               control[19] ? ", load taken" : "",
+               control[20] ? ", behind a wait for the conversion" : "",
+               control[21] ? $sformatf(", behind a wait for the roots before tree %0d", bound) : "",
+               control[22] ? $sformatf(", behind a wait for reply %0d", reply) : "");
+
+    // holds of the beat before
     if (control[20] && cycle - load_taken_time < CONVERSION_FLOOR)
-      fail($sformatf("beat taken %0d cycles after the load, while the constants were converting",
+      fail($sformatf("beat taken %0d cycles after the load, behind one that waits for the conversion",
                      cycle - load_taken_time));
-    if (control[17]) begin
-      tree_first_leaf[id] = cycle;
-      if (id >= 2 && tree_epoch[id - 2] == tree_epoch[id] && !sent_before(id - 2))
-        fail($sformatf("first leaf of tree %0d taken before the root of tree %0d was sent", id, id - 2));
-    end
-    if (control[18])
-      for (int t = 0; t < id; t++)
+    if (control[21])
+      for (int t = 0; t < bound; t++)
         if (tree_epoch[t] == epoch && !sent_before(t))
-          fail($sformatf("configuration header taken before the root of tree %0d was sent", t));
-    if (control[19]) begin
+          fail($sformatf("beat taken before the root of tree %0d was sent, behind one that waits for it", t));
+    if (control[22] && (reply >= reply_next || reply_time[reply] >= cycle))
+      fail($sformatf("beat taken before reply %0d left the output, behind a request that waits for an entry", reply));
+
+    // this beat
+    if (request_open)
+      reply_next_beat[replies_requested - 1] = cycle;
+    request_open = 1'b0;
+    if (control[17])
+      tree_first_leaf[tree] = cycle;
+    if (control[19])
+      load_taken_time = cycle;
+    if (control[18]) begin
       reply_request_time[replies_requested] = cycle;
       reply_request_roots[replies_requested] = roots_received - int'(last_root_time == cycle);
+      reply_next_beat[replies_requested] = -1;
       replies_requested++;
+      request_open = 1'b1;
     end
   endtask
 
-  task automatic send(input logic [255:0] data, input logic [7:0] user, input logic last, input logic [31:0] control);
+  task automatic send(input logic [255:0] data, input logic [7:0] user, input logic last, input logic [63:0] control);
     if (gap_percent > 0 && !after_reset && next_gap_random() % 100 < gap_percent) begin
       s_axis_tvalid = 1'b0;
       wait_cycles(longint'(1 + next_gap_random() % gap_longest));
@@ -490,6 +520,8 @@ module pmb_tb;
     rst_n = 1'b1;
 
     epoch++;
+    epoch_beats = 0;
+    request_open = 1'b0;
     roots_received = 0;
     ready_after_reset = 1'b0;
     after_reset = 1'b1;
@@ -507,7 +539,8 @@ module pmb_tb;
 
   task automatic run_commands();
     int           pc;
-    logic [31:0]  control;
+    logic [63:0]  control;
+    logic [63:0]  beat_control;
     logic [255:0] data;
     int           set;
     int           first;
@@ -515,7 +548,7 @@ module pmb_tb;
 
     pc = 0;
     forever begin
-      control = stimulus[pc][287:256];
+      control = stimulus[pc][319:256];
       data = stimulus[pc][255:0];
       pc++;
 
@@ -535,9 +568,13 @@ module pmb_tb;
           first = int'(data[9:0]);
           count = int'(data[19:10]);
           activity = $sformatf("sending constants %0d to %0d of set %0d", first, first + count - 1, set);
-          for (int k = first; k < first + count; k++)
-            send(constant_sets[set * CONSTANT_COUNT + k], 8'h01, data[20] && k == first + count - 1,
-                 k == first + count - 1 ? control & 32'h0020_0000 : '0);
+          // holds apply to the first constant, the load is taken at the last
+          for (int k = first; k < first + count; k++) begin
+            beat_control = k == first ? control : '0;
+            beat_control[19] = control[19] && k == first + count - 1;
+            send(constant_sets[set * CONSTANT_COUNT + k], control[15:8], data[20] && k == first + count - 1,
+                 beat_control);
+          end
         end
 
         COMMAND_RESET: begin
