@@ -83,7 +83,7 @@ Module                 Job
                        stores, issue of products and additions
 ``pmb_mul_head``       operand registers and word streams into tile 0
 ``pmb_mul_tail``       product words out of tile 7
-``pmb_addsub``         modular add, subtract and canonicalize, pipelined
+``pmb_addsub``         modular add and canonicalize, pipelined
 ``pmb_stream_out``     output FIFO with credits, skid buffer
 ``pmb_clock_gate``     ICG wrapper, test enable on ``scan_en``
 ``pmb_sram_256x256``   wrapper of ``fakeram7_256x256``

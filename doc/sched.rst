@@ -105,8 +105,15 @@ A full round squares the five elements, squares again, multiplies by the
 element, adds the round constants, forms the 25 matrix terms and adds them in
 a tree of four additions per element, the last of which writes x_i in place.
 Only element 0 of the state is read after the last matrix product, so FINAL
-forms only its five terms. This saves 20 products and 16 additions against the
-1,045 and 741 of the full program, and the node value is the same.
+forms only its five terms and the node value is the same.
+
+The totals follow from the templates, with the canonicalize counted as an
+addition:
+
+- products: 4 + 7 x 40 + 60 x 12 + 20 + 1 = 1,025
+- additions: 5 + 7 x 25 + 60 x 9 + 4 + 1 = 725
+
+A last round with all 25 terms would add 20 products and 16 additions.
 
 A partial round issues its four independent products (the sparse row times
 x1 to x4) first, then the S-box of x0, with the two first additions of the row
@@ -127,9 +134,8 @@ eligible when:
 - neither of its working-store operands nor its destination is pending
 - for a canonicalize, ``credit_ok`` is high
 
-A round robin over the eight contexts, shared by the three evaluation phases,
-picks one eligible operation. The winner's position advances in the next
-cycle, before the next evaluation phase.
+The oldest eligible context wins (see the next section). The winner's
+position advances in the next cycle, before the next evaluation phase.
 
 Operations of one context issue in program order, so a later operation can
 overwrite an entry only after every earlier read of it, and a write never
@@ -137,21 +143,74 @@ lands on an entry that an earlier operation still reads. The destination check
 covers two writes to one entry. No other hazard exists, because every access
 owns its phase and the chain and the adder never stall.
 
-A context takes a new group in phase 1 when it is idle (``group_ready`` is
-high in that phase only). It stays busy after its canonicalize is chosen until
-the node leaves on ``node_valid``, so the group identity stays in the context
-until then.
+A context takes a new group in phase 1 when it is idle and the start window
+is open (``group_ready`` is high in that phase only). It stays busy after its
+canonicalize is chosen until the node leaves on ``node_valid``, so the group
+identity stays in the context until then.
+
+Group ages and start window
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every group taken gets a sequence number, the value of a 6-bit start counter
+that counts the takes. The age of a busy group is the start counter minus its
+sequence number, so the group taken last has age 1.
+
+In every evaluation phase the oldest eligible context wins, for the product
+slot and the add slots alike. A canonicalize is eligible only with
+``credit_ok`` high, so the output credit also goes to the oldest context that
+waits for one. Conversions run only while no group is busy and need no age.
+
+The order is held in an age matrix for speed. Row c has a bit for every
+context that started before c. When context t takes a group, row t is set to
+all other contexts and bit t is cleared in every other row. A context wins
+when it is eligible and no eligible context is set in its row, which is one
+AND-OR level over eight bits. Rows of idle contexts go stale, which does no
+harm because an idle context is never eligible.
+
+A group is not taken while the oldest busy group began 32 or more starts
+earlier, which is an age of 32 (``group_ready`` stays low). Ages of busy
+groups therefore stay between 1 and 32, and 6-bit sequence numbers can wrap
+safely. The node store addresses group slots without tags and cannot stall a
+write-back, and it relies on this window to bound how far later groups can
+overtake a starved one. Assertions check the range of every busy age and that
+the matrix agrees with the sequence numbers for every pair of busy contexts.
+
+With oldest-first grants, groups finished in start order and the window
+stayed open in every run without a held context, even with scarce credits.
+The scratch bench closed it only by keeping one context out of every grant
+for 300,000 cycles, as a context starved of multiplier slots and credits
+would be. In every run below the node values matched the model, every slot
+was freed once, and no group started while a group 32 or more starts older
+had not left. ``credit_ok`` was high in randomly chosen cycles at the rate
+given.
+
+==================  ================  ======  ======  ======  =========  =========
+``credit_ok`` high  Held              Groups  Widest  Oldest  Overtaken  Take
+                                              span    age     by         phases
+                                                                         held
+==================  ================  ======  ======  ======  =========  =========
+every cycle         none              40      7       8       0          0
+1 cycle in 2,000    none              64      7       8       0          0
+1 cycle in 20,000   none              40      7       8       0          0
+every cycle         group 4, 300,000  64      31      32      31         9,478
+1 cycle in 2,000    group 4, 300,000  80      31      32      26         3,722
+==================  ================  ======  ======  ======  =========  =========
+
+The widest span is the largest distance, in starts, from a new group back to
+the oldest group whose node had not left. Overtaken by is the largest number
+of later groups whose nodes left before a node. A take phase is held when a
+group was offered and a context was idle but the window was closed.
 
 Node out and credits
 ~~~~~~~~~~~~~~~~~~~~
 
 The last product of a compression (x0 times 1) leaves Montgomery form, and its
 canonicalize goes through ``pmb_addsub`` straight to ``node_value``. The
-canonicalize is eligible only with ``credit_ok`` high, and ``credit_take`` is
-asserted for one cycle right after it is chosen. Nothing after that point can
-stall, so the entry is always there. ``node_valid`` follows the credit by six
-cycles, with ``node_level`` one above the group's level and the other fields
-copied from the group.
+canonicalize is eligible only with ``credit_ok`` high, the oldest waiting
+context takes the credit, and ``credit_take`` is asserted for one cycle right
+after it is chosen. Nothing after that point can stall, so the entry is always
+there. ``node_valid`` follows the credit by six cycles, with ``node_level``
+one above the group's level and the other fields copied from the group.
 
 Child reads
 ~~~~~~~~~~~
@@ -206,7 +265,7 @@ Issue rate
 ~~~~~~~~~~
 
 One compression needs 1,025 product slots, 8,200 cycles. With eight contexts
-busy the measured rate is 8,215 cycles a compression (99.8% of the slots
+busy the measured rate is 8,233 cycles a compression (99.6% of the slots
 used), against the target of 9,500. A single compression alone takes about
 24,700 cycles, because each partial round waits for a dependent chain of four
 products and two additions.
@@ -216,22 +275,50 @@ Add/subtract unit
 
 ``pmb_addsub`` takes one operation a cycle and returns it three cycles later.
 Operands and results are below 2r, and a canonicalize result is below r. It
-forms two candidates in 260-bit two's complement and keeps the one that is in
-range:
+forms two candidates in 260-bit two's complement and keeps y unless y is
+negative:
 
-=============  ===============  =================  =========================
-Operation      x                y                  Result
-=============  ===============  =================  =========================
-add            a + b            a + b - 2r         y unless it is negative
-canonicalize   a                a - r              y unless it is negative
-subtract       a - b            a - b + 2r         y when x is negative
-=============  ===============  =================  =========================
+=============  ===============  =================
+Operation      x                y
+=============  ===============  =================
+add            a + b            a + b - 2r
+canonicalize   a                a - r
+=============  ===============  =================
 
-The operand registers are the first stage. The second adds each 65-bit chunk
-with no carry in and registers the chunk sums and their carries. The third
-finds the chunks that are all ones, resolves the chunk carries, increments
-each chunk through a prefix AND of its own bits and selects the result. The
-scheduler never subtracts, so the subtract logic is removed in synthesis.
+``operand_b`` must be zero with a canonicalize, so x needs no mode. The
+scheduler selects nothing on the y bus for a canonicalize, and an assertion
+checks it.
+
+The operand registers are the first stage. The second reduces the three terms
+of y in one carry-save row, adds each 65-bit chunk of both candidates with no
+carry in, and registers the chunk sums, their carries and a propagate bit per
+chunk. A chunk sum is all ones exactly when its two addends are complements,
+so the propagate bit comes from an XOR and an AND beside the adder and not
+from the sum. The third stage resolves the chunk carries, increments each
+chunk through a prefix AND of its own bits and selects the result.
+
+Trial synthesis
+~~~~~~~~~~~~~~~
+
+We map ``pmb_sched`` with yosys and ABC (``map -D 600``) to the RVT cells at
+the SS corner and time it with a 1 ns clock, 30 ps uncertainty and a 5% late
+derate, with ideal clocks and no wires. The scheduler without its macros maps
+to 17,608 cells and 2,496 um^2, of which 975 um^2 are flip-flops. The setup
+slacks of its tightest paths:
+
+============================================  =========  ===========
+Path                                          Slack, ps  Slack alone
+============================================  =========  ===========
+grant registers to granted operation decode   32
+``pmb_addsub`` stage 2, to chunk sums         38         110
+``pmb_addsub`` stage 3, to result             57         124
+evaluation to grant registers                 132
+============================================  =========  ===========
+
+The last column is ``pmb_addsub`` mapped on its own. In stage 2 the path
+starts with the fanout of the mode bit to the terms of y, and in stage 3 ABC
+builds the chunk increment as a chain of ANDs behind the carry. Both are left
+to placement and timing repair.
 
 Clock gating and reset
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -239,17 +326,18 @@ Clock gating and reset
 Reset is synchronous and is ORed into every gate enable, and the test enable
 of every gate is ``scan_en``.
 
-==============================  ==============================================
-Gated registers                 Enable
-==============================  ==============================================
-program position of context c   a group taken or an operation chosen
-group fields of context c       a group taken
-``pmb_addsub`` pipeline         an operation in any stage
-head operand registers          ``mul_issue`` or a product on the lanes
-tail product register           a T word on the lane of tile 7
-==============================  ==============================================
+=============================================  ========================================
+Gated registers                                Enable
+=============================================  ========================================
+program position of context c                  a group taken or an operation chosen
+group fields and sequence number of context c  a group taken
+``pmb_addsub`` pipeline                        an operation in any stage
+head operand registers                         ``mul_issue`` or a product on the lanes
+tail product register                          a T word on the lane of tile 7
+=============================================  ========================================
 
-Reset clears the phase and frame counters, the context states, the pending
-bits, the ring valid bits, the slot and pipeline valid bits, the bank enables
-and every control output. It leaves the store contents, operands, context
-positions and the node fields as they are.
+Reset clears the phase and frame counters, the start counter, the context
+states, the pending bits, the ring valid bits, the slot and pipeline valid
+bits, the bank enables and every control output. It leaves the store contents,
+operands, context positions, sequence numbers, the age matrix and the node
+fields as they are.

@@ -49,6 +49,8 @@ module pmb_sched
   localparam int WORK_BANKS = 4;
   localparam int CONST_BANKS = 3;
   localparam int CONSTANTS = 690;
+  localparam int WINDOW = 32;                         // starts over the oldest running group
+  localparam int SEQUENCE_BITS = $clog2(WINDOW) + 1;
 
   // FRAME PHASES
   // Every access to the stores owns one phase of the 8-cycle frame, so the
@@ -77,6 +79,7 @@ module pmb_sched
   // CONTEXTS
   logic [CONTEXTS-1:0] running;
   logic [CONTEXTS-1:0] draining;
+  logic [CONTEXTS-1:0] busy;
   position_t           position [CONTEXTS];
   op_t                 context_op [CONTEXTS];
   logic [31:0]         pending [CONTEXTS];
@@ -90,7 +93,8 @@ module pmb_sched
   logic                eval_product;
   logic                eval_add;
   logic [CONTEXTS-1:0] eligible;
-  logic [2:0]          priority_pointer;
+  logic [CONTEXTS-1:0] canonicalizing;
+  logic [CONTEXTS-1:0] oldest;
   logic                winner_found;
   logic [2:0]          winner;
   logic                conversion_ready;
@@ -111,6 +115,13 @@ module pmb_sched
   logic [2:0]          free_context;
   logic [2:0]          take_context;
   logic                group_take;
+
+  // GROUP AGES
+  logic [SEQUENCE_BITS-1:0]               start_count;     // sequence number of the next start
+  logic [SEQUENCE_BITS-1:0]               context_sequence [CONTEXTS];
+  logic [CONTEXTS-1:0][SEQUENCE_BITS-1:0] context_age;
+  logic [CONTEXTS-1:0][CONTEXTS-1:0]      elder;           // row c, bit j: context j started first
+  logic                                   window_open;
 
   // PRODUCT SLOT
   logic                product_pending;
@@ -225,27 +236,24 @@ module pmb_sched
       a_busy = (context_op[c].a_source == A_WORK) && pending[c][context_op[c].a_entry];
       b_busy = (context_op[c].b_source == B_WORK) && pending[c][context_op[c].b_field];
       dest_busy = (context_op[c].kind != OP_CANON) && pending[c][context_op[c].dest];
+      canonicalizing[c] = (context_op[c].kind == OP_CANON);
       if (eval_product)
         kind_match = (context_op[c].kind == OP_PRODUCT);
       else if (eval_add)
-        kind_match = (context_op[c].kind == OP_ADD) || (context_op[c].kind == OP_CANON && credit_ok);
+        kind_match = (context_op[c].kind == OP_ADD) || (canonicalizing[c] && credit_ok);
       else
         kind_match = 1'b0;
       eligible[c] = running[c] && kind_match && !a_busy && !b_busy && !dest_busy;
     end
   end
 
-  // Round robin from the context after the last winner.
+  // Oldest first: a context wins when no eligible context started before it.
   always_comb begin
-    winner_found = 1'b0;
+    winner_found = (eligible != '0);
     winner = 3'd0;
-    for (int k = 0; k < CONTEXTS; k++) begin
-      logic [2:0] c;
-      c = priority_pointer + 3'(k);
-      if (!winner_found && eligible[c]) begin
-        winner_found = 1'b1;
-        winner = c;
-      end
+    for (int c = 0; c < CONTEXTS; c++) begin
+      oldest[c] = eligible[c] && (eligible & elder[c]) == '0;
+      winner = winner | (oldest[c] ? 3'(c) : 3'd0);
     end
   end
 
@@ -256,13 +264,10 @@ module pmb_sched
       grant_valid <= 1'b0;
       conversion_grant <= 1'b0;
       credit_take <= 1'b0;
-      priority_pointer <= 3'd0;
     end else begin
       grant_valid <= winner_found;
       conversion_grant <= conversion_ready;
-      credit_take <= winner_found && (context_op[winner].kind == OP_CANON);
-      if (winner_found)
-        priority_pointer <= winner + 3'd1;
+      credit_take <= (oldest & canonicalizing) != '0;
     end
   end
 
@@ -298,11 +303,46 @@ module pmb_sched
     if (!rst_n)
       group_ready <= 1'b0;
     else
-      group_ready <= (next_phase == TAKE_PHASE) && any_idle && !converting;
+      group_ready <= (next_phase == TAKE_PHASE) && any_idle && !converting && window_open;
     take_context <= free_context;
   end
 
   assign group_take = group_valid && group_ready;
+
+  // GROUP AGES
+  // A group is held while any busy group began WINDOW or more starts earlier.
+  // Busy ages never exceed WINDOW, so the sequence numbers can wrap at twice
+  // that.
+  assign busy = running | draining;
+
+  always_ff @(posedge core_clk) begin
+    if (!rst_n)
+      start_count <= '0;
+    else if (group_take)
+      start_count <= start_count + 1'b1;
+  end
+
+  always_comb begin
+    window_open = 1'b1;
+    for (int c = 0; c < CONTEXTS; c++) begin
+      context_age[c] = start_count - context_sequence[c];
+      if (busy[c] && context_age[c] >= SEQUENCE_BITS'(WINDOW))
+        window_open = 1'b0;
+    end
+  end
+
+  // Age matrix: a new group is younger than every other. Rows of idle
+  // contexts go stale, which is harmless because they are never eligible.
+  always_ff @(posedge core_clk) begin
+    if (group_take) begin
+      for (int c = 0; c < CONTEXTS; c++) begin
+        if (3'(c) == take_context)
+          elder[c] <= ~(CONTEXTS'(1) << take_context);
+        else
+          elder[c][take_context] <= 1'b0;
+      end
+    end
+  end
 
   // CONTEXT STATE
   always_ff @(posedge core_clk) begin
@@ -336,6 +376,7 @@ module pmb_sched
     logic [15:0] index_q;
     logic [7:0] slot_q;
     logic root_q;
+    logic [SEQUENCE_BITS-1:0] sequence_q;
 
     assign take_here = group_take && take_context == 3'(c);
     assign grant_here = grant_valid && grant_context == 3'(c);
@@ -370,6 +411,7 @@ module pmb_sched
       index_q <= group_index;
       slot_q <= group_slot;
       root_q <= group_root;
+      sequence_q <= start_count;
     end
 
     assign position[c] = position_q;
@@ -379,6 +421,7 @@ module pmb_sched
     assign context_index[c] = index_q;
     assign context_slot[c] = slot_q;
     assign context_root[c] = root_q;
+    assign context_sequence[c] = sequence_q;
   end
 
   // SCOREBOARD
@@ -578,7 +621,6 @@ module pmb_sched
     .rst_n        (rst_n),
     .scan_en      (scan_en),
     .valid        (add_operand_valid),
-    .subtract     (1'b0),
     .canonicalize (add_select_canon),
     .operand_a    (operand_x),
     .operand_b    (operand_y),
@@ -849,5 +891,19 @@ module pmb_sched
 
   assert property (@(posedge core_clk) disable iff (!rst_n)
     !conversion_grant || running == '0);
+
+  // Busy groups stay inside the window, and the age matrix agrees with the
+  // sequence numbers.
+  for (genvar c = 0; c < CONTEXTS; c++) begin : g_age_check
+    assert property (@(posedge core_clk) disable iff (!rst_n)
+      !busy[c] || (context_age[c] != '0 && context_age[c] <= SEQUENCE_BITS'(WINDOW)));
+
+    for (genvar j = 0; j < CONTEXTS; j++) begin : g_pair
+      if (j != c) begin : g_other
+        assert property (@(posedge core_clk) disable iff (!rst_n)
+          !(busy[c] && busy[j]) || elder[c][j] == (context_age[j] > context_age[c]));
+      end
+    end
+  end
 
 endmodule
