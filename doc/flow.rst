@@ -1,0 +1,212 @@
+Physical flow
+=============
+
+Both levels are built with OpenROAD-flow-scripts from the project root. The
+flow files of a level live in ``flow/<level>/``, and hooks that both levels
+use live in ``flow/common/``. Every build goes under ``build/<level>``, with a
+database saved after each stage.
+
+Multiplier tile
+---------------
+
+``pmb_tile`` is hardened once and placed eight times in a 4 x 2 array. Its
+flow is ``flow/pmb_tile/config.mk`` and its make targets are in
+``flow/pmb_tile/rules.mk``.
+
+==================  ==========================================================
+Target              Result
+==================  ==========================================================
+``tile-synth``      ``1_2_yosys.v`` and ``1_synth.odb``, with a Vt report
+``tile-floorplan``  outline, pins, scan flops, taps and power grid
+``tile-gpl``        global placement with the scan chains stitched (CI)
+``tile-place``      detailed placement, ``3_place.odb``
+``tile-cts``        clock tree and the repair after it
+``tile-route``      global and detailed routing
+``tile-final``      ``6_final.odb``, ``6_final.gds`` and the final reports
+``tile-abstract``   LEF and Liberty at the slow and fast corners, for the top
+``tile-check``      floorplan and scan check on the placed tile
+``tile-vt``         Vt mix of the placed tile
+``tile-early``      ``signoff run --early`` on the placed tile
+==================  ==========================================================
+
+A stage reruns when the content of its inputs changes: the RTL, the SDC, the
+config, its own hooks and the make settings are hashed into the name of a
+stamp file under ``build/pmb_tile/stamps``. File dates alone never start a
+stage, because every checkout lays the files down anew. Flow runs are pinned
+to the cores in ``TILE_CPUS`` (0-7) and use ``THREADS`` (8) threads.
+
+Floorplan
+~~~~~~~~~
+
+We size the core from the synthesized netlist after the scan swap, at the
+planned starting utilization of 60%.
+
+=====================================  ================
+Item                                   Value
+=====================================  ================
+cells after synthesis                  22,051
+flops                                  1,553
+cell area after synthesis              2,527.5 um2
+scan swap (1,553 x 0.0729 um2)         +113.2 um2
+cell area with scan                    2,640.7 um2
+core at 60%                            4,401 um2
+core chosen (246 rows x 1,230 sites)   66.42 x 66.42 um
+starting utilization                   59.9%
+core margin (4 rows, 20 sites)         1.08 um
+die                                    68.58 x 68.58 um
+=====================================  ================
+
+With the multiplier rows held over their own columns, the synthesized area is
+2,682.8 um2, which starts the same core at 63.4%. The outline stays as it is
+until the RTL is frozen, and the placed tile is held to at most 68%.
+
+The core is square. The tile has no macro and its data pins take only two
+edges, and a square keeps the longest wire inside the tile short. The die is
+a whole number of rows (254) and sites (1,270), so the top can place the
+tiles on its own row grid, and four tiles with three 12 um channels span
+310.3 um. The margin leaves room to route from the edge pins into the rows.
+
+``scripts/check_floorplan.py`` holds the placed tile to this plan: core and
+die as configured, an aspect ratio between 0.9 and 1.1, utilization (cells and
+taps over the core) between 55% and 68%, pins on their sides, layers up to M6,
+every flop an SDFH, and both chains complete and balanced. In CI it runs after
+``tile-gpl``, on ``3_3_place_gp`` (``make tile-check TILE_STAGE=3_3_place_gp``).
+
+Pin plan
+~~~~~~~~
+
+=============================  ======  =====  ===============================
+Ports                          Edge    Layer  Order
+=============================  ======  =====  ===============================
+``scan_in``, ``up_*``          west    M4     south to north, below
+``scan_out``, ``dn_*``         east    M4     same heights as the west edge
+``core_clk``                   south   M5     middle of the edge
+``rst_n``, ``scan_en``         south   M5     2.4 um west and east of the clock
+=============================  ======  =====  ===============================
+
+From south to north each data edge carries ``scan_in[0]``, ``valid``,
+``first``, the B, N and T words from bit 0 to bit 31, ``a_valid``, the A word
+and ``scan_in[1]`` (``scan_out`` on the east edge). That is 133 pins at a
+pitch of 0.48 um (ten M4 tracks), centred on the 68.58 um edge.
+
+Each ``dn_*`` bit sits at exactly the height of its ``up_*`` bit, so every
+tile-to-tile wire runs straight across the channel. The top row of the array
+is mirrored about the y axis, which swaps the edges and keeps the heights.
+
+``flow/pmb_tile/pins.tcl`` finds the ports by name, stops on a port that has
+no place in the plan, and fixes every pin with ``place_pin``. The pin placer
+of the flow then has nothing left to move.
+
+Port budgets
+~~~~~~~~~~~~
+
+Every tile input goes straight into a flop and every output comes straight
+from one, and the neighbour tile is one channel (at most 12 um) away. A
+tile-to-tile path is thus a clock-to-output, the port buffers, a short wire
+inside each tile, the channel wire and a setup time.
+
+We leave 40% of the period outside the tile on each side, in both modes.
+
+==========  =========  ==========  ===============================================
+Mode        Input max  Output max  Inside the tile, after 30 ps of uncertainty
+==========  =========  ==========  ===============================================
+func        400 ps     400 ps      570 ps from pin to flop, and from flop to pin
+shift       4,000 ps   4,000 ps    5,970 ps
+==========  =========  ==========  ===============================================
+
+The two sides of a link may thus use 1,140 ps inside the tiles, more than the
+period, so the budgets alone do not close a link. The top times each link
+through the tile views. The routed tile needs far less than its budget. An
+output leaves its pin 290 ps after the mean clock arrival (clock to QN, the
+inverter after QN and the port buffer), and an input reaches its flop 180 ps
+after the pin, hold buffers included. With 40 ps of setup and the channel
+wire, a link takes about 510 ps of the 970 ps, which leaves the top over
+400 ps for the skew between neighbouring tiles.
+
+Both reset and ``scan_en`` are synchronous inputs at the tile and get the
+same budget.
+
+For hold, outputs have a minimum delay of 0 ps and inputs of -20 ps. The
+negative input minimum lets the top skew the clocks of two neighbouring tiles
+by up to 20 ps. It costs a hold buffer or two on each input, where the setup
+margin is wide. Every port is driven by a BUFx2 (RVT) and loaded with 5 fF.
+These budgets stand in ``signoff/pmb_tile.toml`` as ``[[timing.port]]``
+entries and in the SDC of each mode.
+
+Power grid
+~~~~~~~~~~
+
+The grid in ``flow/pmb_tile/pdn.tcl`` has M1 and M2 rails on every row,
+VDD and VSS straps on M5 (0.12 um wide, 5.4 um pitch) and on M6 (0.288 um,
+5.4 um pitch), and vias M2 to M5 and M5 to M6 at every crossing. The M6 straps
+are the tile's supply pins, and the top lands its M7 straps on them. M7 and
+above belong to the top.
+
+The tile may drop 1.0% of the supply (7 mV at 0.7 V). A VDD and VSS pair
+every 5.4 um takes 0.31 um of M5 (6%) and 0.67 um of M6 (12%), and leaves the
+rest to signals. On the routed tile, with the 11.4 mW that signoff
+measures on the bench's workload, the worst static drop is 0.41% (2.9 mV), so
+the grid keeps more than half of its budget. Signoff feeds the grid at its M6
+pins, as the top will.
+
+Settings by stage
+~~~~~~~~~~~~~~~~~
+
+===========  ==============================================  ================================================
+Stage        Setting                                         Reason
+===========  ==============================================  ================================================
+synthesis    ``CORNER = WC``                                 ABC maps against the slow corner
+synthesis    ``ASAP7_USE_VT = RVT LVT SLVT``                 RVT first, so flops, ties and the tree are RVT
+synthesis    SLVT in ``DONT_USE_CELLS`` for synthesis only   SLVT appears only where repair needs it
+synthesis    ``DFFHQx4`` in ``DONT_USE_CELLS``               it has no scan twin, so flops map to DFFHQN
+synthesis    ``ADDER_MAP_FILE`` empty, ``-noabc``,           the stock adder map and ABC script give slower
+             ``ABC_AREA = 1``                                trees on ASAP7 at this size
+synthesis    ``SYNTH_HIERARCHICAL = 0``                      flat synthesis drops the zero addend rows of
+                                                             the A times B tree (20,904 cells against 24,880)
+all          ``CORNERS = slow fast``                         repair sees setup at SS and hold at FF
+floorplan    ``DIE_AREA``, ``CORE_AREA``                     fixed outline, see above
+floorplan    ``FOOTPRINT_TCL = pins.tcl``                    pins fixed by the pin plan
+floorplan    ``POST_FLOORPLAN_TCL = scan_swap.tcl``          every DFFHQN becomes the SDFH of its drive and Vt
+floorplan    ``MAX_ROUTING_LAYER = M6``                      M7 and up belong to the top
+placement    ``PLACE_DENSITY = 0.66``                        just above the lowest density the placer accepts
+placement    ``POST_GLOBAL_PLACE_SKIP_IO_TCL``               stitches two chains by location
+repair       ``HOLD_SLACK_MARGIN = 10``                      hold inside a tile reads 4 to 6 ps worse when the
+                                                             levels are timed flat
+clock tree   ``PRE_CTS_TCL = pre_cts.tcl``, BUFx12 tree      clock wires estimated as M5
+clock tree   ``SKIP_CTS_REPAIR_TIMING = 1`` with             the SDC is read again once the tree is built, so
+             ``POST_CTS_TCL = post_cts.tcl``                 that port delays count from the mean arrival
+===========  ==============================================  ================================================
+
+The flow reads the functional SDC with ``PMB_SCAN_FREE`` set, which leaves
+``scan_en`` free. Repair then sees both the functional paths and the shift
+paths, and fixes hold on the scan connections. Sign-off holds ``scan_en`` at 0
+in ``func`` and at 1 in ``shift``.
+
+Scan
+~~~~
+
+``flow/common/scan_swap.tcl`` rebuilds each DFFHQN under its own name as the
+SDFH of the same drive and Vt, with SE on ``scan_en``. odb swaps masters only
+between equal pin lists, so the instance is destroyed and created again. The
+tile has no synchronizer, so every flop is swapped.
+
+``flow/common/scan_stitch.tcl`` runs after a first global placement. The flops are
+split by height into two bands, chain 0 in the south band and chain 1 in the
+north one, which matches the order of ``scan_in`` and ``scan_out`` on the
+edges. In each band the chain snakes through 5 um columns from west to east.
+The two chains differ by at most one flop (776 and 777). SDFH has only QN, so
+every chain inverts at each flop. One clock and no crossing means the tile
+needs no lockup latch.
+
+Views for the top
+~~~~~~~~~~~~~~~~~
+
+``tile-abstract`` writes ``pmb_tile.lef`` and ``pmb_tile_slow.lib`` and
+``pmb_tile_fast.lib`` into ``build/pmb_tile/views``, one openroad session per
+corner. With both corners in one session the fast view would get the slow
+clock-to-output. The views are written from the functional SDC without
+``set_driving_cell``, since ``write_timing_model`` would count the clock
+port's driver into every arc, and with ``scan_en`` free so that the shift
+arcs are in the view. Until the tile is routed the views come from the placed
+database (``TILE_ABSTRACT_SOURCE = 3_place``), with an ideal clock, so their
+clock-to-output and hold figures are estimates.

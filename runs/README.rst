@@ -1,0 +1,28 @@
+Runs
+====
+
+One row per run that reached a stage. Slack is in the functional mode at the
+slow corner (setup) and the worst corner (hold). Until the clock tree is built,
+clocks are ideal and hold is not yet repaired. Overflow is the global placer's
+final overflow, or the global router's once routed. DRC is the detailed
+router's count. Area is the standard-cell area.
+
+=====  ==============  =========  =======  ========  ========  =====  ==============
+Run    Stage           WNS (ps)   TNS      Hold      Overflow  DRC    Area (um2)
+=====  ==============  =========  =======  ========  ========  =====  ==============
+001    tile synthesis  (+206)     0        n/a       n/a       n/a    2,527.5
+001    tile placement  +46.5      0        -19.4     0.10      n/a    2,672.3 (60.6%)
+001    tile tree       +9.6       0        +5.6      n/a       n/a    2,726.5 (61.8%)
+001    tile routed     +23.7      0        +5.9      0         0      2,766.9 (62.7%)
+002    top synthesis   n/a        n/a      n/a       n/a       n/a    4,944
+002    top placement   -38.6      -77.8    +4.8      0.10      n/a    6,201 (53.0%)
+002    top placement   +6.7       0        +1.0      0.10      n/a    6,247 (53.0%)
+003    tile synthesis  n/a        n/a      n/a       n/a       n/a    2,682.8
+003    tile placement  +25.0      0        -18.9     0.10      n/a    2,836.1 (64.3%)
+003    tile routed     +17.9      0        +3.7      0         0      2,931.0 (66.4%)
+=====  ==============  =========  =======  ========  ========  =====  ==============
+
+The synthesis slack is without wires. The routed row is signoff's timing on
+extracted parasitics. The top's rows rest on the placed tile's views, and its
+percentage counts the SRAMs and tile outlines too. Its first placement timed
+``scan_en`` at 1 GHz in the flow.

@@ -1,0 +1,322 @@
+#!/usr/bin/env python3
+import os
+import re
+import subprocess
+import sys
+
+# PLAN
+UTILIZATION_BAND = (55.0, 68.0)     # placed cells and taps over the core, %
+ASPECT_BAND = (0.9, 1.1)            # width over height
+TOP_LAYER = "M6"
+LAYER_ORDER = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9", "Pad"]
+SIDE_OF = [
+    (re.compile(r"^(up_|scan_in)"), "west", "M4"),
+    (re.compile(r"^(dn_|scan_out)"), "east", "M4"),
+    (re.compile(r"^(core_clk|rst_n|scan_en)$"), "south", "M5"),
+]
+SCAN_CHAINS = 2
+SCAN_FLOP = re.compile(r"^SDFHx\d_ASAP7_75t_(R|L|SL)$")
+PLAIN_FLOP = re.compile(r"^(DFF|DHL|DLL)")
+PASS_THROUGH = re.compile(r"^(BUF|HB)")
+
+failures = 0
+
+
+def report(passed, text):
+    global failures
+    print(("PASS " if passed else "FAIL ") + text)
+    if not passed:
+        failures += 1
+
+
+def read_config(path):
+    settings = {}
+    with open(path) as config:
+        for line in config:
+            match = re.match(r"^\s*export\s+(\w+)\s*:?=\s*(.*?)\s*$", line)
+            if match:
+                settings[match.group(1)] = match.group(2)
+    return settings
+
+
+def layer_rank(name):
+    return LAYER_ORDER.index(name) if name in LAYER_ORDER else len(LAYER_ORDER)
+
+
+def check_settings(settings, block, dbu):
+    report(settings.get("MAX_ROUTING_LAYER") == TOP_LAYER,
+           f"config: MAX_ROUTING_LAYER is {settings.get('MAX_ROUTING_LAYER')}, plan {TOP_LAYER}")
+    lowest = settings.get("MIN_ROUTING_LAYER", "")
+    report(layer_rank(lowest) <= layer_rank("M2"),
+           f"config: MIN_ROUTING_LAYER is {lowest or 'unset'}, at most M2")
+
+    die = [float(value) for value in settings.get("DIE_AREA", "").split()]
+    core = [float(value) for value in settings.get("CORE_AREA", "").split()]
+    die_box = block.getDieArea()
+    core_box = block.getCoreArea()
+    built_die = [die_box.xMin() / dbu, die_box.yMin() / dbu, die_box.xMax() / dbu, die_box.yMax() / dbu]
+    built_core = [core_box.xMin() / dbu, core_box.yMin() / dbu, core_box.xMax() / dbu, core_box.yMax() / dbu]
+    report(len(die) == 4 and all(abs(a - b) < 0.001 for a, b in zip(die, built_die)),
+           f"die: database {built_die} against config {die}")
+    report(len(core) == 4 and all(abs(a - b) < 0.3 for a, b in zip(core, built_core)),
+           f"core: database {built_core} against config {core}")
+
+
+def check_outline(block, dbu):
+    core = block.getCoreArea()
+    width = core.dx() / dbu
+    height = core.dy() / dbu
+    aspect = width / height
+    report(ASPECT_BAND[0] <= aspect <= ASPECT_BAND[1],
+           f"outline: core {width:.2f} x {height:.2f} um, aspect {aspect:.3f} in {ASPECT_BAND}")
+
+    area = 0.0
+    for inst in block.getInsts():
+        master = inst.getMaster()
+        if master.getName().startswith(("FILLER", "DECAP")):
+            continue
+        area += master.getWidth() * master.getHeight() / (dbu * dbu)
+    percent = 100.0 * area / (width * height)
+    report(UTILIZATION_BAND[0] <= percent <= UTILIZATION_BAND[1],
+           f"utilization: {percent:.1f}% of the core in {UTILIZATION_BAND}")
+
+
+def pin_box(bterm):
+    for pin in bterm.getBPins():
+        for box in pin.getBoxes():
+            return box
+    return None
+
+
+def check_pins(block, dbu):
+    die = block.getDieArea()
+    edges = {"west": die.xMin(), "east": die.xMax(), "south": die.yMin(), "north": die.yMax()}
+    heights = {}
+    wrong = []
+    unplaced = []
+    signal_count = 0
+    for bterm in block.getBTerms():
+        name = bterm.getName()
+        if bterm.getSigType() in ("POWER", "GROUND"):
+            continue
+        signal_count += 1
+        box = pin_box(bterm)
+        if box is None:
+            unplaced.append(name)
+            continue
+        rule = next((entry for entry in SIDE_OF if entry[0].match(name)), None)
+        if rule is None:
+            wrong.append(f"{name} (no side in the plan)")
+            continue
+        side, layer = rule[1], rule[2]
+        touches = {
+            "west": box.xMin() == edges["west"],
+            "east": box.xMax() == edges["east"],
+            "south": box.yMin() == edges["south"],
+            "north": box.yMax() == edges["north"],
+        }
+        layer_name = box.getTechLayer().getName()
+        if not touches[side] or layer_name != layer:
+            placed_on = [edge for edge, hit in touches.items() if hit] or ["inside"]
+            wrong.append(f"{name} on {'/'.join(placed_on)} {layer_name}, plan {side} {layer}")
+        if side in ("west", "east"):
+            heights[name] = (box.yMin() + box.yMax()) / 2
+
+    report(not unplaced, f"pins: {len(unplaced)} of {signal_count} ports have no pin {unplaced[:5]}")
+    report(not wrong, f"pin sides: {len(wrong)} ports off their planned side or layer {wrong[:5]}")
+
+    mismatched = []
+    for name, height in heights.items():
+        if name.startswith("up_"):
+            partner = "dn_" + name[3:]
+        elif name.startswith("scan_in"):
+            partner = "scan_out" + name[7:]
+        else:
+            continue
+        if heights.get(partner) != height:
+            mismatched.append(name)
+    report(heights and not mismatched,
+           f"pin order: {len(mismatched)} west pins lack an east partner at the same height {mismatched[:5]}")
+
+
+def check_layers(block, tech):
+    top = layer_rank(TOP_LAYER)
+    high_pins = []
+    supply_pins = []
+    for bterm in block.getBTerms():
+        for pin in bterm.getBPins():
+            for box in pin.getBoxes():
+                layer = box.getTechLayer().getName()
+                if layer_rank(layer) > top:
+                    high_pins.append(bterm.getName())
+                if bterm.getSigType() in ("POWER", "GROUND"):
+                    supply_pins.append(layer)
+    report(not high_pins, f"layers: {len(high_pins)} pins above {TOP_LAYER} {high_pins[:5]}")
+    report(supply_pins and set(supply_pins) == {TOP_LAYER},
+           f"supply pins: on {sorted(set(supply_pins)) or 'no layer'}, plan {TOP_LAYER}")
+
+    high_wires = 0
+    for net in block.getNets():
+        for swire in net.getSWires():
+            for box in swire.getWires():
+                layer = box.getTechLayer()
+                if layer is not None and layer_rank(layer.getName()) > top:
+                    high_wires += 1
+        wire = net.getWire()
+        if wire is not None:
+            for shape_layer in wire_layers(wire):
+                if layer_rank(shape_layer) > top:
+                    high_wires += 1
+    report(high_wires == 0, f"layers: {high_wires} wire shapes above {TOP_LAYER}")
+
+
+def wire_layers(wire):
+    import odb
+    decoder = odb.dbWireDecoder()
+    decoder.begin(wire)
+    layers = set()
+    while True:
+        opcode = decoder.next()
+        if opcode == odb.dbWireDecoder.END_DECODE:
+            break
+        layer = decoder.getLayer()
+        if layer is not None:
+            layers.add(layer.getName())
+    return layers
+
+
+def scan_successor(net, visited):
+    """SDFH instances whose SI this net reaches, through buffers only."""
+    found = []
+    for iterm in net.getITerms():
+        if not iterm.isInputSignal():
+            continue
+        inst = iterm.getInst()
+        master = inst.getMaster().getName()
+        if SCAN_FLOP.match(master) and iterm.getMTerm().getName() == "SI":
+            found.append(inst)
+        elif PASS_THROUGH.match(master) and inst.getName() not in visited:
+            visited.add(inst.getName())
+            for output in inst.getITerms():
+                if output.isOutputSignal() and output.getNet() is not None:
+                    found.extend(scan_successor(output.getNet(), visited))
+    return found
+
+
+def reaches_port(net, port, visited):
+    for bterm in net.getBTerms():
+        if bterm.getName() == port:
+            return True
+    for iterm in net.getITerms():
+        inst = iterm.getInst()
+        if iterm.isInputSignal() and PASS_THROUGH.match(inst.getMaster().getName()) and inst.getName() not in visited:
+            visited.add(inst.getName())
+            for output in inst.getITerms():
+                if output.isOutputSignal() and output.getNet() is not None and reaches_port(output.getNet(), port, visited):
+                    return True
+    return False
+
+
+def check_scan(block):
+    plain = [inst.getName() for inst in block.getInsts() if PLAIN_FLOP.match(inst.getMaster().getName())]
+    flops = [inst for inst in block.getInsts() if SCAN_FLOP.match(inst.getMaster().getName())]
+    report(not plain and flops, f"scan swap: {len(flops)} SDFH flops, {len(plain)} other flops or latches {plain[:5]}")
+
+    enable = block.findNet("scan_en")
+    off_enable = []
+    for inst in flops:
+        se_net = inst.findITerm("SE").getNet()
+        visited = set()
+        if se_net is None or not drives_from(enable, se_net, visited):
+            off_enable.append(inst.getName())
+    report(enable is not None and not off_enable,
+           f"scan enable: {len(off_enable)} SDFH SE pins not driven from scan_en {off_enable[:5]}")
+
+    lengths = []
+    seen = set()
+    broken = []
+    for chain in range(SCAN_CHAINS):
+        bterm = block.findBTerm(f"scan_in[{chain}]")
+        if bterm is None or bterm.getNet() is None:
+            broken.append(f"chain {chain}: no scan_in[{chain}] net")
+            lengths.append(0)
+            continue
+        net = bterm.getNet()
+        length = 0
+        while True:
+            successors = scan_successor(net, set())
+            if len(successors) != 1:
+                break
+            flop = successors[0]
+            if flop.getName() in seen:
+                broken.append(f"chain {chain}: {flop.getName()} twice")
+                break
+            seen.add(flop.getName())
+            length += 1
+            net = flop.findITerm("QN").getNet()
+            if net is None:
+                break
+        if net is None or not reaches_port(net, f"scan_out[{chain}]", set()):
+            broken.append(f"chain {chain}: ends after {length} flops short of scan_out[{chain}]")
+        lengths.append(length)
+    report(not broken, f"scan chains: lengths {lengths} {broken[:3]}")
+    missed = len(flops) - len(seen)
+    report(missed == 0, f"scan chains: {missed} of {len(flops)} SDFH flops on no chain")
+    report(lengths and max(lengths) - min(lengths) <= 1, f"scan chains: balanced within one flop {lengths}")
+
+
+def drives_from(source, net, visited):
+    if source is None or net is None:
+        return False
+    if net.getName() == source.getName():
+        return True
+    for iterm in net.getITerms():
+        if iterm.isOutputSignal():
+            inst = iterm.getInst()
+            if PASS_THROUGH.match(inst.getMaster().getName()) and inst.getName() not in visited:
+                visited.add(inst.getName())
+                for pin in inst.getITerms():
+                    if pin.isInputSignal() and drives_from(source, pin.getNet(), visited):
+                        return True
+    return False
+
+
+def main(argv):
+    if len(argv) != 3:
+        print("usage: check_floorplan.py CONFIG.mk DESIGN.odb")
+        return 2
+    config_path, db_path = argv[1], argv[2]
+    for path in (config_path, db_path):
+        if not os.path.exists(path):
+            print(f"FAIL {path} does not exist")
+            return 2
+
+    try:
+        import odb
+    except ImportError:
+        # odb lives inside openroad.
+        command = ["openroad", "-python", "-no_splash", os.path.abspath(__file__), config_path, db_path]
+        return subprocess.run(command).returncode
+
+    sys.setrecursionlimit(10000)
+    db = odb.dbDatabase.create()
+    odb.read_db(db, db_path)
+    block = db.getChip().getBlock()
+    dbu = block.getDbUnitsPerMicron()
+    settings = read_config(config_path)
+
+    check_settings(settings, block, dbu)
+    check_outline(block, dbu)
+    check_pins(block, dbu)
+    check_layers(block, db.getTech())
+    check_scan(block)
+
+    print(f"check_floorplan: {failures} failed")
+    return 1 if failures else 0
+
+
+if __name__ == "__main__":
+    # openroad -python reports any SystemExit as an error, so only a failure exits.
+    status = main(sys.argv)
+    if status:
+        sys.exit(status)
