@@ -1,0 +1,195 @@
+Top-level floorplan
+===================
+
+The top of Buxton-PMB is a macro block: eight hardened ``pmb_tile``
+instances, seven ``fakeram7_256x256`` and four ``fakeram7_64x256`` macros
+fill about 48% of the core, and the top's own cells fill under 4%. We place
+the macros by the data flow. The scheduler, the multiplier head and tail and
+the add/subtract unit form a hub on the west side. The working store lies
+against the hub on the west edge, the constant store above it on the north
+edge, and the tile array to its east with the chain head ``u_tile_0`` and
+tail ``u_tile_7`` facing it. The node banks, which see the least traffic,
+sit above the tile array. The output path runs east through the strip below
+the array.
+
+::
+
+   north  [CS0][CS1][CS2] [NB0][NB1][NB2][NB3]
+          hub              T7 <- T6 <- T5 <- T4
+   west   WS3..WS0  hub    T0 -> T1 -> T2 -> T3   east channel
+   south  output path, clock, reset, scan ->           m_axis
+
+The figures below come from the trial on the placed tile's views and are
+estimates until the tile is routed.
+
+Outline
+-------
+
+The core is sized at RTL freeze from 52% utilization, counting the top's
+cells, the SRAMs and the tile outlines, with width 1.5 times height. Until
+then the flow sizes it the same way (``CORE_UTILIZATION``,
+``CORE_ASPECT_RATIO``).
+
+==================================  ===============
+Item                                Area
+==================================  ===============
+8 tiles, 68.58 x 68.58 um           37,626 um2
+7 x 256x256 SRAM, 33.25 x 84 um     19,551 um2
+4 x 64x256 SRAM, 33.25 x 46.8 um    6,224 um2
+top cells after synthesis           4,951 um2
+total                               68,352 um2
+core at 52%                         131,385 um2
+core, width x height                443.99 x 295.92 um
+core margin                         2.16 um (8 rows)
+die                                 448.35 x 300.35 um
+==================================  ===============
+
+The core margin leaves room for the pins and is a whole number of rows and
+sites.
+
+Tile array
+----------
+
+The tiles form a 4 x 2 array. The chain runs east along the bottom row (T0
+to T3, R0) and west along the top row (T4 to T7, mirrored about the y axis),
+so that the head and the tail both face the hub and every tile-to-tile link
+crosses one channel. The mirror swaps a tile's west and east pins and keeps
+their heights, which the tile's pin plan makes equal on both edges. The turn
+from T3 to T4 runs up the east channel.
+
+==================================  ===============================================
+Dimension                           Value
+==================================  ===============================================
+array width                         4 x 68.58 + 3 x 12 = 310.32 um
+array height                        2 x 68.58 + 12 = 149.16 um
+channel between tiles               12 um, plain
+east channel                        12 um, for the 133 wires of the T3 to T4 turn
+gap below the north strip           12 um, for node-bank wiring
+south strip                         295.92 - 84 - 12 - 149.16 = 50.76 um
+array lower left                    (123.79, 52.90) um after snapping
+==================================  ===============================================
+
+A 12 um channel holds 333 M3, 250 M5 and 125 free M7 tracks, against 133
+wires of one link. The south strip is left for the output path (290 bits)
+to the east pins. In the trial the placer kept the output unit beside the
+hub, and the strip carries only its wires and their buffers.
+
+SRAM macros
+-----------
+
+Every SRAM has its pins on one vertical edge (M4), and only R0 (pins west)
+and MY (pins east) are allowed. Each macro abuts a core edge and has a pin
+channel of 12 um on its pin side: 10 um for the pins and the hold buffers,
+and the 2 um row halo. A 256x256 macro has 263 inputs, and about five hold
+buffers on each take some 105 um2, against about 600 um2 of its channel at
+60%.
+
+==========================================  ====  ==================  =========
+Instances                                   Turn  Lower left (um)     Pins face
+==========================================  ====  ==================  =========
+``u_sched.u_work_0`` to ``_3``              MY    (2.16, 2.16), then  east
+                                                  46.8 apart in y
+``u_sched.u_const_0`` to ``_2``             MY    (47.38, 214.08),    east
+                                                  then 45.26 in x
+``u_node_store.u_node_bank_0`` to ``_3``    R0    (195.12, 214.08),   west
+                                                  then 45.26 in x
+==========================================  ====  ==================  =========
+
+The working store is a column of four on the west edge, 187.2 um high, so
+the hub starts at x = 2.16 + 33.25 + 12 = 47.41 um and is 76.4 um wide up to
+the array. The constant store starts above the hub on the north edge, and the
+node banks follow it above the array. The seven north macros end at
+x = 364.1 um. The north-east corner beyond stays empty.
+
+``flow/buxton_pmb/macro_place.tcl`` finds each macro by master and instance
+name, computes its place from the core and the masters' sizes
+(``geometry.tcl``), and stops if a count differs from the plan. Corners are
+put on the 0.048 um grid of the M4 and M5 tracks, and ``place_macro`` moves
+the mirrored tiles by 0.024 um so that their M5 pins are on track.
+
+Pins
+----
+
+``flow/buxton_pmb/pins.tcl`` places every port with ``place_pin`` and stops
+on a port that the plan does not name.
+
+=================  =====  ======  ==================  ===============================
+Ports              Edge   Layer   Place (um)          Order
+=================  =====  ======  ==================  ===============================
+``s_axis_*``       west   M4      y 191.6 to 298.1    valid, ready, last, user, data
+``m_axis_*``       east   M4, M6  y 2.1 to 51.8       data, user, last, valid, ready
+``core_clk``       south  M5      x 224.2             middle of the edge
+``rst_n``          south  M5      x 221.8
+``scan_en``        south  M5      x 226.6
+``scan_in[7:0]``   south  M5      x 172.2 to 214.2    6 um apart, bit 7 nearest
+``scan_out[7:0]``  south  M5      x 234.1 to 276.1    6 um apart, bit 0 nearest
+=================  =====  ======  ==================  ===============================
+
+Buses run from bit 0 upwards, from south to north. The input stream sits above the working-store column, next to the input
+unit, at about 0.4 um a pin. The output stream ends beside the south strip,
+at 0.17 um a pin, with M4 and M6 taking turns so that each layer has a pin
+every 0.34 um. M7 carries no pin.
+
+Layers and the M7 reservation
+-----------------------------
+
+The top routes M2 to M7. Over a tile only M7 is free, and M7 runs vertically,
+so no top bus crosses the array from west to east. The chip's NoC links
+cross the block on M7, and one M7 track in three stays empty of every shape
+over the whole die: signal and clock wires, pins, power vias and fill.
+
+- M7 tracks are 0.064 um apart from die x + 0.016 um. The reserved ones are
+  at die x + 0.016 + k x 0.192 um.
+- ``flow/buxton_pmb/tracks.tcl`` replaces the M7 track grid by the other two
+  tracks of each group of three, so the router and the pin placer never use
+  a reserved track.
+- A shape lies on a reserved track when it reaches into the 0.032 um width of
+  a wire centred there. A minimum-width shape on a free track keeps the
+  minimum spacing (0.032 um) to such a wire.
+- ``scripts/check_m7_tracks`` reads a database or a DEF and fails on any M7
+  shape on a reserved track, and on a reserved track left in the grid.
+
+Power grid
+----------
+
+The supply pins are on M9. M8 and M9 form the top's mesh, M7 holds only via
+landings, and the tiles bring their supply pins on M6.
+
+=====  ====================  =========  =========  ==================================
+Layer  Use                   Width      Pitch      Joined to
+=====  ====================  =========  =========  ==================================
+M1     rails, every row      0.018 um   0.54 um    M2
+M2     rails, every row      0.018 um   0.54 um    M5
+M5     straps over cells     0.12 um    5.4 um     M6, and the SRAMs' M4 pins
+M6     straps over cells     0.288 um   5.4 um     M9
+M8     mesh                  1.6 um     10.8 um    M9
+M9     mesh, supply pins     1.6 um     10.752 um  M8, M6 straps, tile M6 pins
+=====  ====================  =========  =========  ==================================
+
+Pitches are for one VDD and VSS pair. The M6 to M9 connection is a stacked
+via with a single column of cuts, and its M7 landing is one track wide. Each
+M9 strap is centred on a free M7 track: its offset follows from the core
+origin in ``pdn.tcl``, and the VDD to VSS step (5.376 um) and the pitch
+(10.752 um) are multiples of 0.192 um. Where a macro halo or a tile edge
+cuts a crossing short, pdngen centres the column off that track, and
+``flow/buxton_pmb/pdn_m7.tcl`` moves it by at most 64 nm to the nearest free
+track. The M8 straps lie midway between the M6 pairs, clear of the stacks'
+M8 pads, in a grid of their own because pdngen cannot repair the channels of
+parallel M6 and M8 straps in one grid. The cuts follow the kit's spacing:
+0.078 um pitch between M6 and M7, 0.114 um between M8 and M9.
+
+The top may drop 2.0% of the supply, and each tile 1.0% more. The block is
+fed from bumps on M9, one array for each rail with a pitch of 50 um, the two
+arrays offset by 25 um in both directions. Sign-off takes as sources the
+points on the rail's M9 straps under each 16 um bump pad, which
+``flow/buxton_pmb/bump_sources.tcl`` lists from a database. For the drop
+analysis each 256x256 SRAM adds 6 mW and each 64x256 SRAM 2.5 mW, and each
+tile its own run's power.
+
+What was checked
+----------------
+
+The trial (run 002) ran synthesis, floorplan, power grid and placement on
+the placed tile's views. ``scripts/check_m7_tracks`` passed on the floorplan
+and on the placed database. The drop, routing and the clock tree were not
+judged yet, and the top's scan chains are not stitched.

@@ -1,0 +1,75 @@
+export DESIGN_NAME = buxton_pmb
+export DESIGN_NICKNAME = buxton_pmb
+export PLATFORM = asap7
+
+# Paths count from the project root, where make runs.
+# SOURCES
+export VERILOG_FILES = $(filter-out rtl/pmb_tile%.sv,$(sort $(wildcard rtl/*.sv)))
+export SDC_FILE = constraints/buxton_pmb.func.sdc
+export PMB_FLOW_SDC = $(SDC_FILE)
+export PMB_SCAN_FREE = 1
+
+# HARDENED TILE AND MACROS
+PMB_TILE_VIEWS ?= build/pmb_tile/views
+export PMB_TILE_LEF ?= $(PMB_TILE_VIEWS)/pmb_tile.lef
+export PMB_TILE_SLOW_LIB ?= $(PMB_TILE_VIEWS)/pmb_tile_slow.lib
+export PMB_TILE_FAST_LIB ?= $(PMB_TILE_VIEWS)/pmb_tile_fast.lib
+PMB_SRAM_LEFS = $(PLATFORM_DIR)/lef/fakeram7_256x256.lef \
+                $(PLATFORM_DIR)/lef/fakeram7_64x256.lef
+PMB_SRAM_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x256.lib \
+                $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib
+export ADDITIONAL_LEFS = $(PMB_SRAM_LEFS) $(PMB_TILE_LEF)
+export ADDITIONAL_LIBS = $(PMB_SRAM_LIBS) $(PMB_TILE_SLOW_LIB)
+
+# CORNERS
+export CORNER = WC
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(PMB_SRAM_LIBS) $(PMB_TILE_SLOW_LIB)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(PMB_SRAM_LIBS) $(PMB_TILE_FAST_LIB)
+
+# SYNTHESIS
+# RVT comes first so that flops, tie cells and the clock tree are RVT.
+export ASAP7_USE_VT = RVT LVT SLVT
+export SYNTH_HDL_FRONTEND = slang
+export SYNTH_HIERARCHICAL ?= 0
+export SYNTH_ARGS = -noabc
+export ABC_AREA = 1
+export ADDER_MAP_FILE :=
+export ABC_CLOCK_PERIOD_IN_PS = 1000
+
+# FLOORPLAN
+# Until RTL freeze the core follows from the cell, SRAM and tile area at 52%
+# with width 1.5 times height. The outline is then written here as numbers.
+export CORE_UTILIZATION = 52
+export CORE_ASPECT_RATIO = 0.6667
+export CORE_MARGIN = 2.16
+# MAKE_TRACKS (tracks.tcl) and DONT_USE_CELLS come on make's command line in
+# rules.mk, since the platform's config overwrites both.
+export FOOTPRINT_TCL = flow/buxton_pmb/pins.tcl
+export MACRO_PLACEMENT_TCL = flow/buxton_pmb/macro_place.tcl
+export MACRO_PLACE_HALO = 2 2
+export MACRO_ROWS_HALO_X = 2
+export MACRO_ROWS_HALO_Y = 2
+export PDN_TCL = flow/buxton_pmb/pdn.tcl
+export POST_PDN_TCL = flow/buxton_pmb/pdn_m7.tcl
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# SCAN
+# The reset synchronizer stays out of the chains.
+export POST_FLOORPLAN_TCL = flow/common/scan_swap.tcl
+export PMB_SCAN_EXCLUDE = u_reset_sync.stage_1$$_DFF_P_ u_reset_sync.rst_sync_n$$_DFF_P_
+
+# PLACEMENT
+export PLACE_DENSITY = 0.60
+export POST_RESIZE_TCL = flow/buxton_pmb/place_repair.tcl
+
+# CLOCK TREE
+export PRE_CTS_TCL = flow/buxton_pmb/pre_cts.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = flow/buxton_pmb/post_cts.tcl
+export HOLD_SLACK_MARGIN = 10
+export SETUP_SLACK_MARGIN = 0
+
+# FINAL REPORT
+export SKIP_REPORT_METRICS = 1
