@@ -3,6 +3,16 @@ set db [ord::get_db]
 set enable_name [expr {[info exists ::env(PMB_SCAN_ENABLE)] ? $::env(PMB_SCAN_ENABLE) : "scan_en"}]
 set exclude [expr {[info exists ::env(PMB_SCAN_EXCLUDE)] ? $::env(PMB_SCAN_EXCLUDE) : {}}]
 
+# Exclusions are glob patterns, matched against each instance name.
+proc scan_excluded {name patterns} {
+  foreach pattern $patterns {
+    if {[string match $pattern $name]} {
+      return 1
+    }
+  }
+  return 0
+}
+
 set enable_net [$block findNet $enable_name]
 if {$enable_net eq "NULL"} {
   utl::error FLW 711 "scan swap: no net $enable_name"
@@ -18,7 +28,7 @@ foreach inst [$block getInsts] {
   set master_name [[$inst getMaster] getName]
   if {![regexp {^DFFHQNx([123])_ASAP7_75t_(R|L|SL)$} $master_name -> drive vt]} continue
   set name [$inst getName]
-  if {[lsearch -glob $exclude $name] >= 0} {
+  if {[scan_excluded $name $exclude]} {
     incr kept
     continue
   }
@@ -57,7 +67,7 @@ utl::info FLW 713 "scan swap: $swapped flops to SDFH, $kept left out"
 # No plain flop may remain outside the exclusions.
 foreach inst [$block getInsts] {
   set master_name [[$inst getMaster] getName]
-  if {[string match DFF* $master_name] && [lsearch -glob $exclude [$inst getName]] < 0} {
+  if {[string match DFF* $master_name] && ![scan_excluded [$inst getName] $exclude]} {
     utl::error FLW 714 "scan swap: [$inst getName] is still $master_name"
   }
 }

@@ -87,7 +87,7 @@ TILE_CLOCK_BUILT = $(if $(filter 2_% 3_%,$(TILE_ABSTRACT_SOURCE)),0,1)
 
 tile-abstract: tile-place
 	mkdir -p $(TILE_VIEWS)
-	for corner in slow fast; do \
+	for corner in slow typical fast; do \
 	  env TILE_DB=$(TILE_RESULTS)/$(TILE_ABSTRACT_SOURCE).odb TILE_SDC=constraints/pmb_tile.func.sdc \
 	    TILE_CORNER=$$corner TILE_CLOCK_BUILT=$(TILE_CLOCK_BUILT) TILE_VIEWS=$(TILE_VIEWS) \
 	    taskset -c $(TILE_CPUS) openroad -no_splash -threads $(THREADS) -exit flow/pmb_tile/abstract.tcl \
@@ -102,7 +102,7 @@ TILE_IMAGE ?= runs/pmb_tile_place.png
 
 tile-timing:
 	mkdir -p $(TILE_WORK)/timing
-	for corner in slow fast; do \
+	for corner in slow typical fast; do \
 	  env TILE_DB=$(TILE_RESULTS)/$(TILE_STAGE).odb TILE_SDC=constraints/pmb_tile.func.sdc TILE_CORNER=$$corner \
 	    TILE_CLOCK_BUILT=$(if $(filter 2_% 3_%,$(TILE_STAGE)),0,1) \
 	    TILE_REPORT=$(TILE_WORK)/timing/$(TILE_STAGE)_func_$$corner.rpt \

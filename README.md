@@ -1,0 +1,63 @@
+# Buxton-PMB
+
+Buxton-PMB builds arity-4 Merkle trees with the Poseidon permutation (width 5,
+x^5, 8 full and 60 partial rounds) over the BN254 scalar field. Leaves and
+configuration arrive on a 256-bit AXI4-Stream, and every internal node leaves
+on a second one with its level, position and tree number. All field products
+run through a word-serial Montgomery multiplier built as a chain of eight
+identical hardened tiles (`pmb_tile`), scheduled by eight permutation contexts
+in the top (`buxton_pmb`) with 11 SRAM macros. The block is hardened on ASAP7
+at 1.0 GHz with OpenROAD-flow-scripts and the project's own Tcl hooks.
+
+![placed top](runs/buxton_pmb_place.png)
+
+**Status: not signed off.** This is the trial netlist stage: the RTL, the
+benches and the flow through placement at both levels are in place, and the
+tile has been routed once. No level has a SIGNOFF PASS yet. RTL freeze has not
+been declared. Figures below come from the commit named in each row.
+
+## Targets
+
+| Target | Limit | Measured | Where |
+|---|---|---|---|
+| Clock, setup at SS (0.63 V, 100 C) | 1.0 GHz, WNS >= 0 | see runs/README.rst | |
+| Compression rate, sustained | <= 9,500 cycles | | top bench `workload` |
+| Product rate | 1 every 8 cycles | | tile bench `workload` |
+| Product latency, store read to write-back | <= 72 cycles | | `make latency` |
+| Vt mix per tile and for the block | RVT >= 35%, SLVT <= 35% | | `scripts/vt_mix.py` |
+| Static IR drop | 1.0% tile, 2.0% top | not run | |
+| Cells | about 24,000 a tile, 18,000 top | | synthesis |
+
+## Layout of the repository
+
+| Folder | Contents |
+|---|---|
+| `rtl/` | SystemVerilog, one module per file |
+| `tb/` | top bench, tile bench, latency bench, simulation models of the SRAM and ICG cells |
+| `model/` | reference model (Python, standard library), `python3 -m model selftest` |
+| `tests/` | generators and the generated cases in `tests/cases/` |
+| `constraints/` | SDC by level and mode |
+| `flow/` | ORFS configuration and hooks by level, common hooks |
+| `signoff/` | sign-off configurations, locked limits, open items (`signoff/pending`) |
+| `scripts/` | own checks (Vt mix, floorplan and scan targets, reserved M7 tracks) |
+| `doc/` | plan, interface, review, flow and verification notes |
+| `runs/` | run table, run records, layout pictures |
+
+## Tools
+
+The build needs the machine's installed tools: `signoff` (the project's
+sign-off), OpenROAD-flow-scripts in `$FLOW_HOME`, Yosys with read_slang,
+OpenROAD, Verilator, Python 3 and the ASAP7 kit in `$FLOW_HOME/platforms/asap7`.
+
+## Test command
+
+    make ci
+
+`make ci` runs the model's self-test, `signoff lock`, `signoff run --only
+lock,design,bench,coverage,mutants` on the tile and `--only lock,design,bench`
+on the top, the tile's flow through placement with its floorplan, scan and Vt
+checks, the tile's abstract and the top's synthesis, and `signoff run --early`
+on both levels. `.ci/run` calls it.
+
+Other targets: `make tile-final` (the tile to GDS), `make top-place`,
+`make latency`, `make lint`.
