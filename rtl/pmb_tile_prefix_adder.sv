@@ -25,21 +25,17 @@ module pmb_tile_prefix_adder
   assign half_sum = augend ^ addend;
 
   // PREFIX TREE
-  always_comb begin
-    carry_generate[0] = augend & addend;
-    carry_propagate[0] = half_sum;
-    for (int level = 0; level < LEVELS; level++) begin
-      for (int position = 0; position < WORD; position++) begin
-        if (position >= (1 << level)) begin
-          carry_generate[level+1][position] = carry_generate[level][position]
-                                            | (carry_propagate[level][position] & carry_generate[level][position-(1<<level)]);
-          carry_propagate[level+1][position] = carry_propagate[level][position] & carry_propagate[level][position-(1<<level)];
-        end else begin
-          carry_generate[level+1][position] = carry_generate[level][position];
-          carry_propagate[level+1][position] = carry_propagate[level][position];
-        end
-      end
-    end
+  // Positions below the span of a level have no partner and pass through,
+  // which the zeros shifted in and the low mask of ones give for free.
+  assign carry_generate[0] = augend & addend;
+  assign carry_propagate[0] = half_sum;
+
+  for (genvar level = 0; level < LEVELS; level++) begin : g_level
+    localparam int SPAN = 1 << level;
+    localparam logic [WORD-1:0] LOW_MASK = (WORD'(1) << SPAN) - 1;
+
+    assign carry_generate[level+1] = carry_generate[level] | (carry_propagate[level] & (carry_generate[level] << SPAN));
+    assign carry_propagate[level+1] = carry_propagate[level] & ((carry_propagate[level] << SPAN) | LOW_MASK);
   end
 
   // SUM
