@@ -39,7 +39,7 @@ tags, two trees in flight, first-beat flag) added R3-1 to R3-8.
      - serious
      - The A lane has its own valid, and the tile keeps the A word that
        arrives with ``up_first``. The A valid also opens the tile's clock gate.
-     - tile bench and top bench runs with gaps between products
+     - tile bench runs ``gaps`` and ``idle``
    * - DR-4
      - With operands near 2r the running sum needs s + 1 words, so back-to-back
        products need 9 cycles and 1,045 products take 9,405 cycles.
@@ -75,13 +75,13 @@ tags, two trees in flight, first-beat flag) added R3-1 to R3-8.
        slots after 256 trees.
      - minor
      - The root goes only to the output.
-     - top bench run ``small_trees``
+     - top bench run ``trees``
    * - DR-9
      - A leaf above 2r stays non-canonical after one subtraction.
      - minor
      - A leaf enters only as the A operand of its conversion product, which
        gives a value below 2r for any 256-bit A.
-     - top bench run ``big_leaves``
+     - top bench run ``trees`` (leaves r, 2r and 2^256 - 1)
    * - DR-10
      - A unit gated while idle gets no clock edge in reset, so its synchronous
        reset never acts.
@@ -106,7 +106,7 @@ tags, two trees in flight, first-beat flag) added R3-1 to R3-8.
      - serious
      - Leaves are held while a taken load converts, and dropped only while no
        load is pending.
-     - top bench run ``after_load``
+     - top bench runs ``status`` and ``workload`` (leaves right after a load)
    * - R2-2
      - Two trees in flight produce nodes with the same level and position, so
        their groups collide in the store and the output cannot tell them
@@ -114,7 +114,7 @@ tags, two trees in flight, first-beat flag) added R3-1 to R3-8.
      - serious
      - Trees are numbered. The number's low bit selects the slot half, at most
        two trees are in flight, and ``m_axis_tuser`` carries the number.
-     - top bench runs ``small_trees`` and ``random_trees``
+     - top bench runs ``trees`` and ``workload``
    * - R2-3
      - After a reset with the sender idle, the first packet (a load or a
        status request) is dropped through its own ``tlast`` and no node is
@@ -139,13 +139,13 @@ tags, two trees in flight, first-beat flag) added R3-1 to R3-8.
      - serious
      - A start window of 32 starts over the oldest running group, and
        oldest-first grants of multiplier slots, add/subtract slots and credits.
-     - top bench run with a throttled ``m_axis``, node-store assertion
+     - scheduler unit run with a starved context (doc/sched.rst), node-store assertion
    * - R3-2
      - A second load whose header arrives during the first one's conversion
        writes raw constants into the store while conversions write back.
      - serious
      - A load header is held while a conversion runs.
-     - top bench run with two loads back to back
+     - top bench runs ``reset`` and ``status`` (two loads back to back)
    * - R3-3
      - Status requests sent while ``m_axis`` is held off need more output
        entries than exist, and the spec promised to accept them at any time.
