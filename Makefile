@@ -3,12 +3,13 @@ export PDK_ROOT ?= /opt/pdk
 export TMPDIR := /tmp
 THREADS ?= 8
 
-.PHONY: all lint model latency ci ci-function ci-flow ci-early clean
+.PHONY: all lint model latency ci ci-function ci-flow ci-early handoff signoff clean
 
 all: tile-place
 
 include flow/pmb_tile/rules.mk
 include flow/buxton_pmb/rules.mk
+include flow/checks.mk
 
 # FUNCTION
 RTL_FILES := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
@@ -44,6 +45,34 @@ ci-flow: tile-place tile-check
 ci-early: tile-place tile-abstract top-synth
 	signoff run signoff/pmb_tile.toml --early $(TILE_RESULTS)/3_place.odb -j $(THREADS) --out $(SIGNOFF_OUT)/ci_tile_early
 	signoff run signoff/buxton_pmb.toml --early $(TOP_RESULTS)/1_2_yosys.v -j $(THREADS) --out $(SIGNOFF_OUT)/ci_top_early
+
+# HAND-OFF VIEWS
+# GDS, LEF, Liberty at SS and FF, netlist, SPEF and SDC of each level, from
+# its final database, gathered under build/handoff.
+HANDOFF := build/handoff
+
+handoff: tile-final top-final
+	$(MAKE) tile-abstract TILE_ABSTRACT_SOURCE=6_final
+	mkdir -p $(HANDOFF)/pmb_tile $(HANDOFF)/buxton_pmb
+	cp $(TILE_RESULTS)/6_final.gds $(TILE_RESULTS)/6_final.v $(TILE_RESULTS)/6_final.spef $(TILE_RESULTS)/6_final.sdc $(HANDOFF)/pmb_tile/
+	cp $(TILE_VIEWS)/pmb_tile.lef $(TILE_VIEWS)/pmb_tile_slow.lib $(TILE_VIEWS)/pmb_tile_fast.lib $(HANDOFF)/pmb_tile/
+	$(MAKE) top-views
+	cp $(TOP_RESULTS)/6_final.gds $(TOP_RESULTS)/6_final.v $(TOP_RESULTS)/6_final.spef $(TOP_RESULTS)/6_final.sdc $(HANDOFF)/buxton_pmb/
+	cp $(TOP_VIEWS)/buxton_pmb.lef $(TOP_VIEWS)/buxton_pmb_slow.lib $(TOP_VIEWS)/buxton_pmb_fast.lib $(HANDOFF)/buxton_pmb/
+
+# SIGN-OFF
+# Every level from its sources to GDS, the sign-off command on each, then the
+# project's own checks. The tile goes first, because the top's levels check
+# reads the tile's run.
+signoff: handoff
+	signoff run signoff/pmb_tile.toml -j $(THREADS) --out $(SIGNOFF_OUT)/pmb_tile
+	signoff run signoff/buxton_pmb.toml -j $(THREADS) --out $(SIGNOFF_OUT)/buxton_pmb
+	python3 scripts/vt_mix.py $(TILE_RESULTS)/6_final.odb
+	python3 scripts/check_floorplan.py flow/pmb_tile/config.mk $(TILE_RESULTS)/6_final.odb
+	scripts/check_m7_tracks $(TOP_RESULTS)/6_final.odb
+	$(MAKE) latency
+	$(MAKE) scan-shift-tile
+	$(MAKE) fourstate
 
 clean:
 	rm -rf build/pmb_tile build/buxton_pmb build/signoff build/latency_tb

@@ -281,3 +281,91 @@ Not covered
 - how soon a held beat is acted on once its hold has cleared, beyond the
   watchdog
 - scan, which has its own shift simulation
+
+Own checks
+----------
+
+Two checks run outside sign-off: a four-state reset simulation
+(``make fourstate``) and a scan shift of the tile's final netlist
+(``make scan-shift-tile``). Both print PASS and FAIL lines and exit non-zero
+on any failure.
+
+Four-state reset
+~~~~~~~~~~~~~~~~
+
+``scripts/fourstate.py`` runs the benches ``tb/check_reset_tile.sv`` and
+``tb/check_reset_top.sv`` in Icarus Verilog. Every flop starts unknown,
+``rst_n`` is held low for 8 cycles with the clock running and then released,
+and input data is unknown while the valid inputs are low. From the last cycle
+of reset until 64 cycles after release, the outputs below must be 0 or 1 in
+every cycle. The top bench offers one status request as ``rst_n`` rises, and
+its reply must be the only output beat, with ``m_axis_tuser`` 1.
+
+======  ==================================================================
+Design  Outputs that must be known
+======  ==================================================================
+tile    ``dn_valid``, ``dn_first``, ``dn_a_valid``, ``scan_out``, and the
+        lane data while its valid is high
+top     ``s_axis_tready``, ``m_axis_tvalid``, ``m_axis_tlast``,
+        ``m_axis_tuser``, ``scan_out``, and ``m_axis_tdata`` while
+        ``m_axis_tvalid`` is high
+======  ==================================================================
+
+Icarus 13.0 cannot compile the top. It rejects the named assignment patterns
+of ``op_t`` and ``position_t`` in ``pmb_sched_pkg.sv`` and ``pmb_sched.sv``,
+and the check fails on this. We also elaborate the top with yosys-slang
+(``read_slang``, ``proc``) and simulate what yosys writes out. That netlist
+keeps the RTL's assertions as immediate ones, and a failed assertion fails the
+check. Its muxes pass an unknown select on where an RTL ``if`` would take its
+else branch, so it is the more pessimistic of the two.
+
+===================  ======  ==============================================
+Run                  Result  Notes
+===================  ======  ==============================================
+tile, RTL            pass    outputs known from cycle 2
+top, RTL             fail    Icarus cannot compile the design
+top, elaborated      pass    ``s_axis_tready`` and ``m_axis_tvalid`` known
+                             from cycle 3, ``m_axis_tuser`` from cycle 6,
+                             request taken at edge 13, reply in cycle 17
+===================  ======  ==============================================
+
+We removed one reset in a copy of the RTL to see each bench fail. Without the
+reset of ``forward_valid`` in ``pmb_tile``, ``dn_a_valid`` is unknown in
+cycles 8 to 12. Without the reset of ``m_axis_tvalid`` in ``pmb_stream_out``,
+``m_axis_tvalid`` and ``m_axis_tuser`` stay unknown and no reply leaves.
+
+Scan shift
+~~~~~~~~~~
+
+``scripts/scan_shift.py`` takes a netlist and its number of chains. It traces
+each chain back from ``scan_out[k]`` through QN and SI, and through buffers
+and inverters, to ``scan_in[k]``. It then shifts a random pattern of twice the
+longest chain plus 64 bits into every chain with ``scan_en`` high and a 10 ns
+clock, and finds each delay and polarity at which the pattern leaves
+``scan_out[k]``. A chain passes when that is exactly its traced length and
+polarity (every QN inverts). The traced lengths must add up to the flop count,
+less the flops given with ``--exclude``.
+
+The cell models are written at run time from the Liberty functions of the
+cells in the netlist, and the clock gate uses ``tb/models``. By default only
+the cells that drive an SI, SE or clock pin, a clock gate or ``scan_out`` are
+simulated, so a flop whose SE is not high loads an unknown value. ``--full``
+simulates every cell. ``rst_n`` is held high so that reset cannot open the
+tile's clock gate.
+
+=====  =====  ============  ===========
+Chain  Flops  Polarity      Out after
+=====  =====  ============  ===========
+0      776    not inverted  776 cycles
+1      777    inverted      777 cycles
+=====  =====  ============  ===========
+
+The 1,553 flops of the final tile are all on a chain. We checked three broken
+copies of the netlist. An SI moved one flop ahead drops that flop from chain
+0, so the lengths add up to 1,552. An SI connected to the flop's own D net
+stops the trace at an XOR2, and the pattern never comes out. An SE tied low
+leaves ``scan_out[0]`` unknown. Each run fails.
+
+Neither check covers timing, since both simulations have zero delay. The
+reset benches start from power-up only and send no lane beats to the tile. The
+top has no scan chains yet, so its shift is not run.
