@@ -34,6 +34,10 @@ Arithmetic
 - Because 4r < R, operands in [0, 2r) give products in [0, 2r) with no final
   subtraction. The add/subtract unit keeps its results in [0, 2r) too. A value
   is made canonical only on its way to the output and the node banks.
+- The word width W was set at the trial synthesis. At 32 bits the tile came to
+  22,051 cells (run 001), near the estimate of 24,000. A wider word of up to
+  36 bits keeps eight tiles and only adds area, and 28 to 31 bits need nine or
+  ten tiles with a shorter tile latency (DR-2). We kept W = 32.
 - The quotient digit is q = (t0 + a_i*b0) * n' mod 2^32 with
   n' = -r^-1 mod 2^32 = 0xefffffff.
 - A leaf or a loaded constant enters only as the A operand of its conversion

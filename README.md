@@ -11,22 +11,33 @@ at 1.0 GHz with OpenROAD-flow-scripts and the project's own Tcl hooks.
 
 ![placed top](runs/buxton_pmb_place.png)
 
-**Status: not signed off.** This is the trial netlist stage: the RTL, the
-benches and the flow through placement at both levels are in place, and the
-tile has been routed once. No level has a SIGNOFF PASS yet. RTL freeze has not
-been declared. Figures below come from the commit named in each row.
+**Status: not signed off.** The tile `pmb_tile` signs off: `signoff run
+signoff/pmb_tile.toml` gave SIGNOFF PASS (28 checks passed, 6 not applicable)
+on commit 19eaecc. The top `buxton_pmb` has its RTL, its bench and a placed
+layout, and is not yet routed or signed off, so the block as a whole is not
+signed off. RTL freeze has not been declared. Open items stand in
+`signoff/pending`.
 
 ## Targets
 
-| Target | Limit | Measured | Where |
-|---|---|---|---|
-| Clock, setup at SS (0.63 V, 100 C) | 1.0 GHz, WNS >= 0 | see runs/README.rst | |
-| Compression rate, sustained | <= 9,500 cycles | | top bench `workload` |
-| Product rate | 1 every 8 cycles | | tile bench `workload` |
-| Product latency, store read to write-back | <= 72 cycles | | `make latency` |
-| Vt mix per tile and for the block | RVT >= 35%, SLVT <= 35% | | `scripts/vt_mix.py` |
-| Static IR drop | 1.0% tile, 2.0% top | not run | |
-| Cells | about 24,000 a tile, 18,000 top | | synthesis |
+Figures name the run that made them. Those of the top rest on the SRAMs'
+typical-only models and on the tile's abstract, so they are estimates.
+
+| Target | Limit | Tile | Top | Run |
+|---|---|---|---|---|
+| Setup at SS 0.63 V 100 C, 1.0 GHz | WNS >= 0 | +17.9 ps routed | +6.7 ps placed | tile: signoff at 19eaecc; top: run 002 |
+| Hold at SS and FF | >= 0 | +3.7 ps (FF) | not repaired yet | tile: signoff at 19eaecc |
+| Product rate | 1 every 8 cycles | 8 cycles | | tile bench `workload` |
+| Compression rate, sustained | <= 9,500 cycles | | 8,204 cycles | top bench `workload` at 86ee426 |
+| Product latency, store read to write-back | <= 72 cycles | | 60 cycles | `make latency` |
+| Vt mix, RVT / SLVT | >= 35% / <= 35% | 76.7% / 0.3% | not measured | `scripts/vt_mix.py` on the final tile |
+| Static IR drop | 1.0% tile, 2.0% top | 0.50% | not run | tile: signoff at 19eaecc |
+| Utilization at start | 60% tile, 52% top | 59.9% | 53.0% | runs 001, 002 |
+| Cells | about 24,000 a tile, 18,000 top | 23,762 | 39,822 | synthesis |
+
+The top's own logic is over its estimate: the node store's presence bits, the
+output FIFO and the add unit's two 260-bit candidates take most of it (see
+`doc/units.rst` and `doc/sched.rst`).
 
 ## Layout of the repository
 
