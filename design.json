@@ -52,6 +52,7 @@
       "+test=trees +seed=1",
       "+test=trees +seed=2",
       "+test=errors",
+      "+test=carry",
       "+test=workload"
     ]
   },

@@ -4,7 +4,8 @@ Buxton-PMB verification
 The top-level testbench ``pmb_tb`` (``tb/pmb_tb.sv``) drives ``buxton_pmb``
 through its two streams and its reset only, and checks every output beat
 against values that the reference model in ``model/`` predicts. We wrote it
-from the interface specification alone. Each run reads a list of commands and
+from the interface specification, and only the leaves of the ``carry`` run
+follow the RTL (see Adder carry chains). Each run reads a list of commands and
 its expected results from ``tests/cases/``, which ``tests/gen_cases.py``
 writes. The bench uses no DPI, no hierarchical reference into the design and
 writes no file.
@@ -32,7 +33,8 @@ idle          leave ``s_axis_tvalid`` low for a number of cycles
 ready         set the ``m_axis_tready`` pattern (share high, longest run,
               a stretch held low)
 gaps          set random idle cycles between input beats
-figure        name the node beats that bound the throughput window
+figure        name the node beats that bound the throughput window and
+              the highest figure allowed
 limit         set the cycle limit of the run (the watchdog)
 ============  ===============================================================
 
@@ -58,7 +60,8 @@ File                           Contents
 =============================  ===============================================
 ``constants_standard.hex``     the 690 circomlib constants in load order
 ``constants_random.hex``       690 random values, about a tenth at or above r,
-                               with 0, r - 1, r, 2r + 3, 3r and 2^256 - 1
+                               with 0, r - 1, r, 2r + 3, 3r and 2^256 - 1,
+                               and C[1] to C[4] chosen for the carry chains
 ``NAME_stimulus.hex``          commands, one 320-bit word each
 ``NAME_expect.hex``            every tree (reset epoch, number, depth, node
                                values, whether a later beat waited for its
@@ -126,6 +129,8 @@ sampled fields      ``trees_done`` between the roots taken before the request
                     request and those started up to 16 cycles after the later
                     of the request and the beat behind it
 held beats          see Held beats
+throughput          the workload's figure at most the target of 9,500
+                    cycles per compression (see Throughput)
 reset               ``s_axis_tready`` and ``m_axis_tvalid`` low from the fourth
                     cycle after ``rst_n`` falls to the second cycle after it
                     rises, ``s_axis_tready`` high within four cycles after it
@@ -162,12 +167,14 @@ Run                                   Contents                                  
                                       ``tuser[0]`` clear or reserved bits set, a
                                       second tree, and a load of the random set
                                       right after it that waits for both roots
-``+test=backpressure +seed=1``        seven status requests into an empty output   76,719
+``+test=backpressure +seed=1``        seven status requests into an empty output   77,247
                                       held for 400 cycles, a depth-2 tree and 14
                                       requests into an output held for 40,000
                                       cycles, then random stalls of up to 400
-                                      cycles, and a depth change behind the tree
-``+test=reset``                       resets mid-load, mid-conversion, with        53,501
+                                      cycles, a depth change behind the tree,
+                                      and four partial drains (see Output
+                                      entries)
+``+test=reset``                       resets mid-load, mid-conversion, with        53,503
                                       replies waiting in the output, and
                                       mid-packet in a tree with a compression
                                       running, each 8 cycles long and followed by
@@ -195,13 +202,63 @@ Run                                   Contents                                  
                                       long and header-only loads, loads cut by a
                                       status request, a leaf packet and a depth
                                       header, leaves after a rejected load
+``+test=carry``                       the random set and a depth-2 tree whose 16   76,558
+                                      leaves drive carry chains through the adder
+                                      (see Adder carry chains)
 ``+test=workload``                    two depth-3 trees back to back, every beat   173,814
                                       taken at once, stops at node beat 18
 ====================================  ===========================================  =========
 
-Depth-1 trees are checked in most runs, a whole depth-2 tree in
-``backpressure``, and the first 19 nodes of the depth-3 trees in
+Depth-1 trees are checked in most runs, whole depth-2 trees in
+``backpressure`` and ``carry``, and the first 19 nodes of the depth-3 trees in
 ``workload``.
+
+Output entries
+--------------
+
+At the end of ``backpressure`` we stop ``m_axis``, send three status
+requests, let exactly one reply leave (``m_axis_tready`` high for one cycle),
+and then send a depth packet with D = 0 and a fourth request. The fourth reply
+is written while two replies still wait, one of them on the port, and it
+counts one more dropped packet. A write that lands on a waiting entry
+therefore shows as a reply with the wrong counters. A fifth request follows
+while the output drains. Each pass writes five replies into the four output
+entries, so the four passes start in each entry once.
+
+Adder carry chains
+------------------
+
+The add/subtract unit forms both candidates of a modular addition, x = a + b
+and y = a + b - 2r, in four chunks of 65 bits. Each chunk is added without a
+carry in, and the chunk carries are resolved in the next stage, where a chunk
+is incremented through a prefix AND of its own bits. A fault in that AND
+changes a sum only when a carry enters a chunk whose low bits are all ones,
+which random values almost never give.
+
+The first additions of a compression add the Montgomery form of child k to
+that of C[k + 1], and both are exact outputs of the multiplier chain. The
+generator picks a leaf or a constant through its Montgomery form v, taking the
+one value among v * R^-1 mod r plus multiples of r (R = 2^256) whose form is
+exactly v. C[1] to C[4] of the random set have forms between 1.02r and 1.03r,
+so a sum with a child can fall on either side of 2r and either candidate can
+be the result. The ``carry`` run sends one depth-2 tree of 16 leaves, and each
+leaf runs one chain with the constant of its position:
+
+=========  =====  ================================
+Candidate  Chunk  Ones that the carry runs through
+=========  =====  ================================
+x          1      1, 12, 65
+x          2      30, 47, 65
+x          3      40, 59
+y          1      33, 65
+y          2      3, 30, 64, 65
+y          3      40, 50
+=========  =====  ================================
+
+A run of 65 ones carries on into the next chunk. The generator checks every
+leaf against its own model of the chunks before it writes the run, and the
+bench checks the chains only through the node values. The leaves fit this
+adder, so a new adder needs new chains.
 
 Throughput
 ----------
@@ -217,7 +274,8 @@ The run prints::
     FIGURE window_start_ns 42550
     FIGURE window_end_ns 173814
 
-The two times bound the window, for power. On the present RTL the oldest
+The two times bound the window, for power. The run fails when the figure is
+above the target of 9,500 cycles. On the present RTL the oldest
 context is served first and compressions finish one at a time, about 8,200
 cycles apart. Windows of 16 compressions that start at node beats 1 to 11 give
 8,183 to 8,269 cycles. With three depth-3 trees back to back the mean over
@@ -229,7 +287,7 @@ window.
 Results
 -------
 
-At commit 86ee426 every run passes through sign-off's bench check
+On the present RTL every run passes through sign-off's bench check
 (``signoff run signoff/buxton_pmb.toml --only lock,design,bench``), and the
 workload gives ``bench_cycles_per_compression`` 8,204.
 
@@ -248,26 +306,82 @@ then keeps ``s_axis_tready`` low until a reply leaves. The interface states
 that replies fill at most three of the four output entries. The bench checks
 that the fifth and later requests wait, and does not check the fourth.
 
+Mutation testing
+----------------
+
+Sign-off draws 30 mutants over all modules and 20 in control logic, and the
+bench must catch 26 and 14 of them. The draw follows each expression's own
+text, so it did not move when the runs changed.
+
+=================================  ========  ========
+Bench                              All       Control
+=================================  ========  ========
+seven runs                         25 of 30  18 of 20
+with ``carry`` and the drains      26 of 30  19 of 20
+=================================  ========  ========
+
+The ``carry`` run catches mutant 9 (``x_chunk_q[159]`` inverted in the prefix
+AND of chunk 2, which needs a carry into chunk 2 over 30 ones). The partial
+drains catch mutant 108 (the write enable of output entry 2 stuck on, which
+overwrites a waiting reply with the next one). Sign-off proved one control
+mutant (105, in ``add_read_next``) equivalent and drew another in its place.
+
+Five survivors are left, and we found no port-level test for any of them:
+
+- 6, a presence bit of node slot 10 stuck at 0 in the slot-full AND
+  (``pmb_node_store.sv:243``). Slot 10 is a leaf slot, and leaf groups are
+  counted, not looked up. The slot-full bit is read only for node write-backs,
+  which are at levels 1 to 7, so no input reaches it.
+- 7, bit 1 of the head's word counter inverted (``pmb_mul_head.sv:32``). The
+  counter then reads 2, 1, 0, 3, 6, 5, 4 and 7, so the head still sends eight
+  words. The mutant is equivalent.
+- 15, the first bit of the tail's valid line stuck at 1
+  (``pmb_mul_tail.sv:25``). The product register then shifts in every cycle
+  and ``product_valid`` pulses when no product is due, but only an assertion
+  reads ``product_valid``. The scheduler writes each product back in the cycle
+  after its last word, before the extra shift reaches it, so the values stay
+  right.
+- 21, bit 4 of the start counter stuck at 1 (``pmb_sched.sv:318``). The
+  counter then skips 16 values each time its low four bits wrap, which adds
+  16 to the age of a group that spans the skip. The window closes at an age
+  of 32, so a group would have to stay busy over 16 starts. Groups finish in
+  the order they start and at most eight are busy, so ages stay at 8 or
+  below. A monitor bound to the scheduler in a separate simulation saw at
+  most 8 in every run, in four depth-3 trees back to back and in three
+  depth-3 and three depth-2 trees with ``m_axis_tready`` high a tenth of the
+  time. Coverage also shows that the window never closes on the present RTL
+  (``pmb_sched.sv:329`` and 330 are never reached).
+- 102, context 1 never seen as idle (``pmb_sched.sv:295``). The block then
+  runs seven contexts, and seven already keep the multiplier chain busy in
+  every product frame. In the workload the node beats leave in the same cycles
+  in another order, and four depth-3 trees back to back give the same 8,198
+  cycles per compression over node beats 2 to 60 and end 344 cycles sooner.
+  The interface leaves the node order free and sets no latency, so only the
+  throughput target could show this mutant, and it does not move.
+
 Run time
 --------
 
 ================  =========  ==================
 Run               Cycles     Processor time (s)
 ================  =========  ==================
-status            45,584     0.66
-backpressure      76,719     0.89
-reset             53,501     0.78
-trees, seed 1     62,750     0.71
-trees, seed 2     62,686     0.84
-errors            10,845     0.13
-workload          173,814    2.62
-total             485,579    6.6
+status            45,584     0.47
+backpressure      77,247     0.80
+reset             53,503     0.53
+trees, seed 1     62,750     0.66
+trees, seed 2     62,686     0.66
+errors            10,845     0.11
+carry             76,558     0.79
+workload          173,814    1.94
+total             562,987    6.0
 ================  =========  ==================
 
-The times are from sign-off's Verilator 5.046 build on one thread, about
-70,000 cycles per second, and the bench check takes 27 s with its build. The
-tile RTL before its speed-up ran at about 4,400 cycles per second, and the
-same runs took 113 s.
+The times are the least of three passes of sign-off's Verilator 5.046 build
+on one thread, run one after another, about 90,000 cycles per second. They
+move with the load of the shared machine, and sign-off's own bench check gave
+9.0 s for the same runs while the coverage build ran beside it. The tile RTL
+before its speed-up ran at about 4,400 cycles per second, and the seven runs
+before ``carry`` took 113 s.
 
 Not covered
 -----------
@@ -281,6 +395,7 @@ Not covered
 - how soon a held beat is acted on once its hold has cleared, beyond the
   watchdog
 - scan, which has its own shift simulation
+- mutants 6, 7, 15, 21 and 102 of the sign-off draw (see Mutation testing)
 
 Own checks
 ----------

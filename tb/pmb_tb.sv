@@ -147,6 +147,7 @@ module pmb_tb;
   bit           figure_on = 1'b0;
   int           figure_first = 0;
   int           figure_last = 0;
+  int           figure_limit = 0;
   longint       node_times [NODE_SIZE];
   realtime      node_stamps [NODE_SIZE];
 
@@ -610,6 +611,7 @@ module pmb_tb;
           figure_on = 1'b1;
           figure_first = int'(data[31:0]);
           figure_last = int'(data[63:32]);
+          figure_limit = int'(data[95:64]);
         end
 
         COMMAND_LIMIT:
@@ -769,6 +771,8 @@ module pmb_tb;
         $display("FIGURE cycles_per_compression %0d", figure);
         $display("FIGURE window_start_ns %0d", int'(node_stamps[figure_first]));
         $display("FIGURE window_end_ns %0d", int'(node_stamps[figure_last]));
+        if (figure > figure_limit)
+          fail($sformatf("%0d cycles per compression, above the target of %0d", figure, figure_limit));
       end
     end
 

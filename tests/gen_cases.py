@@ -7,7 +7,7 @@ from pathlib import Path
 ROOT = Path(__file__).resolve().parent.parent
 sys.path.insert(0, str(ROOT))
 
-from model import poseidon, stream                      # noqa: E402
+from model import field, poseidon, stream               # noqa: E402
 from model.field import MODULUS                         # noqa: E402
 
 CASES = ROOT / "tests" / "cases"
@@ -36,6 +36,21 @@ OUTPUT_ENTRIES = 4
 # Load bodies whose later beats carry other flags: bit 0 clear, reserved bits set.
 MIXED_BODY = ((0, 230, 0x01), (230, 460, 0xFC), (460, 690, 0xFD))
 
+THROUGHPUT_TARGET = 9500                                # cycles per compression, at most
+
+# The adder forms x = a + b and y = a + b - 2r in four 65-bit chunks, adds
+# each chunk without carry in and resolves the chunk carries after. A chain
+# is (candidate, chunk that the carry enters, ones that it runs through).
+CHUNK = 65
+CARRY_CHAINS = (
+    ("x", 1, 65), ("x", 2, 30), ("x", 2, 65), ("x", 3, 40),
+    ("y", 1, 65), ("y", 2, 30), ("y", 2, 65), ("y", 3, 40),
+    ("x", 1, 12), ("x", 2, 47), ("x", 3, 59), ("x", 1, 1),
+    ("y", 1, 33), ("y", 2, 3), ("y", 3, 50), ("y", 2, 64),
+)
+MINUS_TWO_R = -2 * MODULUS % (1 << 4 * CHUNK)
+R_INVERSE = pow(1 << 256, -1, MODULUS)
+
 
 def standard_set():
     return poseidon.sparse_constants().flatten()
@@ -52,6 +67,14 @@ def random_set():
     values[131] = 0
     values[200] = MODULUS - 1
     values[689] = 3 * MODULUS
+
+    # C[1] to C[4] with Montgomery forms just above r, so that the sum with a
+    # child can fall on either side of 2r
+    rng = random.Random(0x5EED0002)
+    for k in range(1, 5):
+        values[k] = None
+        while values[k] is None:
+            values[k] = raw_value(rng.randrange(MODULUS + MODULUS // 50, MODULUS + MODULUS // 33))
     return values
 
 
@@ -59,6 +82,78 @@ def random_value(rng, above=0.1):
     if rng.random() < above:
         return rng.randrange(MODULUS, 1 << 256)
     return rng.randrange(MODULUS)
+
+
+# CARRY CHAINS
+# The first additions of a compression add the Montgomery form of child k to
+# that of C[k + 1]. Both are exact chain outputs, so a value is chosen through
+# its Montgomery form.
+
+def montgomery_form(value):
+    return field.to_mont(value, 32)
+
+
+def raw_value(form):
+    """A 256-bit value whose Montgomery form is exactly form, or None."""
+    for raw in range(form * R_INVERSE % MODULUS, 1 << 256, MODULUS):
+        if montgomery_form(raw) == form:
+            return raw
+    return None
+
+
+def chunk_carries(a, b):
+    """Per candidate and chunk, the carry in and the ones at the bottom of the chunk sum."""
+    mask = (1 << CHUNK) - 1
+    save_sum = a ^ b ^ MINUS_TWO_R
+    save_carry = ((a & b) | (a & MINUS_TWO_R) | (b & MINUS_TWO_R)) << 1
+    result = {}
+    for candidate, left, right in (("x", a, b), ("y", save_sum, save_carry)):
+        carry = 0
+        result[candidate] = []
+        for chunk in range(4):
+            left_chunk = left >> CHUNK * chunk & mask
+            right_chunk = right >> CHUNK * chunk & mask
+            total = left_chunk + right_chunk
+            ones = 0
+            while ones < CHUNK and total >> ones & 1:
+                ones += 1
+            result[candidate].append((carry, ones))
+            carry = total >> CHUNK | (left_chunk ^ right_chunk == mask and carry)
+    return result
+
+
+def carry_leaf(rng, constant, candidate, chunk, ones):
+    """A leaf whose first addition with the constant runs the given carry chain."""
+    b = montgomery_form(constant)
+    base = CHUNK * chunk
+    chunk_mask = (1 << CHUNK) - 1
+    for _ in range(10_000):
+        if candidate == "x":
+            a = rng.randrange(MODULUS // 16, 2 * MODULUS - b)
+            below = b % (1 << base)
+            a = a >> base << base | (1 << base) - below + rng.randrange(below)
+
+            # A sum below 2r leaves only 60 bits in the top chunk.
+            width = CHUNK if chunk < 3 else 59
+            pattern = rng.getrandbits(width) >> ones + 1 << ones + 1 | (1 << ones) - 1
+            a = a & ~(chunk_mask << base) | ((pattern - (b >> base)) & chunk_mask) << base
+        else:
+            # The top bit of the chunk below is set to push a carry out, and
+            # the saved sum and carry bits are complements up the chunk, so
+            # their sum is all ones there.
+            a = rng.randrange(2 * MODULUS - b, MODULUS + MODULUS // 32)
+            for j in range(base - 1, base + min(ones + 1, CHUNK)):
+                save_carry = (a >> j - 1 & 1) + (b >> j - 1 & 1) + (MINUS_TWO_R >> j - 1 & 1) >= 2
+                want = 1 if j == base - 1 else int(save_carry) ^ (j < base + ones)
+                a = a & ~(1 << j) | (want ^ (b >> j & 1) ^ (MINUS_TWO_R >> j & 1)) << j
+        if not 0 <= a < 2 * MODULUS or (a + b >= 2 * MODULUS) != (candidate == "y"):
+            continue
+        if chunk_carries(a, b)[candidate][chunk] != (1, ones):
+            continue
+        raw = raw_value(a)
+        if raw is not None:
+            return raw
+    raise SystemExit(f"no leaf found for the carry chain {candidate} {chunk} {ones}")
 
 
 @dataclass
@@ -234,8 +329,8 @@ class Run:
     def gaps(self, percent, longest=1):
         self.command(GAPS, percent | longest << 8)
 
-    def figure(self, first, last):
-        self.command(FIGURE, first | last << 32)
+    def figure(self, first, last, limit):
+        self.command(FIGURE, first | last << 32 | limit << 64)
 
     # OUTPUT
 
@@ -356,6 +451,25 @@ def backpressure():
     # a depth change waits for the root and leaves the tree at depth 2
     run.depth(1)
     run.status()
+    run.wait()
+
+    # One reply leaves an output that holds three, and a reply with other
+    # counters goes in behind the two that wait. Each pass adds one more
+    # reply, so the passes start in each of the four output entries.
+    for _ in range(OUTPUT_ENTRIES):
+        run.ready(0)
+        for _ in range(3):
+            run.status()
+        run.idle(50)
+        run.ready(100)
+        run.idle(1)
+        run.ready(0)
+        run.depth(0)
+        run.status()
+        run.idle(50)
+        run.ready(100)
+        run.status()
+        run.wait()
     return run
 
 
@@ -500,6 +614,20 @@ def errors():
     return run
 
 
+def carry():
+    run = Run("carry", 150_000)
+    rng = random.Random(10)
+    run.ready(100)
+    run.load(RANDOM)
+    run.depth(2)
+
+    # one chain per leaf, against the constant of the leaf's position
+    constants = run.sets[RANDOM][1:5]
+    run.leaves([carry_leaf(rng, constants[k % 4], *chain) for k, chain in enumerate(CARRY_CHAINS)])
+    run.status()
+    return run
+
+
 def workload():
     run = Run("workload", 260_000)
     rng = random.Random(9)
@@ -510,7 +638,7 @@ def workload():
     # Every context has a group from the first leaves on, and groups are
     # still waiting when node beat 18 leaves, so eight compressions are in
     # flight through the window. The run stops when it closes.
-    run.figure(2, 18)
+    run.figure(2, 18, THROUGHPUT_TARGET)
     run.tree(rng, 3)
     run.tree(rng, 3)
     run.wait(trees=0, node_beats=19)
@@ -526,7 +654,7 @@ def main():
             for value in values_list:
                 out.write(f"{value:064x}\n")
 
-    for build in (status_run, backpressure, reset_run, trees, errors, workload):
+    for build in (status_run, backpressure, reset_run, trees, errors, carry, workload):
         run = build()
         run.write()
         print(f"{run.name}: {len(run.lines)} commands, {run.tree_count} trees, {run.status_count} replies")
