@@ -37,7 +37,7 @@ ci: ci-function ci-flow ci-early
 ci-function: model
 	signoff lock
 	signoff run signoff/pmb_tile.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(SIGNOFF_OUT)/ci_tile_function
-	signoff run signoff/buxton_pmb.toml --only lock,design,bench -j $(THREADS) --out $(SIGNOFF_OUT)/ci_top_function
+	signoff run signoff/buxton_pmb.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(SIGNOFF_OUT)/ci_top_function
 
 ci-flow: tile-place tile-check
 	python3 scripts/vt_mix.py $(TILE_RESULTS)/3_place.odb

@@ -65,8 +65,7 @@ OpenROAD, Verilator, Python 3 and the ASAP7 kit in `$FLOW_HOME/platforms/asap7`.
     make ci
 
 `make ci` runs the model's self-test, `signoff lock`, `signoff run --only
-lock,design,bench,coverage,mutants` on the tile and `--only lock,design,bench`
-on the top, the tile's flow through placement with its floorplan, scan and Vt
+lock,design,bench,coverage,mutants` on both levels, the tile's flow through placement with its floorplan, scan and Vt
 checks, the tile's abstract and the top's synthesis, and `signoff run --early`
 on both levels. `.ci/run` calls it.
 
