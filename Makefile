@@ -68,6 +68,7 @@ signoff: handoff
 	signoff run signoff/pmb_tile.toml -j $(THREADS) --out $(SIGNOFF_OUT)/pmb_tile
 	signoff run signoff/buxton_pmb.toml -j $(THREADS) --out $(SIGNOFF_OUT)/buxton_pmb
 	python3 scripts/vt_mix.py $(TILE_RESULTS)/6_final.odb
+	python3 scripts/vt_mix.py $(TOP_RESULTS)/6_final.odb $(TILE_RESULTS)/6_final.odb@8
 	python3 scripts/check_floorplan.py flow/pmb_tile/config.mk $(TILE_RESULTS)/6_final.odb
 	scripts/check_m7_tracks $(TOP_RESULTS)/6_final.odb
 	$(MAKE) latency

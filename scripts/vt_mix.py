@@ -8,7 +8,7 @@ import sys
 
 RVT_MIN_PCT = 35.0
 SLVT_MAX_PCT = 35.0
-NOT_LOGIC = re.compile(r"^(FILLER|FILLERxp5|TAPCELL|DECAP)")
+NOT_LOGIC = re.compile(r"^(FILLER|FILLERxp5|TAPCELL|DECAP|fakeram|pmb_tile$)")
 FLAVOUR = re.compile(r"_ASAP7_75t_(R|L|SL)$")
 NAMES = {"R": "RVT", "L": "LVT", "SL": "SLVT"}
 
@@ -38,36 +38,44 @@ def masters_from_odb(path):
     return [inst.getMaster().getName() for inst in block.getInsts()]
 
 
+def masters_of(path):
+    if path.endswith(".odb"):
+        return masters_from_odb(path)
+    return list(masters_from_netlist(path))
+
+
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("design")
+    parser.add_argument("design", nargs="+", help="netlist or odb, with @N for N instances (an assembled block)")
     parser.add_argument("--report")
     parser.add_argument("--list-masters", action="store_true", help=argparse.SUPPRESS)
     args = parser.parse_args()
 
-    if not os.path.exists(args.design):
-        print(f"vt_mix: FAIL {args.design} does not exist")
-        return 2
+    parts = []
+    for item in args.design:
+        path, _, copies = item.partition("@")
+        if not os.path.exists(path):
+            print(f"vt_mix: FAIL {path} does not exist")
+            return 2
+        parts.append((path, int(copies) if copies else 1))
 
     if args.list_masters:
-        for name in masters_from_odb(args.design):
+        for name in masters_from_odb(parts[0][0]):
             print("MASTER " + name)
         return 0
 
-    if args.design.endswith(".odb"):
-        masters = masters_from_odb(args.design)
-    else:
-        masters = list(masters_from_netlist(args.design))
-
+    # Macros, hardened blocks, fill, taps and decaps are no logic cells.
     counts = collections.Counter()
-    for name in masters:
-        if NOT_LOGIC.match(name):
-            continue
-        match = FLAVOUR.search(name)
-        if match:
-            counts[NAMES[match.group(1)]] += 1
-        else:
-            counts["other"] += 1
+    for path, copies in parts:
+        for name in masters_of(path):
+            if NOT_LOGIC.match(name):
+                continue
+            match = FLAVOUR.search(name)
+            if match:
+                counts[NAMES[match.group(1)]] += copies
+            else:
+                counts["other"] += copies
+    args.design = " ".join(item for item in args.design)
 
     total = sum(counts.values())
     if total == 0:

@@ -30,7 +30,7 @@ typical-only models and on the tile's abstract, so they are estimates.
 | Product rate | 1 every 8 cycles | 8 cycles | | tile bench `workload` |
 | Compression rate, sustained | <= 9,500 cycles | | 8,204 cycles | top bench `workload` at 86ee426 |
 | Product latency, store read to write-back | <= 72 cycles | | 60 cycles | `make latency` |
-| Vt mix, RVT / SLVT | >= 35% / <= 35% | 76.7% / 0.3% | not measured | `scripts/vt_mix.py` on the final tile |
+| Vt mix, RVT / SLVT | >= 35% / <= 35% | 76.7% / 0.3% | block 77.8% / 1.6% | `scripts/vt_mix.py`: final tile; block = top after its clock tree plus 8 final tiles |
 | Static IR drop | 1.0% tile, 2.0% top | 0.50% | not run | tile: signoff at 19eaecc |
 | Utilization at start | 60% tile, 52% top | 59.9% | 53.0% | runs 001, 002 |
 | Cells | about 24,000 a tile, 18,000 top | 23,762 | 39,822 | synthesis |
