@@ -20,6 +20,7 @@ Run    Stage           WNS (ps)   TNS      Hold      Overflow  DRC    Area (um2)
 003    tile synthesis  n/a        n/a      n/a       n/a       n/a    2,682.8
 003    tile placement  +25.0      0        -18.9     0.10      n/a    2,836.1 (64.3%)
 003    tile routed     +17.9      0        +3.7      0         0      2,931.0 (66.4%)
+005    tile routed     +17.9      0        +3.7      0         0      2,909.5 (66.4%)
 =====  ==============  =========  =======  ========  ========  =====  ==============
 
 The synthesis slack is without wires. The routed row is signoff's timing on
