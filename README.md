@@ -65,9 +65,17 @@ OpenROAD, Verilator, Python 3 and the ASAP7 kit in `$FLOW_HOME/platforms/asap7`.
     make ci
 
 `make ci` runs the model's self-test, `signoff lock`, `signoff run --only
-lock,design,bench,coverage,mutants` on both levels, the tile's flow through placement with its floorplan, scan and Vt
-checks, the tile's abstract and the top's synthesis, and `signoff run --early`
-on both levels. `.ci/run` calls it.
+lock,design,bench,coverage,mutants` on both levels, the tile's flow through
+placement with its floorplan, scan and Vt checks, the tile's abstract and the
+top's synthesis, and `signoff run --early` on both levels. `.ci/run` calls it.
+It took 14 minutes on a clean clone of commit da7dc6b, with the tile's flow on
+8 cores.
 
-Other targets: `make tile-final` (the tile to GDS), `make top-place`,
-`make latency`, `make lint`.
+`make signoff` rebuilds both levels to GDS, writes the hand-off views
+(`make handoff`), runs the sign-off command on the tile and then on the top,
+and the project's own checks: Vt mix per level and for the assembled block,
+floorplan and scan targets, reserved M7 tracks, product latency
+(`make latency`), scan shift (`make scan-shift-tile`), the four-state reset
+simulation (`make fourstate`) and flat timing (`make flat-timing`). It takes
+hours and runs outside CI. Other targets: `make tile-final` (the tile to GDS),
+`make top-place`, `make lint`.
