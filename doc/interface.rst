@@ -25,7 +25,7 @@ Port                   Dir  Width  Use
 ``s_axis_tuser``       in   8      beat flags, see below
 ``m_axis_tdata``       out  256    node value or status word
 ``m_axis_tvalid``      out  1
-``m_axis_tready``      in   1      enables the output register
+``m_axis_tready``      in   1      goes straight into one flop
 ``m_axis_tlast``       out  1      always 1: every output beat is a packet
 ``m_axis_tuser``       out  32     beat kind and node identity, see below
 ``scan_en``            in   1      0 in functional mode

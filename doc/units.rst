@@ -7,8 +7,8 @@ current tree, and dispatches the beat. ``pmb_config`` keeps the
 constants-valid bit, the depth D, the status counters and the status reply.
 ``pmb_node_store`` owns the four node banks, the presence bits of the group
 slots, the ready groups and the tree count. ``pmb_stream_out`` holds the output
-FIFO, its credits and the output register. Each unit registers the synchronized
-reset once for its own use.
+FIFO, its credits, the output register and the skid register. Each unit
+registers the synchronized reset once for its own use.
 
 Input register and dispatch
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -135,19 +135,40 @@ after the handshake of a root beat, which also counts ``trees_done``.
 Output
 ~~~~~~
 
-The output FIFO has four entries of 286 bits (``tdata`` and ``tuser[29:0]``),
-each behind its own clock gate. The entry on the port stays in the FIFO until
-the cycle after its handshake, which lets ``m_axis_tready`` drive only the
-output register and one handshake flop. The FIFO entries act as the skid
-buffer, and the output register is a copy of the oldest entry.
+The output holds four beats of 286 bits (``tdata`` and ``tuser[29:0]``): a
+two-entry FIFO, the output register and the skid register, each behind its own
+clock gate. ``m_axis_tready`` goes to one flop, ``ready_q``, and to nothing
+else, so the port pins and the output logic can be placed apart. Every other
+decision of the unit is made from ``ready_q``, one cycle after the handshake.
 
-The credit counter holds the number of unreserved entries. It starts at three,
+The port shows the output register in a cycle after ``tready`` was high and
+the skid register otherwise. The beat offered in a cycle is therefore always
+in the skid register in the next cycle:
+
+- With ``ready_q`` high, the beat on the port comes from the output register.
+  It moves to the skid register, and the output register takes the FIFO head.
+- With ``ready_q`` low, the skid register is on the port and holds. The output
+  register holds as well, or takes the FIFO head when it is empty.
+- With nothing on the port, both registers take the FIFO head and
+  ``same_beat`` is set, so the beat is offered in the next cycle whatever
+  ``ready_q`` turns out to be.
+
+A beat therefore stays on the port until it is taken. The port select is
+``ready_q``, so ``tdata``, ``tuser`` and ``tvalid`` come from flops through one
+2:1 multiplexer. The handshake of the last cycle is ``ready_q`` with a valid
+skid register that is not a copy, and it also gives ``root_sent``. A beat
+pushed into an empty output is offered two cycles later.
+
+The credit counter holds the number of unreserved beats. It starts at three,
 because the status token holds the fourth from reset. ``credit_ok`` is high
 with two or more. The scheduler takes its credit one cycle after it sees
-``credit_ok``, so a status reservation needs two free entries and no take in
-flight. A credit returns one cycle after each handshake.
+``credit_ok``, so a status reservation needs two free beats and no take in
+flight. A credit returns one cycle after each handshake. Every beat in the
+FIFO, in the output register or offered but not yet taken from the skid
+register holds a credit, so the FIFO cannot overflow while the credits hold.
+Assertions check the FIFO and the credits.
 
-Four entries are enough because the scheduler reserves a credit only for the
+Four beats are enough because the scheduler reserves a credit only for the
 final canonicalization of a node, a few cycles before ``node_valid``. With
 ``m_axis_tready`` low the scheduler stalls at that step, which is allowed, and
 every entry saved is 286 flops.
@@ -155,8 +176,8 @@ every entry saved is 286 flops.
 Reset
 ~~~~~
 
-``s_axis_tready``, ``m_axis_tvalid`` and the handshake flop are cleared by the
-synchronizer output directly. Every other control register is cleared by the
+``s_axis_tready`` and the valid bits behind ``m_axis_tvalid`` are cleared by
+the synchronizer output directly. Every other control register is cleared by the
 unit's registered copy, one cycle later. Data registers, FIFO entries, the
 parked node and the banks keep their contents. ``s_axis_tready`` is low from
 the third cycle after ``rst_n`` falls and rises on the fourth cycle after it
@@ -212,11 +233,14 @@ event registers        6      0           counter events and the status request
 =====================  =====  ==========  ==========================================
 ``pmb_stream_out``     Bits   Reset       Use
 =====================  =====  ==========  ==========================================
-FIFO entries           4x286  none        ``tdata`` and ``tuser[29:0]``
-``count``              3      0
-``head``, ``tail``     4      0
-``unreserved``         3      3           free entries not reserved
+FIFO entries           2x286  none        ``tdata`` and ``tuser[29:0]``
+``count``              2      0
+``head``, ``tail``     2      0
+``unreserved``         3      3           free beats not reserved
 ``out_entry``          286    none        output register
-``m_axis_tvalid``      1      0           port flop
-``taken_q``            1      0           handshake of the last cycle
+``skid_entry``         286    none        skid register, the last beat offered
+``out_valid``          1      0
+``skid_valid``         1      0
+``same_beat``          1      0           both registers hold the FIFO head
+``ready_q``            1      none        ``m_axis_tready`` of the last cycle
 =====================  =====  ==========  ==========================================

@@ -1,4 +1,4 @@
-// Output FIFO of node beats and status replies with its credit counter and the output register.
+// Output FIFO, output and skid registers, and credit counter of the output stream.
 module pmb_stream_out (
   input  logic         core_clk,
   input  logic         rst_n,               // synchronized, not yet registered
@@ -29,7 +29,8 @@ module pmb_stream_out (
   output logic         root_sent
 );
 
-  localparam int DEPTH = 4;
+  localparam int DEPTH = 2;                 // FIFO entries behind the two port registers
+  localparam int BEATS = DEPTH + 2;
   localparam int WIDTH = 286;               // tdata and tuser[29:0]
 
   logic             in_reset;
@@ -39,17 +40,29 @@ module pmb_stream_out (
   logic [DEPTH-1:0] entry_clk;
   logic [WIDTH-1:0] entry [DEPTH];
 
-  logic [1:0]       tail;
-  logic [1:0]       head;
-  logic [2:0]       count;
-  logic [2:0]       unreserved;
-  logic             taken_q;
-  logic [1:0]       head_now;
-  logic [2:0]       count_now;
-  logic [1:0]       read_index;
-  logic [WIDTH-1:0] read_entry;
-  logic             out_load;
+  logic             tail;
+  logic             head;
+  logic [1:0]       count;
+  logic             fifo_empty;
+  logic             pop;
+  logic [WIDTH-1:0] head_entry;
+
+  logic             ready_q;            // m_axis_tready of the last cycle
+  logic             offered;
+  logic             taken;              // handshake of the last cycle
+  logic             out_free;
+  logic             out_clk;
+  logic             out_valid;
   logic [WIDTH-1:0] out_entry;
+  logic             skid_load;
+  logic             skid_write;
+  logic             skid_clk;
+  logic             skid_valid;
+  logic [WIDTH-1:0] skid_entry;
+  logic             same_beat;          // output register repeats the skid register
+  logic [WIDTH-1:0] port_entry;
+
+  logic [2:0]       unreserved;
 
   // RESET
   always_ff @(posedge core_clk)
@@ -66,7 +79,7 @@ module pmb_stream_out (
 
     pmb_clock_gate u_clock_gate (
       .clk         (core_clk),
-      .enable      ((push && tail == 2'(index)) || in_reset),
+      .enable      ((push && tail == 1'(index)) || in_reset),
       .test_enable (scan_en),
       .gated_clk   (entry_clk[index])
     );
@@ -78,72 +91,93 @@ module pmb_stream_out (
   end
 
   // POINTERS
-  // A handshake is seen one cycle late through taken_q, so m_axis_tready
-  // drives only the output register and taken_q. The entry on the port stays
-  // in the FIFO until then and serves as the skid buffer.
-  assign head_now = head + 2'(taken_q);
-  assign count_now = count - 3'(taken_q);
+  assign fifo_empty = count == 2'd0;
+  assign pop = out_free && !fifo_empty;
+  assign head_entry = entry[head];
 
   always_ff @(posedge core_clk) begin
     if (in_reset) begin
-      tail <= '0;
-      head <= '0;
+      tail <= 1'b0;
+      head <= 1'b0;
       count <= '0;
     end else begin
       if (push)
-        tail <= tail + 2'd1;
-      head <= head_now;
-      count <= count_now + 3'(push);
+        tail <= !tail;
+      if (pop)
+        head <= !head;
+      count <= count + 2'(push) - 2'(pop);
     end
   end
 
-  // OUTPUT REGISTER
-  assign out_load = !m_axis_tvalid || m_axis_tready;
-  assign read_index = head_now + 2'(m_axis_tvalid);
+  // READY FLOP
+  // m_axis_tready goes to this flop and nowhere else. The port shows the
+  // output register after a cycle with ready high and the skid register
+  // otherwise, so the beat offered in a cycle is always in the skid register
+  // in the next one, whether it was taken or not.
+  always_ff @(posedge core_clk)
+    ready_q <= m_axis_tready;
 
-  always_comb begin
-    read_entry = '0;
-    for (int index = 0; index < DEPTH; index++)
-      read_entry = read_entry | (entry[index] & {WIDTH{read_index == 2'(index)}});
-  end
+  // PORT REGISTERS
+  // With nothing on the port both registers take the FIFO head, so the next
+  // beat is offered whatever ready_q turns out to be.
+  assign offered = ready_q ? out_valid : skid_valid;
+  assign taken = ready_q && skid_valid && !same_beat;
+  assign out_free = !out_valid || ready_q || same_beat;
+  assign skid_load = ready_q || !offered;
+  assign skid_write = (ready_q && out_valid) || (!offered && !fifo_empty);
 
   always_ff @(posedge core_clk) begin
     if (!rst_n || in_reset) begin
-      m_axis_tvalid <= 1'b0;
-      taken_q <= 1'b0;
+      out_valid <= 1'b0;
+      skid_valid <= 1'b0;
+      same_beat <= 1'b0;
     end else begin
-      if (out_load)
-        m_axis_tvalid <= count_now > 3'(m_axis_tvalid);
-      taken_q <= m_axis_tvalid && m_axis_tready;
+      if (out_free)
+        out_valid <= !fifo_empty;
+      if (skid_load)
+        skid_valid <= offered || !fifo_empty;
+      same_beat <= !offered && !fifo_empty;
     end
   end
 
-  always_ff @(posedge core_clk) begin
-    if (out_load)
-      out_entry <= read_entry;
-  end
+  pmb_clock_gate u_out_gate (
+    .clk         (core_clk),
+    .enable      (pop || in_reset),
+    .test_enable (scan_en),
+    .gated_clk   (out_clk)
+  );
 
-  assign m_axis_tdata = out_entry[255:0];
-  assign m_axis_tuser = {2'd0, out_entry[285:256]};
+  always_ff @(posedge out_clk)
+    out_entry <= head_entry;
+
+  pmb_clock_gate u_skid_gate (
+    .clk         (core_clk),
+    .enable      (skid_write || in_reset),
+    .test_enable (scan_en),
+    .gated_clk   (skid_clk)
+  );
+
+  always_ff @(posedge skid_clk)
+    skid_entry <= offered ? out_entry : head_entry;
+
+  // PORT
+  assign port_entry = ready_q ? out_entry : skid_entry;
+  assign m_axis_tvalid = offered;
+  assign m_axis_tdata = port_entry[255:0];
+  assign m_axis_tuser = {2'd0, port_entry[285:256]};
   assign m_axis_tlast = 1'b1;
-
-  always_ff @(posedge core_clk) begin
-    if (in_reset)
-      root_sent <= 1'b0;
-    else
-      root_sent <= m_axis_tvalid && m_axis_tready && out_entry[257];
-  end
+  assign root_sent = taken && skid_entry[257];
 
   // CREDITS
-  // Every entry is reserved before its beat is formed. One entry is held by
-  // the input for a status reply from reset on. The scheduler takes its credit
+  // Every beat is reserved before it is formed. One entry is held by the
+  // input for a status reply from reset on. The scheduler takes its credit
   // one cycle after it sees credit_ok, which is why credit_ok asks for two
   // free entries and a status reservation gives way to a take in flight.
   always_ff @(posedge core_clk) begin
     if (in_reset)
-      unreserved <= 3'(DEPTH - 1);
+      unreserved <= 3'(BEATS - 1);
     else
-      unreserved <= unreserved + 3'(taken_q) - 3'(credit_take) - 3'(status_reserve);
+      unreserved <= unreserved + 3'(taken) - 3'(credit_take) - 3'(status_reserve);
   end
 
   assign credit_ok = unreserved >= 3'd2;
@@ -151,7 +185,10 @@ module pmb_stream_out (
 
   // CHECKS
   fifo_never_overflows : assert property (@(posedge core_clk) disable iff (in_reset)
-    !push || count_now != 3'(DEPTH));
+    !push || pop || count != 2'(DEPTH));
+
+  skid_holds_the_older_beat : assert property (@(posedge core_clk) disable iff (in_reset)
+    !out_valid || skid_valid);
 
   credits_never_underflow : assert property (@(posedge core_clk) disable iff (in_reset)
     unreserved >= 3'(credit_take) + 3'(status_reserve));
