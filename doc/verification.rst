@@ -484,3 +484,39 @@ leaves ``scan_out[0]`` unknown. Each run fails.
 Neither check covers timing, since both simulations have zero delay. The
 reset benches start from power-up only and send no lane beats to the tile. The
 top has no scan chains yet, so its shift is not run.
+
+Flat timing
+~~~~~~~~~~~
+
+Sign-off times the top against the tile's Liberty abstract, which leaves out
+the paths inside the tile and the real clock arrival at its registers.
+``make flat-timing`` links the tile's and the top's final netlists as one
+design in OpenSTA, reads the top's SPEF and the tile's SPEF once for each of
+the eight copies (``read_spef -path u_tile_N``), and times
+``constraints/buxton_pmb.func.sdc`` with propagated clocks. Sign-off's own
+exports are used where they exist, else the flow's final results. Each corner
+runs in a session of its own on two threads.
+
+======  ==========  ===========
+Corner  Libraries   Checks
+======  ==========  ===========
+slow    ASAP7 SS    setup, hold
+fast    ASAP7 FF    hold
+======  ==========  ===========
+
+Every check is reported over all paths, over paths that start or end inside
+a tile, and over tile-to-tile paths (from a tile, out through its ports, into
+a tile). A run fails on any negative slack, a missing input, an instance
+without a Liberty cell, a register without a clock, or any net with loads that
+the SPEF files leave unannotated.
+
+We made the check fail on purpose three times: a missing SPEF, the tile's SPEF
+given as the top's (32,780 unannotated nets), and a 600 ps clock (tile-to-tile
+setup from +349 to -51 ps).
+
+The check has not yet been run on a routed top. On the top after its clock
+tree, with wires estimated from placement, the paths inside the tiles met
+setup by 21.6 ps at SS, tile-to-tile hold missed by 2.2 ps at FF, and the
+top's own paths missed setup from ``m_axis_tready`` (since changed in the RTL)
+and hold into the SRAM data pins. These are estimates and must be taken again
+from the routed layout. Shift mode is not timed.

@@ -1,0 +1,216 @@
+set corner $::env(FLAT_CORNER)
+set checks [dict get {slow {max min} fast {min}} $corner]
+set flavour [dict get {slow SS fast FF} $corner]
+set failures 0
+
+proc verdict {ok name text} {
+  puts [format "%s %-28s %s" [expr {$ok ? "PASS" : "FAIL"}] $name $text]
+  if {!$ok} { incr ::failures }
+}
+
+proc finish {} {
+  puts "flat timing $::corner: [expr {$::failures ? "FAIL ($::failures)" : "PASS"}]"
+  exit [expr {$::failures > 0}]
+}
+
+# INPUTS
+set top_netlist $::env(FLAT_TOP_NETLIST)
+set top_spef $::env(FLAT_TOP_SPEF)
+set tile_netlist $::env(FLAT_TILE_NETLIST)
+set tile_spef $::env(FLAT_TILE_SPEF)
+set sdc $::env(FLAT_SDC)
+puts "top $top_netlist [expr {$top_spef eq "" ? "(no SPEF)" : $top_spef}]"
+puts "tile $tile_netlist $tile_spef"
+
+set platform $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
+set libraries {}
+foreach vt {RVT LVT SLVT} {
+  foreach family {AO_VT_FF_nldm_211120.lib.gz INVBUF_VT_FF_nldm_220122.lib.gz OA_VT_FF_nldm_211120.lib.gz
+                  SEQ_VT_FF_nldm_220123.lib SIMPLE_VT_FF_nldm_211120.lib.gz} {
+    lappend libraries $platform/asap7sc7p5t_[string map [list VT $vt FF $flavour] $family]
+  }
+}
+lappend libraries $platform/fakeram7_256x256.lib $platform/fakeram7_64x256.lib
+
+set missing {}
+foreach file [concat $libraries [list $top_netlist $tile_netlist $tile_spef $sdc]] {
+  if {![file readable $file]} { lappend missing $file }
+}
+if {$top_spef ne "" && ![file readable $top_spef]} { lappend missing $top_spef }
+verdict [expr {![llength $missing]}] inputs [expr {[llength $missing] ? "missing: [join $missing]" : "all readable"}]
+if {[llength $missing]} finish
+
+# LINK
+suppress_msg 1212
+foreach library $libraries { read_liberty $library }
+read_verilog $tile_netlist
+read_verilog $top_netlist
+if {[catch {link_design -no_black_boxes buxton_pmb} message]} {
+  verdict 0 link $message
+  finish
+}
+
+set tiles {}
+set leaves 0
+set unbound {}
+foreach instance [get_cells *] {
+  if {[get_property $instance ref_name] eq "pmb_tile"} { lappend tiles [get_full_name $instance] }
+}
+foreach instance [get_cells -hierarchical *] {
+  if {![$instance is_leaf]} continue
+  incr leaves
+  if {[$instance liberty_cell] eq "NULL"} { lappend unbound [get_full_name $instance] }
+}
+verdict [expr {[llength $tiles] && ![llength $unbound]}] link \
+  "[llength $tiles] tiles ([join $tiles]), $leaves leaf cells, [llength $unbound] without a Liberty cell"
+
+# PARASITICS
+# Each tile copy takes the block's SPEF under its own instance path.
+set spefs {}
+if {$top_spef ne ""} { lappend spefs {} $top_spef }
+foreach tile $tiles { lappend spefs $tile $tile_spef }
+foreach {path file} $spefs {
+  set options [expr {$path eq "" ? {} : [list -path $path]}]
+  if {[catch {read_spef {*}$options $file} message]} { verdict 0 "spef $path" $message }
+}
+if {$top_spef eq ""} { verdict 0 "top parasitics" "none read, so top nets have no wire delay" }
+
+# CONSTRAINTS
+set ::clock_tree_built 1
+if {[catch {read_sdc $sdc} message]} {
+  verdict 0 constraints $message
+  finish
+}
+set_propagated_clock [all_clocks]
+puts "timed $corner ($flavour) against [file tail $sdc], [llength [all_clocks]] clocks, propagated"
+
+# ANNOTATION
+# Drivers with no load (tie cells' spare outputs, clock tree dummy loads)
+# have no net in the SPEF and are left out of the count.
+proc has_load {pin} {
+  set vertex [lindex [$pin vertices] end]
+  set edges [$vertex out_edge_iterator]
+  set found [$edges has_next]
+  $edges finish
+  return $found
+}
+
+sta::redirect_string_begin
+report_parasitic_annotation -report_unannotated
+set listing [sta::redirect_string_end]
+set unannotated 0
+set partial 0
+set examples {}
+set section ""
+foreach line [split $listing \n] {
+  if {[regexp {^Found \d+ (partially )?unannotated} $line -> part]} {
+    set section [expr {$part eq "" ? "unannotated" : "partial"}]
+    continue
+  }
+  set name [string trim $line]
+  if {$name eq "" || $section eq ""} continue
+  set pin [get_pins -quiet $name]
+  if {$pin eq "" || ![has_load $pin]} continue
+  incr $section
+  if {[llength $examples] < 5} { lappend examples $name }
+}
+verdict [expr {$unannotated + $partial == 0}] annotation \
+  "$unannotated unannotated and $partial partially annotated nets with loads[expr {[llength $examples] ? ", such as [join $examples {, }]" : ""}]"
+
+# CLOCKS
+set unclocked 0
+foreach pin [all_registers -clock_pins] {
+  if {![llength [get_property $pin clocks]]} { incr unclocked }
+}
+verdict [expr {$unclocked == 0}] clocks "$unclocked register clock pins without a clock"
+
+# SLACK
+proc tile_of {name} {
+  if {[regexp {^([^/]+)/} $name -> head] && $head in $::tiles} { return $head }
+  return ""
+}
+
+set tile_starts {}
+foreach pin [all_registers -clock_pins] {
+  if {[tile_of [get_full_name $pin]] ne ""} { lappend tile_starts $pin }
+}
+set tile_ends {}
+set top_ends {}
+set tile_outputs {}
+foreach pin [sta::endpoints] {
+  if {[tile_of [get_full_name $pin]] ne ""} { lappend tile_ends $pin } else { lappend top_ends $pin }
+}
+foreach tile $tiles {
+  foreach pin [get_pins $tile/*] {
+    if {[get_property $pin direction] eq "output"} { lappend tile_outputs $pin }
+  }
+}
+puts "[llength $tile_starts] register clock pins and [llength $tile_ends] of [sta::endpoint_count] endpoints inside tiles"
+
+# Worst slack at each endpoint over the paths that the options select, as a
+# dict of endpoint name to {slack startpoint}.
+proc endpoint_slacks {side args} {
+  set found {}
+  foreach end [find_timing_paths -path_delay $side -endpoint_path_count 1 -group_path_count 10000000 {*}$args] {
+    if {[$end is_unconstrained]} continue
+    set name [get_full_name [$end pin]]
+    set slack [$end slack]
+    if {![dict exists $found $name] || $slack < [lindex [dict get $found $name] 0]} {
+      dict set found $name [list $slack [get_full_name [[[$end path] start_path] pin]]]
+    }
+  }
+  return $found
+}
+
+proc summary {slacks} {
+  set worst ""
+  set total 0.0
+  set violations 0
+  dict for {end entry} $slacks {
+    lassign $entry slack start
+    if {$worst eq "" || $slack < [lindex $worst 0]} { set worst [list $slack $start $end] }
+    if {$slack < 0} {
+      set total [expr {$total + $slack}]
+      incr violations
+    }
+  }
+  return [list $worst $total $violations [dict size $slacks]]
+}
+
+proc ps {seconds} { format %.1f [expr {$seconds * 1e12}] }
+
+proc judge {side group slacks} {
+  lassign [summary $slacks] worst total violations count
+  set check [dict get {max setup min hold} $side]
+  if {$worst eq ""} {
+    verdict 0 "$check $group" "no constrained paths found"
+    return
+  }
+  lassign $worst slack start end
+  verdict [expr {$slack >= 0}] "$check $group" \
+    "WNS [ps $slack] ps, TNS [ps $total] ps, $violations of $count endpoints failing, worst $start -> $end"
+}
+
+foreach side $checks {
+  set check [dict get {max setup min hold} $side]
+  set worst [sta::worst_slack_cmd $side]
+  set total [sta::total_negative_slack_cmd $side]
+  set ends [find_timing_paths -path_delay $side -sort_by_slack -group_path_count 1]
+  if {![llength $ends]} {
+    verdict 0 "$check all" "no constrained paths found"
+    continue
+  }
+  set path [[lindex $ends 0] path]
+  verdict [expr {$worst >= 0}] "$check all" \
+    "WNS [ps $worst] ps, TNS [ps $total] ps, worst [get_full_name [[$path start_path] pin]] -> [get_full_name [$path pin]]"
+
+  set touching [endpoint_slacks $side -to $tile_ends]
+  set touching [dict merge $touching [endpoint_slacks $side -from $tile_starts -to $top_ends]]
+  judge $side "tile start or end" $touching
+
+  # A loop out of a tile and back into the same one also counts here.
+  set crossing [endpoint_slacks $side -from $tile_starts -through $tile_outputs -to $tile_ends]
+  judge $side tile-to-tile $crossing
+}
+
+finish
