@@ -19,8 +19,8 @@ the array.
    west   WS3..WS0  hub    T0 -> T1 -> T2 -> T3   east channel
    south  output path, clock, reset, scan ->           m_axis
 
-The figures below come from the trial on the placed tile's views and are
-estimates until the tile is routed.
+The figures below hold for the routed tile (run 004), whose outline is the
+same as the placed tile's.
 
 Outline
 -------
@@ -64,15 +64,24 @@ array width                         4 x 68.58 + 3 x 12 = 310.32 um
 array height                        2 x 68.58 + 12 = 149.16 um
 channel between tiles               12 um, plain
 east channel                        12 um, for the 133 wires of the T3 to T4 turn
-gap below the north strip           12 um, for node-bank wiring
-south strip                         295.92 - 84 - 12 - 149.16 = 50.76 um
-array lower left                    (123.79, 52.90) um after snapping
+gap below the north strip           24 um, for node-bank and constant-store wiring
+south strip                         295.92 - 84 - 24 - 149.16 = 38.76 um
+array lower left                    (123.79, 40.90) um after snapping
 ==================================  ===============================================
 
 A 12 um channel holds 333 M3, 250 M5 and 125 free M7 tracks, against 133
 wires of one link. The south strip is left for the output path (290 bits)
 to the east pins. In the trial the placer kept the output unit beside the
 hub, and the strip carries only its wires and their buffers.
+
+The tiles block M2 to M6, so the array is a wall for horizontal wires
+between the hub and everything east of it. The node banks and the third
+constant-store macro reach the hub only through the gap below the north
+strip, on M2, M4 and M6 there and on M6 over the SRAMs. With a 12 um gap,
+global routing of the placed trial still overflowed after 15 rounds, all of
+it within 50 um of the hub's north-east corner (run 004). The gap is now
+24 um, which doubles its horizontal tracks (about 1,490 on M2, M4 and M6),
+and the south strip keeps 38.76 um for the output path.
 
 SRAM macros
 -----------
@@ -117,7 +126,7 @@ on a port that the plan does not name.
 Ports              Edge   Layer   Place (um)          Order
 =================  =====  ======  ==================  ===============================
 ``s_axis_*``       west   M4      y 191.6 to 298.1    valid, ready, last, user, data
-``m_axis_*``       east   M4, M6  y 2.1 to 51.8       data, user, last, valid, ready
+``m_axis_*``       east   M4, M6  y 2.1 to 39.8       data, user, last, valid, ready
 ``core_clk``       south  M5      x 224.2             middle of the edge
 ``rst_n``          south  M5      x 221.8
 ``scan_en``        south  M5      x 226.6
@@ -127,8 +136,8 @@ Ports              Edge   Layer   Place (um)          Order
 
 Buses run from bit 0 upwards, from south to north. The input stream sits above the working-store column, next to the input
 unit, at about 0.4 um a pin. The output stream ends beside the south strip,
-at 0.17 um a pin, with M4 and M6 taking turns so that each layer has a pin
-every 0.34 um. M7 carries no pin.
+at 0.13 um a pin, with M4 and M6 taking turns so that each layer has a pin
+every 0.26 um. M7 carries no pin.
 
 Layers and the M7 reservation
 -----------------------------
@@ -191,5 +200,7 @@ What was checked
 
 The trial (run 002) ran synthesis, floorplan, power grid and placement on
 the placed tile's views. ``scripts/check_m7_tracks`` passed on the floorplan
-and on the placed database. The drop, routing and the clock tree were not
-judged yet, and the top's scan chains are not stitched.
+and on the placed database. Run 004 took the routed tile's views through the
+clock tree to global routing, with no overflow. Detailed routing, the drop
+and the M7 check of a routed database were not reached yet, and the top's
+scan chains are not stitched.

@@ -20,10 +20,17 @@ Run    Stage           WNS (ps)   TNS      Hold      Overflow  DRC    Area (um2)
 003    tile synthesis  n/a        n/a      n/a       n/a       n/a    2,682.8
 003    tile placement  +25.0      0        -18.9     0.10      n/a    2,836.1 (64.3%)
 003    tile routed     +17.9      0        +3.7      0         0      2,931.0 (66.4%)
+004    top synthesis   n/a        n/a      n/a       n/a       n/a    4,944
+004    top placement   +1.7       0        -44.0     0.10      n/a    6,215 (53.0%)
+004    top tree        -11.1      -108.7   +2.4      n/a       n/a    6,911 (53.5%)
+004    top global      -339.7     -117517  n/a       0         n/a    n/a
+004    top global      -275.1     -146867  n/a       0         n/a    n/a
 005    tile routed     +17.9      0        +3.7      0         0      2,909.5 (66.4%)
 =====  ==============  =========  =======  ========  ========  =====  ==============
 
 The synthesis slack is without wires. The routed row is signoff's timing on
-extracted parasitics. The top's rows rest on the placed tile's views, and its
-percentage counts the SRAMs and tile outlines too. Its first placement timed
-``scan_en`` at 1 GHz in the flow.
+extracted parasitics. The top's rows of run 002 rest on the placed tile's
+views and those of run 004 on the routed tile's, and its percentage counts
+the SRAMs and tile outlines too. Its first placement timed ``scan_en`` at
+1 GHz in the flow. Run 004's global-route rows are the first and the final
+tree's, at the start of setup repair, with ``scan_en`` free.

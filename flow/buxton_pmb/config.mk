@@ -66,6 +66,7 @@ export POST_RESIZE_TCL = flow/buxton_pmb/place_repair.tcl
 
 # CLOCK TREE
 export PRE_CTS_TCL = flow/buxton_pmb/pre_cts.tcl
+export CTS_BUF_LIST = BUFx12_ASAP7_75t_R
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = flow/buxton_pmb/post_cts.tcl
 export HOLD_SLACK_MARGIN = 10
@@ -73,3 +74,4 @@ export SETUP_SLACK_MARGIN = 0
 
 # FINAL REPORT
 export SKIP_REPORT_METRICS = 1
+export PRE_FINAL_REPORT_TCL = flow/buxton_pmb/final_rc.tcl

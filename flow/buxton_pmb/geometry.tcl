@@ -32,7 +32,7 @@ lassign [pmb_master_size fakeram7_64x256] small_w small_h
 set tile_channel 12.0                   ;# plain channel between tiles
 set east_channel 12.0                   ;# turn from T3 to T4
 set pin_channel 12.0                    ;# 10 um of SRAM pin channel and the 2 um row halo
-set array_gap 12.0                      ;# node-bank wiring between the array and the north strip
+set array_gap 24.0                      ;# node-bank and constant-store wiring into the hub
 set min_south_strip 30.0                ;# output path below the array
 
 # TILE ARRAY

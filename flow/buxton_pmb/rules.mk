@@ -17,10 +17,17 @@ TOP_FLOW = taskset -c $(TOP_CPUS) $(MAKE) --no-print-directory -f $(FLOW_HOME)/M
            DONT_USE_CELLS='$(TOP_DONT_USE)' MAKE_TRACKS=flow/buxton_pmb/tracks.tcl
 
 # STAGE INPUTS
+# Each stage hashes its own hooks, so an edit to a late hook reruns only
+# that stage and the ones after it.
 TOP_SYNTH_INPUTS = $(TOP_CONFIG) constraints/buxton_pmb.func.sdc \
                    $(filter-out rtl/pmb_tile%.sv,$(sort $(wildcard rtl/*.sv))) $(TOP_TILE_VIEWS)
-TOP_FLOORPLAN_INPUTS = $(TOP_STAMPS)/synth.sha $(sort $(wildcard flow/buxton_pmb/*.tcl))
-TOP_PLACE_INPUTS = $(TOP_STAMPS)/floorplan.sha
+TOP_FLOORPLAN_INPUTS = $(TOP_STAMPS)/synth.sha flow/common/scan_swap.tcl \
+                       $(addprefix flow/buxton_pmb/,geometry.tcl macro_place.tcl pins.tcl tracks.tcl pdn.tcl pdn_m7.tcl)
+TOP_PLACE_INPUTS = $(TOP_STAMPS)/floorplan.sha flow/buxton_pmb/place_repair.tcl
+TOP_CTS_INPUTS = $(TOP_STAMPS)/place.sha flow/buxton_pmb/pre_cts.tcl flow/buxton_pmb/post_cts.tcl \
+                 flow/common/pre_cts.tcl flow/common/post_cts.tcl
+TOP_ROUTE_INPUTS = $(TOP_STAMPS)/cts.sha
+TOP_FINAL_INPUTS = $(TOP_STAMPS)/route.sha flow/buxton_pmb/final_rc.tcl
 
 # A stamp holds the hashes of its inputs and the settings given on the
 # command line, and is rewritten only when they change, so a stage reruns on
@@ -38,6 +45,15 @@ $(TOP_STAMPS)/floorplan.sha: $(TOP_FLOORPLAN_INPUTS) FORCE
 	$(top_stamp)
 
 $(TOP_STAMPS)/place.sha: $(TOP_PLACE_INPUTS) FORCE
+	$(top_stamp)
+
+$(TOP_STAMPS)/cts.sha: $(TOP_CTS_INPUTS) FORCE
+	$(top_stamp)
+
+$(TOP_STAMPS)/route.sha: $(TOP_ROUTE_INPUTS) FORCE
+	$(top_stamp)
+
+$(TOP_STAMPS)/final.sha: $(TOP_FINAL_INPUTS) FORCE
 	$(top_stamp)
 
 $(TOP_TILE_VIEWS):
@@ -61,25 +77,75 @@ $(TOP_RESULTS)/3_place.odb: $(TOP_RESULTS)/3_3_place_gp.odb
 	$(TOP_FLOW) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 	touch $@
 
-$(TOP_REPORTS)/3_place_timing.rpt: $(TOP_RESULTS)/3_place.odb flow/buxton_pmb/report_place.tcl
-	$(TOP_FLOW) RUN_SCRIPT=flow/buxton_pmb/report_place.tcl RUN_LOG_NAME_STEM=3_place_report run
+$(TOP_RESULTS)/4_cts.odb: $(TOP_STAMPS)/cts.sha $(TOP_RESULTS)/3_place.odb
+	$(TOP_FLOW) do-cts
+	touch $@
+
+$(TOP_RESULTS)/5_1_grt.odb: $(TOP_STAMPS)/route.sha $(TOP_RESULTS)/4_cts.odb
+	$(TOP_FLOW) do-5_1_grt
+	touch $@
+
+$(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_1_grt.odb
+	$(TOP_FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	touch $@
+
+$(TOP_RESULTS)/6_final.odb: $(TOP_STAMPS)/final.sha $(TOP_RESULTS)/5_route.odb
+	$(TOP_FLOW) do-finish do-gds
+	test -s $(TOP_RESULTS)/6_final.gds
+	touch $@
+
+# STAGE REPORTS
+# Timing in the functional mode at both corners: placement parasitics up to
+# the tree, global-route parasitics after global routing, and the extracted
+# SPEF, read for each corner, on the final database.
+$(TOP_REPORTS)/%_timing.rpt: $(TOP_RESULTS)/%.odb flow/buxton_pmb/report_stage.tcl
+	env PMB_STAGE=$* $(TOP_FLOW) RUN_SCRIPT=flow/buxton_pmb/report_stage.tcl RUN_LOG_NAME_STEM=$*_report run
 	test -s $@
+
+# VIEWS
+# One session for each corner: with both loaded, the fast view would get the
+# slow clock-to-output.
+TOP_VIEWS = $(TOP_WORK)/views
+
+$(TOP_VIEWS)/buxton_pmb_fast.lib: $(TOP_RESULTS)/6_final.odb flow/buxton_pmb/views.tcl
+	mkdir -p $(TOP_VIEWS)
+	for corner in slow fast; do \
+	  env PMB_VIEWS=$(TOP_VIEWS) $(TOP_FLOW) CORNERS=$$corner RUN_SCRIPT=flow/buxton_pmb/views.tcl \
+	    RUN_LOG_NAME_STEM=views_$$corner run > $(TOP_VIEWS)/views_$$corner.log 2>&1 \
+	    || { tail -20 $(TOP_VIEWS)/views_$$corner.log; exit 1; }; \
+	done
+	cp $(addprefix $(TOP_RESULTS)/6_final.,v spef sdc) $(TOP_VIEWS)/
+	test -s $(TOP_VIEWS)/buxton_pmb.lef
 
 # PICTURE AND CHECKS
 runs/buxton_pmb_place.png: $(TOP_RESULTS)/3_place.odb flow/buxton_pmb/image.tcl
-	env PMB_DB=$(TOP_RESULTS)/3_place.odb PMB_IMAGE=$@ QT_QPA_PLATFORM=offscreen \
+	env PMB_DB=$(TOP_RESULTS)/3_place.odb PMB_IMAGE=$(TOP_WORK)/place.png QT_QPA_PLATFORM=offscreen \
 	  openroad -no_init -no_splash -threads 1 -exit flow/buxton_pmb/image.tcl > $(TOP_WORK)/image.log 2>&1
-	test -s $@
+	convert $(TOP_WORK)/place.png -colors 32 $@
 
-.PHONY: top-synth top-floorplan top-gpl top-place top-image top-m7 top-early FORCE
+runs/buxton_pmb_final.png: $(TOP_RESULTS)/6_final.odb flow/buxton_pmb/image.tcl
+	env PMB_DB=$(TOP_RESULTS)/6_final.odb PMB_IMAGE=$(TOP_WORK)/final.png QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -no_splash -threads 1 -exit flow/buxton_pmb/image.tcl > $(TOP_WORK)/image.log 2>&1
+	convert $(TOP_WORK)/final.png -colors 32 $@
+
+.PHONY: top-synth top-floorplan top-gpl top-place top-cts top-grt top-route top-final top-views \
+	top-image top-m7 top-early FORCE
 top-synth: $(TOP_RESULTS)/1_synth.odb
 top-floorplan: $(TOP_RESULTS)/2_floorplan.odb
 top-gpl: $(TOP_RESULTS)/3_3_place_gp.odb
 top-place: $(TOP_REPORTS)/3_place_timing.rpt
-top-image: runs/buxton_pmb_place.png
+top-cts: $(TOP_REPORTS)/4_cts_timing.rpt
+top-grt: $(TOP_REPORTS)/5_1_grt_timing.rpt
+top-route: $(TOP_RESULTS)/5_route.odb
+top-final: $(TOP_REPORTS)/6_final_timing.rpt
+	scripts/check_m7_tracks $(TOP_RESULTS)/6_final.odb
+top-views: $(TOP_VIEWS)/buxton_pmb_fast.lib
+top-image: runs/buxton_pmb_place.png runs/buxton_pmb_final.png
 
-top-m7: $(TOP_RESULTS)/3_place.odb
-	scripts/check_m7_tracks $(TOP_RESULTS)/3_place.odb
+# The M7 check reads the latest stage that exists, or the one in TOP_STAGE.
+TOP_STAGE ?= $(basename $(notdir $(lastword $(wildcard $(addprefix $(TOP_RESULTS)/,3_place.odb 4_cts.odb 5_route.odb 6_final.odb)))))
+top-m7:
+	scripts/check_m7_tracks $(TOP_RESULTS)/$(TOP_STAGE).odb
 
 top-early: $(TOP_RESULTS)/1_synth.odb
 	signoff run signoff/buxton_pmb.toml --early $(TOP_RESULTS)/1_2_yosys.v

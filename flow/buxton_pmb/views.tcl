@@ -1,0 +1,25 @@
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 6_final.odb 6_final.sdc
+
+# CONSTRAINTS
+# The functional SDC is read again without set_driving_cell, which
+# write_timing_model would count into every arc from the clock port.
+set ::env(PMB_SCAN_FREE) 1
+set ::clock_tree_built 1
+rename set_driving_cell sdc_set_driving_cell
+proc set_driving_cell {args} {}
+read_sdc $::env(PMB_FLOW_SDC)
+rename set_driving_cell {}
+rename sdc_set_driving_cell set_driving_cell
+set_propagated_clock [all_clocks]
+
+read_spef $::env(RESULTS_DIR)/6_final.spef
+set_clock_latency -source 0 [all_clocks]
+
+# VIEWS
+# CORNERS names a single corner in this session.
+set corner $::env(CORNERS)
+write_timing_model -library_name buxton_pmb_$corner $::env(PMB_VIEWS)/buxton_pmb_$corner.lib
+if {$corner eq "slow"} {
+  write_abstract_lef -bloat_occupied_layers $::env(PMB_VIEWS)/buxton_pmb.lef
+}
