@@ -13,8 +13,9 @@ at 1.0 GHz with OpenROAD-flow-scripts and the project's own Tcl hooks.
 
 **Status: not signed off.** The tile `pmb_tile` signs off: `signoff run
 signoff/pmb_tile.toml` gave SIGNOFF PASS (28 checks passed, 6 not applicable)
-on commit 19eaecc. The top `buxton_pmb` has its RTL, its bench and a placed
-layout, and is not yet routed or signed off, so the block as a whole is not
+on commit 19eaecc. The top `buxton_pmb` has its RTL and bench, and its layout
+reached global routing with no overflow (run 004), but it misses setup there
+and is not yet routed in detail or signed off, so the block as a whole is not
 signed off. RTL freeze has not been declared. Open items stand in
 `signoff/pending`.
 
@@ -25,19 +26,43 @@ typical-only models and on the tile's abstract, so they are estimates.
 
 | Target | Limit | Tile | Top | Run |
 |---|---|---|---|---|
-| Setup at SS 0.63 V 100 C, 1.0 GHz | WNS >= 0 | +17.9 ps routed | +6.7 ps placed | tile: signoff at 19eaecc; top: run 002 |
-| Hold at SS and FF | >= 0 | +3.7 ps (FF) | not repaired yet | tile: signoff at 19eaecc |
+| Setup at SS 0.63 V 100 C, 1.0 GHz | WNS >= 0 | +17.9 ps routed | +1.7 ps placed, -11.1 ps after the tree, -275 ps at global route before repair | tile: signoff at 19eaecc; top: run 004 |
+| Hold at SS and FF | >= 0 | +3.7 ps (FF) | +2.4 ps after the tree | tile: signoff at 19eaecc; top: run 004 |
 | Product rate | 1 every 8 cycles | 8 cycles | | tile bench `workload` |
 | Compression rate, sustained | <= 9,500 cycles | | 8,204 cycles | top bench `workload` at 86ee426 |
 | Product latency, store read to write-back | <= 72 cycles | | 60 cycles | `make latency` |
 | Vt mix, RVT / SLVT | >= 35% / <= 35% | 76.7% / 0.3% | block 77.8% / 1.6% | `scripts/vt_mix.py`: final tile; block = top after its clock tree plus 8 final tiles |
 | Static IR drop | 1.0% tile, 2.0% top | 0.50% | not run | tile: signoff at 19eaecc |
-| Utilization at start | 60% tile, 52% top | 59.9% | 53.0% | runs 001, 002 |
+| Utilization at start | 60% tile, 52% top | 59.9% | 53.0% | runs 001, 004 |
 | Cells | about 24,000 a tile, 18,000 top | 23,762 | 39,822 | synthesis |
 
 The top's own logic is over its estimate: the node store's presence bits, the
 output FIFO and the add unit's two 260-bit candidates take most of it (see
 `doc/units.rst` and `doc/sched.rst`).
+
+## Closed and open
+
+Closed: the specification and review table, the reference model, the RTL of
+both levels at full size, the benches (all runs pass; the top's catch 26 of 30
+mutants and cover 99.7% of lines), the tile's flow to GDS and its sign-off,
+the top's floorplan, power grid, reserved M7 tracks, placement and clock tree,
+and CI.
+
+Open, each with its figure in `signoff/pending` or the run records:
+
+- The top misses setup at global routing (-275 ps before repair, run 004) on
+  the constant-store write data and the output entries. It has not been
+  routed in detail, so it has no GDS, views or sign-off run yet. The output
+  unit was changed after that run so that `m_axis_tready` goes into one flop.
+- The top's eight scan chains through the tiles, with lockup latches, are not
+  stitched.
+- Flat timing has been run only on the top after its clock tree, with wires
+  estimated from placement.
+- The four-state reset check fails on the top RTL, because Icarus 13.0 cannot
+  compile it. The tile RTL and the elaborated top pass.
+- The top's own logic is over its size estimate (39,822 cells against about
+  18,000).
+- RTL freeze is not declared, so the block outline has not joined the limits.
 
 ## Layout of the repository
 
