@@ -161,3 +161,30 @@ top's views and sign-off were not reached in this run, so ``top-route``,
 from the tree on were run through ``build/buxton_pmb/stage.sh`` with a copy
 of the routed tile's views (``build/buxton_pmb/tile_views``), because the
 tile's own views were due to be rewritten from its placed database.
+
+End of the run
+--------------
+
+The setup repair at global routing ended short of closure, and the run stopped
+during the hold repair that follows, before it wrote ``5_1_grt.odb``::
+
+    final | 105 | 1097 | 94 | 9 | 42 | +0.0% | -73.878 | -8791.4 | -18803.7 | 552 | u_stream_out.out_entry[279]/D
+    [WARNING RSZ-0062] Unable to repair all setup violations.
+    [INFO RSZ-0046] Found 2189 endpoints with hold violations.
+        0 | 0 | 0 | 0 | +0.0% | -92.453 | -48911.617 | u_sched.u_work_3.u_macro/wd_in[182]
+
+=========================  ============  =============
+Global route               Setup WNS     Failing
+=========================  ============  =============
+before repair              -275.1 ps     2,536
+after repair               -73.9 ps      552
+=========================  ============  =============
+
+The worst setup endpoints are the output entries, reached from
+``m_axis_tready`` through the enable of the whole output register file. The
+output unit has since been changed so that ``m_axis_tready`` goes into one
+flop, behind a skid register (commit d4a1158), which takes that path out. The
+hold misses gather at the working-store and constant-store write data, where
+the SRAMs are clocked after their flops. The next run starts from synthesis
+with the new output unit and looks at the SRAM clock arrival before the hold
+repair.

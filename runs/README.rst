@@ -25,6 +25,7 @@ Run    Stage           WNS (ps)   TNS      Hold      Overflow  DRC    Area (um2)
 004    top tree        -11.1      -108.7   +2.4      n/a       n/a    6,911 (53.5%)
 004    top global      -339.7     -117517  n/a       0         n/a    n/a
 004    top global      -275.1     -146867  n/a       0         n/a    n/a
+004    top repaired    -73.9      -8791    -92.5     0         n/a    n/a
 005    tile routed     +17.9      0        +3.7      0         0      2,909.5 (66.4%)
 =====  ==============  =========  =======  ========  ========  =====  ==============
 
