@@ -198,3 +198,36 @@ is issued, because nothing after issue can stall.
 the ``up_*`` lanes of tile 0. ``pmb_mul_tail`` takes ``dn_valid``,
 ``dn_first`` and ``dn_t`` of tile 7 and gives ``product_valid`` and
 ``product``.
+
+Clocking, reset and scan
+------------------------
+
+``core_clk`` is the only functional clock, at 1.0 GHz, and both streams are
+synchronous to it. Setup is timed at SS (0.63 V, 100 C) with maximum RC and
+hold at SS and FF with minimum RC, with 5% OCV on cells and nets, 10% on the
+SRAMs' typical-only timing, and 30 ps (setup) and 8 ps (hold) of uncertainty.
+The stream ports have 450 ps of the period outside the block on inputs and
+400 ps on outputs, and every other port 40%. The ``shift`` mode runs the same
+clock at 10 ns with ``scan_en`` high.
+
+- ``rst_n`` is asynchronous. Both of its edges pass through two flops of
+  ``pmb_reset_sync`` on the free-running clock, and the released reset is
+  synchronous everywhere after it. Each unit registers it once more, and each
+  tile registers it at its own input. The minimum reset length of 8 cycles
+  covers the two synchronizer flops, the unit registers, the tile register and
+  the tile's own two-cycle minimum.
+- Only control state is reset, never datapath registers or SRAM contents.
+- Clock gates are ICG cells behind ``pmb_clock_gate``. Their test enable is
+  ``scan_en``, and reset is ORed into every enable, because the reset is
+  synchronous and needs clock edges.
+- Scan uses the SDFH flops of the kit, swapped in after synthesis, so every
+  chain inverts at each flop. Each tile has two chains. Each top chain k is
+  to run through both chains of tile k and a share of the top's own flops,
+  with a lockup latch where it leaves a tile. The two synchronizer flops stay
+  off the chains.
+
+The clock tree of the top is balanced to the tile's clock latency as the
+tile's views give it (226 to 292 ps at SS), and the SRAM clock pins hang on
+the register tree. ``floorplan.rst`` and ``flow.rst`` give the floorplan,
+power grid, pins and settings of each level, and ``sched.rst``, ``units.rst``
+and ``tile.rst`` the units.
