@@ -11,6 +11,7 @@
     "rtl/pmb_mul_tail.sv",
     "rtl/pmb_node_store.sv",
     "rtl/pmb_reset_sync.sv",
+    "rtl/pmb_scan_lockup.sv",
     "rtl/pmb_sched.sv",
     "rtl/pmb_sram_256x256.sv",
     "rtl/pmb_sram_64x256.sv",

@@ -100,7 +100,8 @@ module buxton_pmb
   logic [WORD-1:0]  lane_a [9];
 
   logic [5:0]       unused_tuser;
-  logic [1:0]       unused_tile_scan [8];
+  logic [1:0]       tile_scan_out [8];
+  logic [7:0]       tile_scan_mid;
 
   // RESET
   // Each group of units gets its own registered copy of the synchronized
@@ -320,8 +321,8 @@ module buxton_pmb
     .dn_a_valid (lane_a_valid[1]),
     .dn_a       (lane_a[1]),
     .scan_en    (scan_en),
-    .scan_in    ({2{scan_in[0]}}),
-    .scan_out   (unused_tile_scan[0])
+    .scan_in    ({tile_scan_mid[0], scan_in[0]}),
+    .scan_out   (tile_scan_out[0])
   );
 
   pmb_tile u_tile_1 (
@@ -342,8 +343,8 @@ module buxton_pmb
     .dn_a_valid (lane_a_valid[2]),
     .dn_a       (lane_a[2]),
     .scan_en    (scan_en),
-    .scan_in    ({2{scan_in[1]}}),
-    .scan_out   (unused_tile_scan[1])
+    .scan_in    ({tile_scan_mid[1], scan_in[1]}),
+    .scan_out   (tile_scan_out[1])
   );
 
   pmb_tile u_tile_2 (
@@ -364,8 +365,8 @@ module buxton_pmb
     .dn_a_valid (lane_a_valid[3]),
     .dn_a       (lane_a[3]),
     .scan_en    (scan_en),
-    .scan_in    ({2{scan_in[2]}}),
-    .scan_out   (unused_tile_scan[2])
+    .scan_in    ({tile_scan_mid[2], scan_in[2]}),
+    .scan_out   (tile_scan_out[2])
   );
 
   pmb_tile u_tile_3 (
@@ -386,8 +387,8 @@ module buxton_pmb
     .dn_a_valid (lane_a_valid[4]),
     .dn_a       (lane_a[4]),
     .scan_en    (scan_en),
-    .scan_in    ({2{scan_in[3]}}),
-    .scan_out   (unused_tile_scan[3])
+    .scan_in    ({tile_scan_mid[3], scan_in[3]}),
+    .scan_out   (tile_scan_out[3])
   );
 
   pmb_tile u_tile_4 (
@@ -408,8 +409,8 @@ module buxton_pmb
     .dn_a_valid (lane_a_valid[5]),
     .dn_a       (lane_a[5]),
     .scan_en    (scan_en),
-    .scan_in    ({2{scan_in[4]}}),
-    .scan_out   (unused_tile_scan[4])
+    .scan_in    ({tile_scan_mid[4], scan_in[4]}),
+    .scan_out   (tile_scan_out[4])
   );
 
   pmb_tile u_tile_5 (
@@ -430,8 +431,8 @@ module buxton_pmb
     .dn_a_valid (lane_a_valid[6]),
     .dn_a       (lane_a[6]),
     .scan_en    (scan_en),
-    .scan_in    ({2{scan_in[5]}}),
-    .scan_out   (unused_tile_scan[5])
+    .scan_in    ({tile_scan_mid[5], scan_in[5]}),
+    .scan_out   (tile_scan_out[5])
   );
 
   pmb_tile u_tile_6 (
@@ -452,8 +453,8 @@ module buxton_pmb
     .dn_a_valid (lane_a_valid[7]),
     .dn_a       (lane_a[7]),
     .scan_en    (scan_en),
-    .scan_in    ({2{scan_in[6]}}),
-    .scan_out   (unused_tile_scan[6])
+    .scan_in    ({tile_scan_mid[6], scan_in[6]}),
+    .scan_out   (tile_scan_out[6])
   );
 
   pmb_tile u_tile_7 (
@@ -474,8 +475,8 @@ module buxton_pmb
     .dn_a_valid (lane_a_valid[8]),
     .dn_a       (lane_a[8]),
     .scan_en    (scan_en),
-    .scan_in    ({2{scan_in[7]}}),
-    .scan_out   (unused_tile_scan[7])
+    .scan_in    ({tile_scan_mid[7], scan_in[7]}),
+    .scan_out   (tile_scan_out[7])
   );
 
   pmb_mul_tail u_mul_tail (
@@ -490,7 +491,22 @@ module buxton_pmb
   );
 
   // SCAN
-  // Chains are stitched after synthesis.
-  assign scan_out = '0;
+  // Chain k enters chain 0 of tile k from scan_in[k], passes a lockup latch
+  // into the tile's chain 1, and leaves the tile through a second lockup
+  // latch. The top's own flops of chain k are stitched after placement,
+  // between that latch and scan_out[k].
+  for (genvar k = 0; k < 8; k++) begin : g_scan
+    pmb_scan_lockup u_lockup_mid (
+      .core_clk (core_clk),
+      .d        (tile_scan_out[k][0]),
+      .q        (tile_scan_mid[k])
+    );
+
+    pmb_scan_lockup u_lockup_out (
+      .core_clk (core_clk),
+      .d        (tile_scan_out[k][1]),
+      .q        (scan_out[k])
+    );
+  end
 
 endmodule

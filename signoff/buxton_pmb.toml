@@ -42,8 +42,13 @@ from = ["rst_n"]
 modes = ["func"]
 reason = "asynchronous reset input, taken through two flops on both edges"
 
+[[allow]]
+what = "latch"
+names = ["g_scan*u_lockup*"]
+reason = "lockup latches where each scan chain leaves a tile, transparent while core_clk is low"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops and chains are inserted in the layout flow"
+reason = "the top's scan flops are stitched into the chains in the layout flow"

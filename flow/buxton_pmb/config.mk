@@ -56,9 +56,12 @@ export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 
 # SCAN
-# The reset synchronizer stays out of the chains.
+# The reset synchronizer stays out of the chains. The chains through the
+# tiles and their lockup latches are in the RTL; the top's own flops are
+# stitched into them after the first global placement.
 export POST_FLOORPLAN_TCL = flow/common/scan_swap.tcl
 export PMB_SCAN_EXCLUDE = u_reset_sync.stage_1$$_DFF_P_ u_reset_sync.rst_sync_n$$_DFF_P_
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = flow/buxton_pmb/scan_stitch.tcl
 
 # PLACEMENT
 export PLACE_DENSITY = 0.60

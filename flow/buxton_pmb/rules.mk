@@ -19,11 +19,15 @@ TOP_FLOW = taskset -c $(TOP_CPUS) $(MAKE) --no-print-directory -f $(FLOW_HOME)/M
 # STAGE INPUTS
 # Each stage hashes its own hooks, so an edit to a late hook reruns only
 # that stage and the ones after it.
+# Synthesis and the floorplan read the tile as ports and an outline (its
+# LEF); its timing (the Liberty views) enters at placement, so a new tile
+# run with the same outline reruns the top from placement.
 TOP_SYNTH_INPUTS = $(TOP_CONFIG) constraints/buxton_pmb.func.sdc \
-                   $(filter-out rtl/pmb_tile%.sv,$(sort $(wildcard rtl/*.sv))) $(TOP_TILE_VIEWS)
+                   $(filter-out rtl/pmb_tile%.sv,$(sort $(wildcard rtl/*.sv))) $(PMB_TILE_VIEWS)/pmb_tile.lef
 TOP_FLOORPLAN_INPUTS = $(TOP_STAMPS)/synth.sha flow/common/scan_swap.tcl \
                        $(addprefix flow/buxton_pmb/,geometry.tcl macro_place.tcl pins.tcl tracks.tcl pdn.tcl pdn_m7.tcl)
-TOP_PLACE_INPUTS = $(TOP_STAMPS)/floorplan.sha flow/buxton_pmb/place_repair.tcl
+TOP_PLACE_INPUTS = $(TOP_STAMPS)/floorplan.sha flow/buxton_pmb/place_repair.tcl flow/buxton_pmb/scan_stitch.tcl \
+                   $(TOP_TILE_VIEWS)
 TOP_CTS_INPUTS = $(TOP_STAMPS)/place.sha flow/buxton_pmb/pre_cts.tcl flow/buxton_pmb/post_cts.tcl \
                  flow/common/pre_cts.tcl flow/common/post_cts.tcl
 TOP_ROUTE_INPUTS = $(TOP_STAMPS)/cts.sha

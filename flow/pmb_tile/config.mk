@@ -42,7 +42,9 @@ export PMB_SCAN_CHAINS = 2
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = flow/common/scan_stitch.tcl
 
 # REPAIR
-export HOLD_SLACK_MARGIN = 10
+# Hold inside the tile reads a few ps worse in flat timing than alone, so
+# the flow repairs to 15 ps, which leaves about 8 ps at sign-off.
+export HOLD_SLACK_MARGIN = 15
 export SETUP_SLACK_MARGIN = 0
 
 # CLOCK TREE
