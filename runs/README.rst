@@ -27,6 +27,7 @@ Run    Stage           WNS (ps)   TNS      Hold      Overflow  DRC    Area (um2)
 004    top global      -275.1     -146867  n/a       0         n/a    n/a
 004    top repaired    -73.9      -8791    -92.5     0         n/a    n/a
 005    tile routed     +17.9      0        +3.7      0         0      2,909.5 (66.4%)
+006    tile routed     +9.9       0        +11.1     0         0      2,920.2 (66.7%)
 =====  ==============  =========  =======  ========  ========  =====  ==============
 
 The synthesis slack is without wires. The routed row is signoff's timing on
