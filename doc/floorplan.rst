@@ -195,12 +195,33 @@ points on the rail's M9 straps under each 16 um bump pad, which
 analysis each 256x256 SRAM adds 6 mW and each 64x256 SRAM 2.5 mW, and each
 tile its own run's power.
 
+Scan chains
+-----------
+
+The top has eight chains, one through each tile. Chain k enters chain 0 of
+``u_tile_k`` from ``scan_in[k]``, passes a lockup latch into the tile's
+chain 1, leaves the tile through a second lockup latch and then runs through
+842 of the top's own scan flops to ``scan_out[k]``. With 1,553 tile flops,
+every chain holds 2,395 flops and two latches.
+
+The tile part and the sixteen latches (``pmb_scan_lockup``, mapped to
+``DLLx1``) are in the RTL, so the top's netlist and RTL agree on the tiles'
+scan pins. A lockup latch is transparent while ``core_clk`` is low, so the
+next flop takes the tile's last bit half a cycle after the tile launched it.
+This holds whatever the skew between a tile's internal tree and the top's
+flops.
+
+``flow/buxton_pmb/scan_stitch.tcl`` stitches the top's flops after the first
+global placement. It orders all of them in one snake through 5 um columns
+from west to east, cuts the snake into eight shares that differ by one flop
+at most, and puts share k between the second latch of chain k and
+``scan_out[k]``. The two reset synchronizer flops stay plain flops and out
+of every chain.
+
 What was checked
 ----------------
 
 The trial (run 002) ran synthesis, floorplan, power grid and placement on
 the placed tile's views. ``scripts/check_m7_tracks`` passed on the floorplan
 and on the placed database. Run 004 took the routed tile's views through the
-clock tree to global routing, with no overflow. Detailed routing, the drop
-and the M7 check of a routed database were not reached yet, and the top's
-scan chains are not stitched.
+clock tree to global routing, with no overflow.

@@ -170,7 +170,7 @@ floorplan    ``POST_FLOORPLAN_TCL = scan_swap.tcl``          every DFFHQN become
 floorplan    ``MAX_ROUTING_LAYER = M6``                      M7 and up belong to the top
 placement    ``PLACE_DENSITY = 0.66``                        just above the lowest density the placer accepts
 placement    ``POST_GLOBAL_PLACE_SKIP_IO_TCL``               stitches two chains by location
-repair       ``HOLD_SLACK_MARGIN = 10``                      hold inside a tile reads 4 to 6 ps worse when the
+repair       ``HOLD_SLACK_MARGIN = 15``                      hold inside a tile reads 4 to 6 ps worse when the
                                                              levels are timed flat
 clock tree   ``PRE_CTS_TCL = pre_cts.tcl``, BUFx12 tree      clock wires estimated as M5
 clock tree   ``SKIP_CTS_REPAIR_TIMING = 1`` with             the SDC is read again once the tree is built, so
@@ -196,7 +196,8 @@ north one, which matches the order of ``scan_in`` and ``scan_out`` on the
 edges. In each band the chain snakes through 5 um columns from west to east.
 The two chains differ by at most one flop (776 and 777). SDFH has only QN, so
 every chain inverts at each flop. One clock and no crossing means the tile
-needs no lockup latch.
+needs no lockup latch inside. The top puts one after each of the tile's
+``scan_out`` pins.
 
 Views for the top
 ~~~~~~~~~~~~~~~~~
