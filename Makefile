@@ -73,7 +73,9 @@ signoff: handoff
 	scripts/check_m7_tracks $(TOP_RESULTS)/6_final.odb
 	$(MAKE) latency
 	$(MAKE) scan-shift-tile
+	$(MAKE) scan-shift-top
 	$(MAKE) fourstate
+	$(MAKE) flat-timing
 
 clean:
 	rm -rf build/pmb_tile build/buxton_pmb build/signoff build/latency_tb

@@ -401,9 +401,9 @@ Own checks
 ----------
 
 Two checks run outside sign-off: a four-state reset simulation
-(``make fourstate``) and a scan shift of the tile's final netlist
-(``make scan-shift-tile``). Both print PASS and FAIL lines and exit non-zero
-on any failure.
+(``make fourstate``) and a scan shift of the tile's and the top's final
+netlists (``make scan-shift-tile``, ``make scan-shift-top``). Both print PASS
+and FAIL lines and exit non-zero on any failure.
 
 Four-state reset
 ~~~~~~~~~~~~~~~~
@@ -459,7 +459,8 @@ longest chain plus 64 bits into every chain with ``scan_en`` high and a 10 ns
 clock, and finds each delay and polarity at which the pattern leaves
 ``scan_out[k]``. A chain passes when that is exactly its traced length and
 polarity (every QN inverts). The traced lengths must add up to the flop count,
-less the flops given with ``--exclude``.
+less the flops given with ``--exclude``, no net may have two drivers, and the
+longest chain may have at most 10 % more flops than the shortest.
 
 The cell models are written at run time from the Liberty functions of the
 cells in the netlist, and the clock gate uses ``tb/models``. By default only
@@ -481,9 +482,51 @@ copies of the netlist. An SI moved one flop ahead drops that flop from chain
 stops the trace at an XOR2, and the pattern never comes out. An SE tied low
 leaves ``scan_out[0]`` unknown. Each run fails.
 
+On the top, the tile's final netlist is given with ``--block`` and each of
+the eight copies is simulated as that netlist. Chain k runs from
+``scan_in[k]`` through chain 0 of ``u_tile_k``, the lockup latch
+``g_scan[k].u_lockup_mid``, chain 1 of the tile and the latch
+``g_scan[k].u_lockup_out`` into the top's own scan flops of that chain. At a
+tile's ``scan_out`` pin the trace takes the tile's own chain, which is traced
+once for all copies, and goes on from the net on the matching ``scan_in``
+pin. The latch models come from the Liberty ``latch`` group. The two flops of
+``u_reset_sync`` are excluded as in ``PMB_SCAN_EXCLUDE``. The top's cut keeps
+the drivers of those tile inputs that the tile's own cut reaches (the clock,
+``scan_en`` and ``scan_in``).
+
+Every tile chain must be on exactly one top chain. The first cell after each
+tile ``scan_out`` pin, buffers aside, must be a latch that is open while its
+clock is low. This is checked in the trace, because a zero-delay flush
+shifts the same with or without the latch. A latch adds no cycle, and
+``scan_out`` is sampled a quarter period after the falling edge so that a
+latch driving it does not race the sample.
+
+=====  ==========  =======  =========  ===================================
+Chain  Tile flops  Latches  Top flops  Out after
+=====  ==========  =======  =========  ===================================
+0-7    1,553       2        842        2,395 cycles, inverted
+=====  ==========  =======  =========  ===================================
+
+All eight chains give the figures above, on a netlist written from the placed
+top (``3_place.odb``) with the tile's final netlist, since the top's final
+netlist did not exist yet. The 4,854-cycle flush took 148 s in Icarus. A
+netlist written right after the top's scan stitch (``3_1_place_gp_skip_io.odb``)
+fails with two drivers on every ``scan_out[k]``. The net that the stitch takes
+off the port keeps the port's name, and only the port buffering later in
+placement renames it.
+
+``make scan-shift-top-faults`` writes two broken copies of the top's netlist
+and passes only when the check fails on each with the expected message. In
+``no_lockup`` the latch after chain 3's tile is replaced by a buffer. The
+flush still passes, and the trace reports the missing latch. In ``moved_si``
+the first SI pin in the netlist is tied to ``scan_en``. Chain 6 then traces back to
+``scan_en`` after 511 top flops, the other 331 of its top flops and both
+chains of ``u_tile_6`` are on no chain, and the pattern never leaves
+``scan_out[6]``. When a chain does not trace, the flush runs to twice the
+mean chain length, and that run took 333 s.
+
 Neither check covers timing, since both simulations have zero delay. The
-reset benches start from power-up only and send no lane beats to the tile. The
-top has no scan chains yet, so its shift is not run.
+reset benches start from power-up only and send no lane beats to the tile.
 
 Flat timing
 ~~~~~~~~~~~

@@ -1,4 +1,4 @@
-.PHONY: fourstate scan-shift-tile
+.PHONY: fourstate scan-shift-tile scan-shift-top scan-shift-top-faults
 
 # OWN CHECKS
 # Scratch files go to a new folder under /tmp, whose name each check prints.
@@ -11,6 +11,44 @@ TILE_SCAN_CHAINS := $(shell sed -n 's/^export PMB_SCAN_CHAINS = //p' flow/pmb_ti
 # tile's clock gate and hide a gate that scan_en fails to open.
 scan-shift-tile:
 	python3 scripts/scan_shift.py $(TILE_RESULTS)/6_final.v $(TILE_SCAN_CHAINS) --tie rst_n=1
+
+# The eight tiles are simulated as the tile's own netlist, so each chain
+# shifts through both chains of its tile. Either netlist can be given on the
+# command line, for example one written from the top's placed database.
+TOP_SCAN_NETLIST ?= $(TOP_RESULTS)/6_final.v
+TOP_SCAN_TILE ?= $(TILE_RESULTS)/6_final.v
+TOP_SCAN_CHAINS := $(shell sed -n 's/^set chain_count //p' flow/buxton_pmb/scan_stitch.tcl)
+TOP_SCAN_EXCLUDE := $(subst $$$$,$$,$(shell sed -n 's/^export PMB_SCAN_EXCLUDE = //p' flow/buxton_pmb/config.mk))
+scan_shift_top = python3 scripts/scan_shift.py $(1) $(TOP_SCAN_CHAINS) --block $(TOP_SCAN_TILE) --tie rst_n=1 \
+                 $(foreach pattern,$(TOP_SCAN_EXCLUDE),--exclude '$(pattern)')
+
+scan-shift-top:
+	$(call scan_shift_top,$(TOP_SCAN_NETLIST))
+
+# Each copy of the top's netlist carries one fault, and the check must fail
+# on it with the message given after the copy's name. In no_lockup the latch
+# after chain 3's tile becomes a buffer, which only the trace can see, since
+# a zero-delay flush shifts correctly without it. In moved_si the first SI
+# pin of the netlist is moved to scan_en.
+scan-shift-top-faults:
+	@scratch=$$(mktemp -d /tmp/scan_shift_faults.XXXXXX); echo "scan-shift-top-faults: copies and logs in $$scratch"; \
+	perl -0pe 's/DLLx\w+ (\\g_scan\[3\]\.u_lockup_out\S*)\s*\(\.CLK\([^)]*\),\s*\.D\(([^)]*)\),\s*\.Q\(([^)]*)\)\);/BUFx2_ASAP7_75t_R $$1 (.A($$2), .Y($$3));/' \
+	  $(TOP_SCAN_NETLIST) > $$scratch/no_lockup.v; \
+	sed '0,/\.SI([^)]*)/s//.SI(scan_en)/' $(TOP_SCAN_NETLIST) > $$scratch/moved_si.v; \
+	status=0; \
+	for fault in "no_lockup:no lockup latch after" "moved_si:starts at input scan_en"; do \
+	  copy=$${fault%%:*}; message=$${fault#*:}; \
+	  if cmp -s $(TOP_SCAN_NETLIST) $$scratch/$$copy.v; then \
+	    echo "FAIL $$copy: the fault could not be put in"; status=1; \
+	  elif $(call scan_shift_top,$$scratch/$$copy.v) > $$scratch/$$copy.log 2>&1; then \
+	    echo "FAIL $$copy: the check passed"; status=1; \
+	  elif grep "^FAIL.*$$message" $$scratch/$$copy.log; then \
+	    echo "PASS $$copy: the check failed on the fault"; \
+	  else \
+	    echo "FAIL $$copy: the check failed without naming the fault"; status=1; \
+	  fi; \
+	done; \
+	exit $$status
 
 # FLAT TIMING
 # Both levels' netlists are linked as one design, and every tile copy gets

@@ -1,63 +1,72 @@
-# SRAM CLOCK PINS
-# Each SRAM clock pin gets a buffer of its own beside the pin, driven from
-# the net three stages above the nearest register leaf. The SRAM is then
-# clocked two stages before the flops around it, which covers most of the
-# fakeram's 50 ps hold time on its inputs. Joined to a leaf net, as first
-# planned, the SRAMs came some 70 ps after their flops, and hold repair put
-# over 7,000 buffers on their inputs.
-global pmb_sram_clocks
+# CLOCK PINS OFF THE REGISTER TREE
+# The SRAMs and the lockup latches were taken off the clock before the tree
+# was built. Each SRAM now joins the register tree at the level that clocks
+# it 60 ps before the mean arrival of the ungated flops, for the macro's
+# 50 ps input hold, and each lockup latch joins its tile's clock net.
+# Arrivals are read at the slow corner with the clock wires estimated as M5.
+# Moving the clock gates the same way loaded the upper nets of the tree with
+# long wires and delayed every branch below them, so the gates stay where
+# the tree builder put them.
+global pmb_sram_clocks pmb_lockups
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-# A leaf qualifies only when buffers alone lead from it up to the clock
-# port, since an SRAM must never hang below a clock gate.
-proc pmb_ungated {net} {
-  while {1} {
-    if {[llength [$net getBTerms]]} {
-      return 1
-    }
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
-      return 0
-    }
-    set net [[[$driver getInst] findITerm A] getNet]
-    if {$net eq "NULL"} {
-      return 0
-    }
-  }
+set_propagated_clock [all_clocks]
+set_wire_rc -clock -layer M5
+estimate_parasitics -placement
+
+proc pmb_arrival {pin} {
+  return [get_property [get_pins $pin] arrival_max_rise]
 }
 
+# The driver of net, when it is a plain buffer, else NULL.
+proc pmb_buffer_driver {net} {
+  if {$net eq "NULL"} {
+    return NULL
+  }
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+    return NULL
+  }
+  return [$driver getInst]
+}
+
+# A net is ungated when buffers alone lead from it up to the clock port.
+proc pmb_ungated {net} {
+  while {$net ne "NULL" && ![llength [$net getBTerms]]} {
+    set buffer [pmb_buffer_driver $net]
+    if {$buffer eq "NULL"} {
+      return 0
+    }
+    set net [[$buffer findITerm A] getNet]
+  }
+  return [expr {$net ne "NULL"}]
+}
+
+# REGISTER LEAVES
 set leaves {}
+set arrivals {}
 foreach inst [$block getInsts] {
   if {![string match clkbuf_* [$inst getName]]} continue
   set input [[$inst findITerm A] getNet]
   set output [[$inst findITerm Y] getNet]
-  if {$input eq "NULL" || $output eq "NULL"} continue
-  set drives_flops 0
+  if {$input eq "NULL" || $output eq "NULL" || ![pmb_ungated $input]} continue
+  set flops 0
   foreach sink [$output getITerms] {
-    if {[[$sink getMTerm] getName] eq "CLK" && [regexp {^S?DFF|^SDF} [[[$sink getInst] getMaster] getName]]} {
-      set drives_flops 1
-      break
+    if {[[$sink getMTerm] getName] eq "CLK" && [string match *DF* [[[$sink getInst] getMaster] getName]]} {
+      lappend arrivals [pmb_arrival [[$sink getInst] getName]/CLK]
+      incr flops
     }
   }
-  if {$drives_flops && [pmb_ungated $input]} {
+  if {$flops} {
     lappend leaves [list $inst {*}[$inst getLocation]]
   }
 }
 if {![llength $leaves]} {
   utl::error FLW 731 "no ungated register leaf of the clock tree found"
 }
-
-# The net from which levels buffer stages lead down to a leaf's flops.
-proc pmb_net_above {leaf_inst levels} {
-  set net [[$leaf_inst findITerm A] getNet]
-  for {set level 1} {$level < $levels} {incr level} {
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} break
-    set net [[[$driver getInst] findITerm A] getNet]
-  }
-  return $net
-}
+set register_arrival [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+utl::info FLW 752 [format "ungated flops: %d, mean clock arrival %.1f ps" [llength $arrivals] $register_arrival]
 
 proc pmb_nearest_leaf {leaves x y} {
   set best {}
@@ -71,6 +80,41 @@ proc pmb_nearest_leaf {leaves x y} {
   return [lindex $best 0]
 }
 
+# Nets from the leaf's input up to the root, latest first, each with the
+# arrival at its driver.
+proc pmb_branch {leaf_inst} {
+  set branch {}
+  set net [[$leaf_inst findITerm A] getNet]
+  while {1} {
+    set buffer [pmb_buffer_driver $net]
+    if {$buffer eq "NULL"} break
+    lappend branch [list $net [pmb_arrival [$buffer getName]/Y]]
+    set net [[$buffer findITerm A] getNet]
+  }
+  return $branch
+}
+
+# The level of the branch whose driver arrival is the latest one not after
+# target, or the root's when none is that early.
+proc pmb_level_for {branch target} {
+  for {set level 0} {$level < [llength $branch]} {incr level} {
+    if {[lindex $branch $level 1] <= $target} {
+      return $level
+    }
+  }
+  return [expr {[llength $branch] - 1}]
+}
+
+proc pmb_center {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# SRAMS
+# Each SRAM clock pin gets a buffer of its own beside the pin, since the
+# nets of the branch are far away. The buffer and its wire take about 50 ps.
+set sram_target [expr {$register_arrival - 60}]
+set srams {}
 set count 0
 dict for {name net_name} $pmb_sram_clocks {
   set sram [$block findInst $name]
@@ -79,7 +123,8 @@ dict for {name net_name} $pmb_sram_clocks {
   set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
   set y [expr {([$pin yMin] + [$pin yMax]) / 2}]
   set leaf_inst [pmb_nearest_leaf $leaves $x $y]
-  set parent [pmb_net_above $leaf_inst 3]
+  set branch [pmb_branch $leaf_inst]
+  set level [pmb_level_for $branch [expr {$sram_target - 50}]]
 
   # Beside the pin, outside the macro and its halo; legalized below.
   set master [$leaf_inst getMaster]
@@ -98,11 +143,59 @@ dict for {name net_name} $pmb_sram_clocks {
   $net setSigType CLOCK
   $buffer setLocation $buffer_x $buffer_y
   $buffer setPlacementStatus PLACED
-  [$buffer findITerm A] connect $parent
+  [$buffer findITerm A] connect [lindex $branch $level 0]
   [$buffer findITerm Y] connect $net
   $clock_pin connect $net
+  dict set srams $name [list $branch $level [list $name/clk] $sram_target [$buffer findITerm A]]
   incr count
 }
-puts "Gave $count SRAM clock pins a buffer below a register branch."
+
+# LOCKUP LATCHES
+dict for {name tile} $pmb_lockups {
+  set tile_net [[[$block findInst $tile] findITerm core_clk] getNet]
+  [[$block findInst $name] findITerm CLK] connect $tile_net
+}
+
+# CORRECTION
+# The choice above ignores the wire to the buffer. With the nets estimated
+# again, a pin more than 40 ps late moves one level up and one more than
+# 60 ps early one level down.
+estimate_parasitics -placement
+proc pmb_correct {moves label} {
+  foreach {name move} $moves {
+    lassign $move branch level sinks target
+    set pin [lindex $move 4]
+    if {$pin eq ""} {
+      set pin [[[ord::get_db_block] findInst $name] findITerm CLK]
+    }
+    set sum 0.0
+    foreach sink $sinks {
+      set sum [expr {$sum + [pmb_arrival $sink]}]
+    }
+    set arrival [expr {$sum / [llength $sinks]}]
+    set new_level $level
+    if {$arrival > $target + 40 && $level < [llength $branch] - 1} {
+      incr new_level
+    } elseif {$arrival < $target - 60 && $level > 0} {
+      incr new_level -1
+    }
+    if {$new_level != $level} {
+      $pin disconnect
+      $pin connect [lindex $branch $new_level 0]
+    }
+    utl::info FLW 753 [format "%s %s: target %.1f ps, arrival %.1f ps, level %d to %d" \
+      $label $name $target $arrival $level $new_level]
+  }
+}
+pmb_correct $srams "SRAM"
+estimate_parasitics -placement
+
+# Arrivals after the moves, for the log.
+foreach {label pins} [list "lockup latches" [lmap name [dict keys $pmb_lockups] {set name "$name/CLK"}] \
+                           "tile clock pins" [lmap tile [lsort -unique [dict values $pmb_lockups]] {set tile "$tile/core_clk"}] \
+                           "SRAM clock pins" [lmap name [dict keys $pmb_sram_clocks] {set name "$name/clk"}]] {
+  set values [lsort -real [lmap pin $pins {pmb_arrival $pin}]]
+  utl::info FLW 754 [format "%s: %.1f to %.1f ps" $label [lindex $values 0] [lindex $values end]]
+}
 
 source flow/common/post_cts.tcl

@@ -41,20 +41,51 @@ if {$flop_count < $chain_count} {
 }
 
 # ORDER
-# One snake over the whole core through columns 5 um wide, west to east, up
-# one column and down the next; the snake is cut into eight shares whose
-# sizes differ by one flop at most.
+# Flops under different clock gates are clocked up to 200 ps apart, and a
+# shift path from an early to a late domain needs that much hold repair. The
+# flops are therefore ordered by domain first, the ungated ones (clocked
+# last) ahead of the gated ones, and inside a domain in one snake through
+# columns 5 um wide, west to east, up one column and down the next. The list
+# is cut into eight shares whose sizes differ by one flop at most, so that a
+# chain crosses few domains.
+proc pmb_clock_domain {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  while {$net ne "NULL"} {
+    if {[llength [$net getBTerms]]} {
+      return ""
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} break
+    set master [[$driver getInst] getMaster]
+    if {[string match ICG* [$master getName]]} {
+      return [[$driver getInst] getName]
+    }
+    if {![string match BUF* [$master getName]]} break
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  return "?"
+}
+
 set column_width 5.0
 set keyed {}
+set domains {}
 foreach flop $flops {
   lassign $flop inst x y
+  set domain [pmb_clock_domain $inst]
+  dict incr domains $domain
   set column [expr {int($x / $column_width)}]
   set height [expr {$column % 2 ? -$y : $y}]
-  lappend keyed [list $column $height $inst]
+  lappend keyed [list $domain $column $height $inst]
 }
 set snake {}
-foreach entry [lsort -integer -index 0 [lsort -real -index 1 $keyed]] {
-  lappend snake [lindex $entry 2]
+set ordered [lsort -real -index 2 $keyed]
+set ordered [lsort -integer -index 1 $ordered]
+foreach entry [lsort -dictionary -index 0 $ordered] {
+  lappend snake [lindex $entry 3]
+}
+utl::info FLW 737 "top scan stitch: [dict size $domains] clock domains, [dict get $domains {}] ungated flops"
+if {[dict exists $domains ?]} {
+  utl::error FLW 738 "top scan stitch: [dict get $domains ?] flops with a clock from neither the port nor a clock gate"
 }
 
 proc top_output_net {block inst} {
