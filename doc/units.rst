@@ -16,8 +16,9 @@ Input register and dispatch
 The input takes one beat at a time. ``s_axis_tready`` is a flop that is set
 only when the input register is empty and will stay empty, and it drops for the
 cycle after every accepted beat. The register is therefore never loaded while
-it holds a beat, needs no skid entry and no multiplexer, and its clock gate
-opens only in cycles that take a beat. The input runs at one beat every two
+it holds a beat and needs no skid entry. It loads through an enable rather
+than a clock gate, because ``s_axis_tvalid`` arrives 450 ps into the cycle,
+too late for a gate's setup behind the early clock of a gate. The input runs at one beat every two
 cycles, so a 691-beat load takes about 1,400 cycles, well inside the
 conversion that follows it.
 
@@ -110,7 +111,7 @@ Every bank port is shared by three users, in this order of priority:
   is valid two cycles after ``child_read`` from a register behind the bank
   multiplexer
 - the parked node, a one-entry register loaded from ``node_valid`` for every
-  node but the root
+  node but the root, through an enable, since ``node_valid`` crosses the hub
 - a leaf from the input register
 
 The parked node and the leaf share one write bus. The bus is steered by the
@@ -135,9 +136,13 @@ after the handshake of a root beat, which also counts ``trees_done``.
 Output
 ~~~~~~
 
-The output holds four beats of 286 bits (``tdata`` and ``tuser[29:0]``): a
-two-entry FIFO, the output register and the skid register, each behind its own
-clock gate. ``m_axis_tready`` goes to one flop, ``ready_q``, and to nothing
+A beat from the hub first enters an input register, which carries it across
+the die, so that the FIFO's clock gate enables come from local flops. The
+output then holds four beats of 286 bits (``tdata`` and ``tuser[29:0]``): a
+two-entry FIFO whose entries each have a clock gate, the output register and
+the skid register. The last two load through enables that follow
+``ready_q``, since a clock gate, clocked near the root of the tree, would need
+those enables several hundred ps earlier. ``m_axis_tready`` goes to one flop, ``ready_q``, and to nothing
 else, so the port pins and the output logic can be placed apart. Every other
 decision of the unit is made from ``ready_q``, one cycle after the handshake.
 
@@ -157,15 +162,16 @@ A beat therefore stays on the port until it is taken. The port select is
 ``ready_q``, so ``tdata``, ``tuser`` and ``tvalid`` come from flops through one
 2:1 multiplexer. The handshake of the last cycle is ``ready_q`` with a valid
 skid register that is not a copy, and it also gives ``root_sent``. A beat
-pushed into an empty output is offered two cycles later.
+pushed into an empty output is offered three cycles later.
 
 The credit counter holds the number of unreserved beats. It starts at three,
 because the status token holds the fourth from reset. ``credit_ok`` is high
 with two or more. The scheduler takes its credit one cycle after it sees
 ``credit_ok``, so a status reservation needs two free beats and no take in
 flight. A credit returns one cycle after each handshake. Every beat in the
-FIFO, in the output register or offered but not yet taken from the skid
-register holds a credit, so the FIFO cannot overflow while the credits hold.
+input register, the FIFO, the output register or offered but not yet taken
+from the skid register holds a credit, so the FIFO cannot overflow while the
+credits hold.
 Assertions check the FIFO and the credits.
 
 Four beats are enough because the scheduler reserves a credit only for the
@@ -233,6 +239,8 @@ event registers        6      0           counter events and the status request
 =====================  =====  ==========  ==========================================
 ``pmb_stream_out``     Bits   Reset       Use
 =====================  =====  ==========  ==========================================
+``push_q``             1      0           a beat in the input register
+``push_entry_q``       286    none        input register
 FIFO entries           2x286  none        ``tdata`` and ``tuser[29:0]``
 ``count``              2      0
 ``head``, ``tail``     2      0

@@ -125,7 +125,6 @@ module buxton_pmb
   pmb_stream_in u_stream_in (
     .core_clk        (core_clk),
     .rst_n           (rst_sync_n),
-    .scan_en         (scan_en),
     .s_axis_tdata    (s_axis_tdata),
     .s_axis_tvalid   (s_axis_tvalid),
     .s_axis_tready   (s_axis_tready),

@@ -47,7 +47,6 @@ module pmb_node_store (
 
   logic [255:0][3:0]      presence;
 
-  logic                   pending_clk;
   logic                   pending_valid;
   logic [255:0]           pending_value;
   logic [7:0]             pending_tree;
@@ -109,18 +108,15 @@ module pmb_node_store (
   // A finished node is parked for at least one cycle and written when its
   // bank is not read. The scheduler reads at most one child in eight cycles
   // and finishes nodes at least three cycles apart, so one register is enough.
-  pmb_clock_gate u_pending_gate (
-    .clk         (core_clk),
-    .enable      ((node_valid && !node_root) || in_reset),
-    .test_enable (scan_en),
-    .gated_clk   (pending_clk)
-  );
-
-  always_ff @(posedge pending_clk) begin
-    pending_value <= node_value;
-    pending_tree <= node_tree;
-    pending_level <= node_level[2:0];
-    pending_position <= node_position[13:0];
+  // The register loads through an enable, not a clock gate: node_valid comes
+  // from the scheduler across the hub, too late for a gate's setup.
+  always_ff @(posedge core_clk) begin
+    if (node_valid && !node_root) begin
+      pending_value <= node_value;
+      pending_tree <= node_tree;
+      pending_level <= node_level[2:0];
+      pending_position <= node_position[13:0];
+    end
   end
 
   assign pending_slot = {pending_tree[0], pending_level, pending_position[5:2]};

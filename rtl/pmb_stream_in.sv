@@ -4,7 +4,6 @@ module pmb_stream_in
 (
   input  logic         core_clk,
   input  logic         rst_n,             // synchronized, not yet registered
-  input  logic         scan_en,
 
   input  logic [255:0] s_axis_tdata,
   input  logic         s_axis_tvalid,
@@ -55,7 +54,6 @@ module pmb_stream_in
   } frame_state_t;
 
   logic         in_reset;
-  logic         input_clk;
   logic         accept;
 
   logic         in_valid;
@@ -105,22 +103,17 @@ module pmb_stream_in
     in_reset <= !rst_n;
 
   // INPUT REGISTER
-  // The register is empty whenever s_axis_tready is high, so the beat needs
-  // no multiplexer and the clock runs only in cycles that take one.
+  // The register loads through an enable, not a clock gate: s_axis_tvalid
+  // arrives 450 ps into the cycle, too late for a gate's setup.
   assign accept = s_axis_tvalid && s_axis_tready;
 
-  pmb_clock_gate u_clock_gate (
-    .clk         (core_clk),
-    .enable      (accept || in_reset),
-    .test_enable (scan_en),
-    .gated_clk   (input_clk)
-  );
-
-  always_ff @(posedge input_clk) begin
-    in_data <= s_axis_tdata;
-    in_last <= s_axis_tlast;
-    in_first <= s_axis_tuser[1];
-    in_config <= s_axis_tuser[0];
+  always_ff @(posedge core_clk) begin
+    if (accept) begin
+      in_data <= s_axis_tdata;
+      in_last <= s_axis_tlast;
+      in_first <= s_axis_tuser[1];
+      in_config <= s_axis_tuser[0];
+    end
   end
 
   always_ff @(posedge core_clk) begin

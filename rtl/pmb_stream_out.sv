@@ -37,6 +37,8 @@ module pmb_stream_out (
 
   logic             push;
   logic [WIDTH-1:0] push_entry;
+  logic             push_q;             // beat in the input register
+  logic [WIDTH-1:0] push_entry_q;
   logic [DEPTH-1:0] entry_clk;
   logic [WIDTH-1:0] entry [DEPTH];
 
@@ -51,12 +53,10 @@ module pmb_stream_out (
   logic             offered;
   logic             taken;              // handshake of the last cycle
   logic             out_free;
-  logic             out_clk;
   logic             out_valid;
   logic [WIDTH-1:0] out_entry;
   logic             skid_load;
   logic             skid_write;
-  logic             skid_clk;
   logic             skid_valid;
   logic [WIDTH-1:0] skid_entry;
   logic             same_beat;          // output register repeats the skid register
@@ -74,18 +74,34 @@ module pmb_stream_out (
   assign push = node_valid || status_taken;
   assign push_entry = node_valid ? {node_tree, node_position, node_level, node_root, 1'b0, node_value} : {30'd1, 144'd0, status_data};
 
+  // INPUT REGISTER
+  // The hub lies far from the output, so each beat is registered here before
+  // it enters the FIFO, and the FIFO's clock gate enables come from local
+  // flops.
+  always_ff @(posedge core_clk) begin
+    if (in_reset)
+      push_q <= 1'b0;
+    else
+      push_q <= push;
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (push)
+      push_entry_q <= push_entry;
+  end
+
   for (genvar index = 0; index < DEPTH; index++) begin : gen_entry
     logic [WIDTH-1:0] stored;
 
     pmb_clock_gate u_clock_gate (
       .clk         (core_clk),
-      .enable      ((push && tail == 1'(index)) || in_reset),
+      .enable      ((push_q && tail == 1'(index)) || in_reset),
       .test_enable (scan_en),
       .gated_clk   (entry_clk[index])
     );
 
     always_ff @(posedge entry_clk[index])
-      stored <= push_entry;
+      stored <= push_entry_q;
 
     assign entry[index] = stored;
   end
@@ -101,11 +117,11 @@ module pmb_stream_out (
       head <= 1'b0;
       count <= '0;
     end else begin
-      if (push)
+      if (push_q)
         tail <= !tail;
       if (pop)
         head <= !head;
-      count <= count + 2'(push) - 2'(pop);
+      count <= count + 2'(push_q) - 2'(pop);
     end
   end
 
@@ -140,25 +156,18 @@ module pmb_stream_out (
     end
   end
 
-  pmb_clock_gate u_out_gate (
-    .clk         (core_clk),
-    .enable      (pop || in_reset),
-    .test_enable (scan_en),
-    .gated_clk   (out_clk)
-  );
+  // Both registers load through enables, not clock gates: the enables
+  // follow ready_q, and a gate near the root of the tree would need them
+  // several hundred ps earlier than the registers do.
+  always_ff @(posedge core_clk) begin
+    if (pop)
+      out_entry <= head_entry;
+  end
 
-  always_ff @(posedge out_clk)
-    out_entry <= head_entry;
-
-  pmb_clock_gate u_skid_gate (
-    .clk         (core_clk),
-    .enable      (skid_write || in_reset),
-    .test_enable (scan_en),
-    .gated_clk   (skid_clk)
-  );
-
-  always_ff @(posedge skid_clk)
-    skid_entry <= offered ? out_entry : head_entry;
+  always_ff @(posedge core_clk) begin
+    if (skid_write)
+      skid_entry <= offered ? out_entry : head_entry;
+  end
 
   // PORT
   assign port_entry = ready_q ? out_entry : skid_entry;
@@ -185,7 +194,7 @@ module pmb_stream_out (
 
   // CHECKS
   fifo_never_overflows : assert property (@(posedge core_clk) disable iff (in_reset)
-    !push || pop || count != 2'(DEPTH));
+    !push_q || pop || count != 2'(DEPTH));
 
   skid_holds_the_older_beat : assert property (@(posedge core_clk) disable iff (in_reset)
     !out_valid || skid_valid);
