@@ -125,7 +125,10 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     utl::error FLW 735 "top scan stitch: scan_out\[$chain\] is not driven by a lockup latch"
   }
 
+  # The net keeps the port's name unless renamed, and a netlist written
+  # before the ports are buffered would then tie it to the port.
   $out_port disconnect
+  $previous rename "scan_lockup_out_$chain"
   foreach inst $share {
     [$inst findITerm SI] connect $previous
     set previous [top_output_net $block $inst]
