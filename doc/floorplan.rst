@@ -126,7 +126,7 @@ on a port that the plan does not name.
 Ports              Edge   Layer   Place (um)          Order
 =================  =====  ======  ==================  ===============================
 ``s_axis_*``       west   M4      y 191.6 to 298.1    valid, ready, last, user, data
-``m_axis_*``       east   M4, M6  y 2.1 to 39.8       data, user, last, valid, ready
+``m_axis_*``       south  M5      x 49.6 to 168.3     data, user, last, valid, ready
 ``core_clk``       south  M5      x 224.2             middle of the edge
 ``rst_n``          south  M5      x 221.8
 ``scan_en``        south  M5      x 226.6
@@ -134,10 +134,13 @@ Ports              Edge   Layer   Place (um)          Order
 ``scan_out[7:0]``  south  M5      x 234.1 to 276.1    6 um apart, bit 0 nearest
 =================  =====  ======  ==================  ===============================
 
-Buses run from bit 0 upwards, from south to north. The input stream sits above the working-store column, next to the input
-unit, at about 0.4 um a pin. The output stream ends beside the south strip,
-at 0.13 um a pin, with M4 and M6 taking turns so that each layer has a pin
-every 0.26 um. M7 carries no pin.
+Buses run from bit 0 upwards, from south to north on the west edge and from
+west to east on the south edge. The input stream sits above the
+working-store column, next to the input unit, at about 0.4 um a pin. The
+output stream leaves on the south edge below the hub, at about 0.41 um a pin,
+because the placer keeps the output unit beside the hub that feeds it. On the
+east edge, 300 um from that unit, every ``tdata`` bit missed its 400 ps output
+budget by up to 102 ps after the tree (run 008). M7 carries no pin.
 
 Layers and the M7 reservation
 -----------------------------

@@ -55,28 +55,3 @@ dict for {index inst} [pmb_instances fakeram7_256x256 {u_node_bank_(\d+)} 4] {
   set x [expr {$node_x0 + $pin_channel + $index * ($wide_w + $pin_channel)}]
   pmb_place $inst $x $north_y0 R0
 }
-
-# OUTPUT REGION
-# The output pins lie on the east edge of the south strip. Without a region
-# the placer kept the output unit's registers beside the hub, 300 um from
-# those pins, and every tdata bit missed its 400 ps output budget by up to
-# 100 ps after the tree (run 008). The unit's registers must lie in the
-# strip's east end, which leaves the long wire to the hub on a full cycle
-# into its input register.
-set output_width 110.0
-set region [odb::dbRegion_create $block output_region]
-$region setRegionType INCLUSIVE
-odb::dbBox_create $region [expr {round(($core_x1 - $output_width) * $dbu)}] [expr {round($core_y0 * $dbu)}] \
-  [expr {round($core_x1 * $dbu)}] [expr {round(($array_y0 - 2.0) * $dbu)}]
-set group [odb::dbGroup_create $region output_group]
-set members 0
-foreach inst [$block getInsts] {
-  if {[string match u_stream_out.* [$inst getName]]} {
-    $group addInst $inst
-    incr members
-  }
-}
-if {$members < 1000} {
-  error "output region: only $members instances of u_stream_out found"
-}
-puts "Output region holds $members instances of u_stream_out."

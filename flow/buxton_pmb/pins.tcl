@@ -57,11 +57,6 @@ foreach name $listed {
 # 0.4 um on M4.
 pmb_edge_pins $input_ports $die_x0 [expr {$work_top + $corner_gap}] [expr {$die_y1 - $corner_gap}] {M4}
 
-# OUTPUT STREAM
-# East edge beside the south strip, where the output path ends. M4 and M6
-# take turns, so that each layer has a pin every 0.34 um.
-pmb_edge_pins $output_ports $die_x1 [expr {$die_y0 + $corner_gap}] [expr {$array_y0 - 1.0}] {M4 M6}
-
 # CLOCK, RESET AND SCAN
 # Clock in the middle of the south edge, reset and scan enable 2.4 um either
 # side, chain inputs to the west and outputs to the east, 6 um apart.
@@ -72,4 +67,15 @@ pmb_south_pin scan_en [expr {$middle_x + 2.4}]
 for {set chain 0} {$chain < 8} {incr chain} {
   pmb_south_pin "scan_in\[$chain\]" [expr {$middle_x - 10 - 6 * (7 - $chain)}]
   pmb_south_pin "scan_out\[$chain\]" [expr {$middle_x + 10 + 6 * $chain}]
+}
+
+# OUTPUT STREAM
+# South edge from the hub's west side to the scan inputs, below the output
+# unit, which the placer keeps beside the hub that feeds it. With the pins on
+# the east edge, 300 um away, every tdata bit missed its output budget.
+set output_x0 [expr {$hub_x0 + $corner_gap}]
+set output_x1 [expr {$middle_x - 10 - 6 * 7 - 4.0}]
+set output_pitch [expr {($output_x1 - $output_x0) / [llength $output_ports]}]
+for {set index 0} {$index < [llength $output_ports]} {incr index} {
+  pmb_south_pin [lindex $output_ports $index] [expr {$output_x0 + ($index + 0.5) * $output_pitch}]
 }
