@@ -7,6 +7,10 @@ TOP_CONFIG = flow/buxton_pmb/config.mk
 PMB_TILE_VIEWS ?= build/pmb_tile/views
 TOP_TILE_VIEWS = $(PMB_TILE_VIEWS)/pmb_tile.lef $(PMB_TILE_VIEWS)/pmb_tile_slow.lib $(PMB_TILE_VIEWS)/pmb_tile_fast.lib
 
+# The GDS merge takes the tile's GDS. The SRAMs are the kit's abstracts and
+# have no layout, so their cells stay empty.
+PMB_TILE_GDS ?= build/pmb_tile/results/asap7/pmb_tile/base/6_final.gds
+
 # The platform overwrites DONT_USE_CELLS and MAKE_TRACKS, so both go on
 # the command line. DFFHQx4 has no scan twin.
 TOP_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
@@ -31,7 +35,7 @@ TOP_PLACE_INPUTS = $(TOP_STAMPS)/floorplan.sha flow/buxton_pmb/place_repair.tcl 
 TOP_CTS_INPUTS = $(TOP_STAMPS)/place.sha flow/buxton_pmb/pre_cts.tcl flow/buxton_pmb/post_cts.tcl \
                  flow/common/pre_cts.tcl flow/common/post_cts.tcl
 TOP_ROUTE_INPUTS = $(TOP_STAMPS)/cts.sha
-TOP_FINAL_INPUTS = $(TOP_STAMPS)/route.sha flow/buxton_pmb/final_rc.tcl
+TOP_FINAL_INPUTS = $(TOP_STAMPS)/route.sha flow/buxton_pmb/final_rc.tcl $(PMB_TILE_GDS)
 
 # A stamp holds the hashes of its inputs and the settings given on the
 # command line, and is rewritten only when they change, so a stage reruns on
@@ -94,7 +98,7 @@ $(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_1_grt.odb
 	touch $@
 
 $(TOP_RESULTS)/6_final.odb: $(TOP_STAMPS)/final.sha $(TOP_RESULTS)/5_route.odb
-	$(TOP_FLOW) do-finish do-gds
+	$(TOP_FLOW) ADDITIONAL_GDS=$(PMB_TILE_GDS) GDS_ALLOW_EMPTY='fakeram7_.*' do-finish do-gds
 	test -s $(TOP_RESULTS)/6_final.gds
 	touch $@
 
