@@ -219,15 +219,22 @@ clock at 10 ns with ``scan_en`` high.
 - Only control state is reset, never datapath registers or SRAM contents.
 - Clock gates are ICG cells behind ``pmb_clock_gate``. Their test enable is
   ``scan_en``, and reset is ORed into every enable, because the reset is
-  synchronous and needs clock edges.
+  synchronous and needs clock edges. A register whose enable arrives late in
+  the cycle (from a port, or from a register across the hub) loads through
+  an enable instead, because the tree clocks the gates near its root, some
+  400 ps ahead of the registers at SS.
 - Scan uses the SDFH flops of the kit, swapped in after synthesis, so every
-  chain inverts at each flop. Each tile has two chains. Each top chain k is
-  to run through both chains of tile k and a share of the top's own flops,
-  with a lockup latch where it leaves a tile. The two synchronizer flops stay
-  off the chains.
+  chain inverts at each flop. Each tile has two chains. Each top chain k runs
+  through both chains of tile k and a share of the top's own flops, with a
+  lockup latch after each of the tile's ``scan_out`` pins. The two
+  synchronizer flops stay off the chains.
 
 The clock tree of the top is balanced to the tile's clock latency as the
-tile's views give it (226 to 292 ps at SS), and the SRAM clock pins hang on
-the register tree. ``floorplan.rst`` and ``flow.rst`` give the floorplan,
+tile's views give it (226 to 292 ps at SS). The SRAM clock pins and the
+lockup latches are taken off the clock before the tree is built. Each SRAM
+then joins the register tree through a buffer of its own, at the level that
+clocks it about 60 ps before the mean arrival of the ungated registers, to
+cover the macro's 50 ps input hold, and each lockup latch joins its tile's
+clock net. ``floorplan.rst`` and ``flow.rst`` give the floorplan,
 power grid, pins and settings of each level, and ``sched.rst``, ``units.rst``
 and ``tile.rst`` the units.
