@@ -28,6 +28,14 @@ Run    Stage           WNS (ps)   TNS      Hold      Overflow  DRC    Area (um2)
 004    top repaired    -73.9      -8791    -92.5     0         n/a    n/a
 005    tile routed     +17.9      0        +3.7      0         0      2,909.5 (66.4%)
 006    tile routed     +9.9       0        +11.1     0         0      2,920.2 (66.7%)
+007    top placement   -9.4       -9.5     -55.7     n/a       n/a    n/a
+007    top tree        -630.9     n/a      -279.0    n/a       n/a    n/a
+008    top placement   -27.2      -108.7   -41.9     n/a       n/a    6,507 (53.0%)
+008    top tree        -102.0     -12,269  +7.9      n/a       n/a    7,057 (53.4%)
+009    top placement   -1002      n/a      n/a       n/a       n/a    n/a
+010    top placement   -114.2     -192.0   -54.0     n/a       n/a    6,332 (52.9%)
+010    top tree        +0.7       0        +0.9      n/a       n/a    6,860 (53.3%)
+010    top global      -42.2      -356.4   +9.2      0         n/a    7,301 (53.6%)
 =====  ==============  =========  =======  ========  ========  =====  ==============
 
 The synthesis slack is without wires. The routed row is signoff's timing on
@@ -36,3 +44,8 @@ views and those of run 004 on the routed tile's, and its percentage counts
 the SRAMs and tile outlines too. Its first placement timed ``scan_en`` at
 1 GHz in the flow. Run 004's global-route rows are the first and the final
 tree's, at the start of setup repair, with ``scan_en`` free.
+
+Run 007's tree row is before repair, since that stage failed in
+legalization. Run 009's placement row is the flow's figure at the end of its
+repair, before legalization failed. Run 010's global-route row uses the
+router's parasitics after repair.
