@@ -504,16 +504,14 @@ latch driving it does not race the sample.
 =====  ==========  =======  =========  ===================================
 Chain  Tile flops  Latches  Top flops  Out after
 =====  ==========  =======  =========  ===================================
-0-7    1,553       2        842        2,395 cycles, inverted
+0-7    1,553       2        877, 878   2,430 or 2,431 cycles
 =====  ==========  =======  =========  ===================================
 
-All eight chains give the figures above, on a netlist written from the placed
-top (``3_place.odb``) with the tile's final netlist, since the top's final
-netlist did not exist yet. The 4,854-cycle flush took 148 s in Icarus. A
-netlist written right after the top's scan stitch (``3_1_place_gp_skip_io.odb``)
-fails with two drivers on every ``scan_out[k]``. The net that the stitch takes
-off the port keeps the port's name, and only the port buffering later in
-placement renames it.
+All eight chains give the figures above on the final netlists of run 010
+(the top's and the tile's of run 006), with a 4,926-bit flush. A chain of
+even length comes out not inverted. The stitch renames the net that it takes
+off each ``scan_out`` port, since a netlist written before the ports were
+buffered would otherwise tie that net to the port.
 
 ``make scan-shift-top-faults`` writes two broken copies of the top's netlist
 and passes only when the check fails on each with the expected message. In

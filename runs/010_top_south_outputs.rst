@@ -51,18 +51,57 @@ setup misses are the operand registers of the chain head
 (``u_sched.u_addsub.a_q``, ``b_q``), fed from the context registers across
 the hub, and write data of the node banks and the constant store.
 
-Detailed route
---------------
+Detailed route and final database
+---------------------------------
 
 Detailed routing started from the repaired global route on 8 threads and
-converged slowly::
+took 85 minutes::
 
-    [INFO DRT-0199]   Number of violations = 24819.    first pass, 17 minutes
-    [INFO DRT-0199]   Number of violations = 4466.     second pass, 23 minutes
-    [INFO DRT-0199]   Number of violations = 3418.     third pass, 15 minutes
+    [INFO DRT-0199]   Number of violations = 24819.    first pass
+    [INFO DRT-0199]   Number of violations = 4466.
+    [INFO DRT-0199]   Number of violations = 3418.
+    [INFO DRT-0199]   Number of violations = 108.
+    [INFO DRT-0199]   Number of violations = 9.
+    [INFO DRT-0199]   Number of violations = 3.       to the 64th pass
 
-The run was still routing when this record was written, so its final
-database, GDS, views, own checks and sign-off run are not part of it. Where
-the remaining violations lie has not been read yet.
+The three that stay are M4 spacing between a working-store macro and the
+lowest ``read_data[0]`` pin of the macro stacked on it::
+
+    Metal Spacing  inst:u_sched.u_work_0.u_macro  net:u_sched.u_work_1.read_data[0]  (35.374, 48.960) M4
+
+The four macros abut in the column, and the pin of the upper one lies closer
+to the lower one's obstruction than the M4 spacing. A gap of one M4 pitch
+between them in the floorplan would clear it; it is not in this run.
+
+The final report, on the extracted SPEF read for each corner, with
+``scan_en`` held low:
+
+==========================  ==========
+Figure (functional mode)    Final
+==========================  ==========
+setup WNS, slow             -123.8 ps
+setup TNS, slow             -1,993.7 ps
+setup endpoints failing     92
+hold WNS, fast              -27.8 ps
+hold TNS, fast              -1,349.2 ps
+hold endpoints failing      311
+==========================  ==========
+
+Setup is now worse than at global routing. The worst endpoints are the
+constant store's write data (``u_sched.u_const_2.u_macro/wd_in[58]``,
+-123.8 ps) and other SRAM write data, which the SRAMs' early clock (60 ps
+ahead of the registers) and the 256-bit fan-out from the product register
+to seven macros both tighten. Hold misses at the fast corner on the lane
+inputs of ``u_tile_7`` from ``u_tile_6`` (-18.9 ps on ``up_n[9]``) and on
+shift paths (``sequence_q`` SI, -27.8 ps). No repair was run on the routed
+database.
+
+``scripts/check_m7_tracks`` stopped on the routed database::
+
+    Error: check_m7_tracks, 136 Wrong number of arguments :odb::dbWireDecoder_getRect
+
+odb's Tcl interface gives no way to read the size of a patch on a routed
+wire, so the check cannot run past the first patch. It passed on the
+floorplan, placement and tree databases of earlier runs.
 
 ``runs/buxton_pmb_place.png`` shows this run's placement.

@@ -36,6 +36,7 @@ Run    Stage           WNS (ps)   TNS      Hold      Overflow  DRC    Area (um2)
 010    top placement   -114.2     -192.0   -54.0     n/a       n/a    6,332 (52.9%)
 010    top tree        +0.7       0        +0.9      n/a       n/a    6,860 (53.3%)
 010    top global      -42.2      -356.4   +9.2      0         n/a    7,301 (53.6%)
+010    top routed      -123.8     -2,580   -27.8     0         3      n/a
 =====  ==============  =========  =======  ========  ========  =====  ==============
 
 The synthesis slack is without wires. The routed row is signoff's timing on

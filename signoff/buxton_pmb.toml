@@ -47,6 +47,16 @@ what = "latch"
 names = ["g_scan*u_lockup*"]
 reason = "lockup latches where each scan chain leaves a tile, transparent while core_clk is low"
 
+[[allow]]
+what = "constant_output"
+names = ["m_axis_tlast", "m_axis_tuser[20]", "m_axis_tuser[21]", "m_axis_tuser[30]", "m_axis_tuser[31]"]
+reason = "tlast is 1 on every beat and tuser[31:30] are reserved zero; tuser[21:20] are position bits 15:14, zero on every node, since a level holds at most 4^7 nodes"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axis_tuser[2]", "s_axis_tuser[3]", "s_axis_tuser[4]", "s_axis_tuser[5]", "s_axis_tuser[6]", "s_axis_tuser[7]"]
+reason = "s_axis_tuser[7:2] are reserved and ignored"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]

@@ -13,12 +13,12 @@ at 1.0 GHz with OpenROAD-flow-scripts and the project's own Tcl hooks.
 
 **Status: not signed off.** The tile `pmb_tile` signs off: `signoff run
 signoff/pmb_tile.toml` gave SIGNOFF PASS (28 checks passed, 6 not applicable)
-on commit f445485 (run 006). The top `buxton_pmb` has its RTL, bench and scan
-chains through the tiles; its layout met setup and hold after the clock tree
-and reached global routing with no overflow (run 010), but its detailed
-routing has not converged, so it has no GDS or sign-off run yet and the block
-as a whole is not signed off. RTL freeze has not been declared. The figures
-below come from commit 80248f0 and the runs named. Open items stand in
+on commit f445485 (run 006). The top `buxton_pmb` went through every stage
+to GDS and its hand-off views in run 010 (commit 80248f0), and its first
+sign-off run fails on setup (-123.8 ps) and hold (-27.8 ps), slew after
+routing, and three M4 spacing violations at the working-store column; no
+repair has run on the routed database yet. The block as a whole is therefore
+not signed off, and RTL freeze has not been declared. Open items stand in
 `signoff/pending`.
 
 ## Targets
@@ -28,10 +28,10 @@ typical-only models, so they are estimates.
 
 | Target | Limit | Tile | Top | Run |
 |---|---|---|---|---|
-| Setup at SS 0.63 V 100 C, 1.0 GHz | WNS >= 0 | +9.9 ps routed | +0.7 ps after the tree, -42.2 ps at global route (26 endpoints) | tile: sign-off, run 006; top: run 010 |
-| Hold at SS and FF | >= 0 | +11.1 ps (FF) | +0.9 ps after the tree, +9.2 ps at global route | tile: sign-off, run 006; top: run 010 |
+| Setup at SS 0.63 V 100 C, 1.0 GHz | WNS >= 0 | +9.9 ps routed | -123.8 ps routed (145 endpoints), +0.7 ps after the tree | tile: sign-off, run 006; top: sign-off and flow, run 010 |
+| Hold at SS and FF | >= 0 | +11.1 ps (FF) | -27.8 ps routed (FF, 311 endpoints), +0.9 ps after the tree | tile: sign-off, run 006; top: sign-off and flow, run 010 |
 | Product rate | 1 every 8 cycles | 8 cycles | | tile bench `workload` |
-| Compression rate, sustained | <= 9,500 cycles | | 8,204 cycles | top bench `workload` at 80248f0 |
+| Compression rate, sustained | <= 9,500 cycles | | 8,204 cycles | top bench `workload`, sign-off run 010 |
 | Product latency, store read to write-back | <= 72 cycles | | 60 cycles | `make latency` |
 | Vt mix, RVT / SLVT | >= 35% / <= 35% | 76.8% / 0.3% | block 78.2% / 1.4% | `scripts/vt_mix.py`: final tile, run 006; block = top at global route (run 010) plus 8 final tiles, 251,776 cells |
 | Static IR drop | 1.0% tile, 2.0% top | 0.50% | not run | tile: sign-off, run 006 |
@@ -41,8 +41,7 @@ typical-only models, so they are estimates.
 The top's own logic is over its estimate: the node store's presence bits, the
 output FIFO with its input register and the add unit's two 260-bit candidates
 take most of it (see `doc/units.rst` and `doc/sched.rst`). The top's
-global-route figures use the router's parasitics, which read setup some
-300 ps worse than the placement estimate did after the tree.
+routed figures come from its sign-off run on the final database of run 010.
 
 ## Closed and open
 
@@ -50,18 +49,23 @@ Closed: the specification and review table, the reference model, the RTL of
 both levels at full size, the benches (all runs pass; the top's catch 26 of 30
 mutants and cover 99.7% of lines), the tile's flow to GDS and its sign-off,
 the scan chains of both levels (two a tile; eight at the top, each through
-one tile with a lockup latch after each tile chain), the top's floorplan,
-power grid, reserved M7 tracks, placement and clock tree (setup and hold met
-in the flow), global routing with no overflow, and CI.
+one tile with a lockup latch after each tile chain) and their shift check on
+both final netlists, the top's floorplan, power grid, reserved M7 tracks,
+placement and clock tree (setup and hold met in the flow), global and
+detailed routing, the top's GDS and hand-off views, a first sign-off run of
+each level, and CI.
 
 Open, each with its figure in `signoff/pending` or the run records:
 
-- The top's detailed routing has not converged (run 010), so the top has no
-  final database, GDS, hand-off views or sign-off run. At global routing it
-  misses setup by 42.2 ps on 26 endpoints, the chain head's and the add
-  unit's operand registers and some SRAM write data.
-- The top's scan shift check has run only on a netlist of the placed top,
-  and flat timing only on the top after its clock tree.
+- The top misses setup by 123.8 ps, mostly on SRAM write data from the
+  product register, and hold by 27.8 ps on shift paths and on the lane
+  inputs of tile 7. 259 pins are over the slew limit after routing. No repair
+  has run on the routed database yet.
+- Three M4 spacing violations remain where the abutted working-store macros
+  meet; the column needs a gap of one M4 pitch.
+- The reserved-M7 check cannot read patches on a routed database, so it has
+  not passed on the routed top.
+- Flat timing has run only on the top after its clock tree.
 - The flow times the shift paths at 1 GHz, which limits hold repair on them.
 - The four-state reset check fails on the top RTL, because Icarus 13.0 cannot
   compile it. The tile RTL and the elaborated top pass.
