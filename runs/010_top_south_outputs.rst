@@ -104,4 +104,31 @@ odb's Tcl interface gives no way to read the size of a patch on a routed
 wire, so the check cannot run past the first patch. It passed on the
 floorplan, placement and tree databases of earlier runs.
 
+Sign-off
+--------
+
+The first whole sign-off run of the top, on commit 80248f0 with the tile of
+run 006::
+
+    signoff run signoff/buxton_pmb.toml -j 7 --out build/signoff/top_full
+SIGNOFF_LINES
+
+The structure check failed only on stream bits that are constant or unread
+by the specification (``m_axis_tlast``, ``m_axis_tuser[31:30]`` and
+``[21:20]``, ``s_axis_tuser[7:2]``); they are now listed under ``[[allow]]``
+with their reasons, and the check has not been run again.
+
+Own checks on the same databases:
+
+- ``make scan-shift-top`` passed: eight chains of 2,430 or 2,431 flops
+  through the tiles' final netlist.
+- ``make flat-timing`` failed: setup -123.8 ps at SS on the top's SRAM write
+  data, with every path into or out of a tile met at SS; at FF hold
+  -27.8 ps on shift paths and -25.2 ps on 74 lane inputs from ``u_tile_6``
+  into ``u_tile_7``, which the tile's views put at -18.9 ps.
+- ``make top-views`` wrote the top's LEF and its slow and fast Liberty, one
+  session a corner.
+- ``scripts/vt_mix.py`` on the top at global routing with the eight final
+  tiles: 78.2% RVT, 1.4% SLVT of 251,776 cells.
+
 ``runs/buxton_pmb_place.png`` shows this run's placement.

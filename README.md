@@ -15,9 +15,9 @@ at 1.0 GHz with OpenROAD-flow-scripts and the project's own Tcl hooks.
 signoff/pmb_tile.toml` gave SIGNOFF PASS (28 checks passed, 6 not applicable)
 on commit f445485 (run 006). The top `buxton_pmb` went through every stage
 to GDS and its hand-off views in run 010 (commit 80248f0), and its first
-sign-off run fails on setup (-123.8 ps) and hold (-27.8 ps), slew after
-routing, and three M4 spacing violations at the working-store column; no
-repair has run on the routed database yet. The block as a whole is therefore
+sign-off run fails on setup (-123.8 ps), hold (-27.8 ps), slew and clock
+skew after routing, static IR drop (4.65%) and three M4 spacing violations
+at the working-store column; no repair has run on the routed database yet. The block as a whole is therefore
 not signed off, and RTL freeze has not been declared. Open items stand in
 `signoff/pending`.
 
@@ -34,7 +34,7 @@ typical-only models, so they are estimates.
 | Compression rate, sustained | <= 9,500 cycles | | 8,204 cycles | top bench `workload`, sign-off run 010 |
 | Product latency, store read to write-back | <= 72 cycles | | 60 cycles | `make latency` |
 | Vt mix, RVT / SLVT | >= 35% / <= 35% | 76.8% / 0.3% | block 78.2% / 1.4% | `scripts/vt_mix.py`: final tile, run 006; block = top at global route (run 010) plus 8 final tiles, 251,776 cells |
-| Static IR drop | 1.0% tile, 2.0% top | 0.50% | not run | tile: sign-off, run 006 |
+| Static IR drop | 1.0% tile, 2.0% top | 0.50% | 4.65% VDD, 3.31% VSS | sign-off: tile run 006, top run 010 |
 | Utilization at start | 60% tile, 52% top | 59.9% | 52.9% | runs 001, 010 |
 | Cells | about 24,000 a tile, 18,000 top | 23,762 | 41,948 | synthesis |
 
@@ -59,13 +59,17 @@ Open, each with its figure in `signoff/pending` or the run records:
 
 - The top misses setup by 123.8 ps, mostly on SRAM write data from the
   product register, and hold by 27.8 ps on shift paths and on the lane
-  inputs of tile 7. 259 pins are over the slew limit after routing. No repair
-  has run on the routed database yet.
+  inputs of tile 7. 259 pins are over the slew limit after routing, port
+  registers spread by 92 ps against 50, and the lockup latches' clock pins
+  see 277 ps of slew. No repair has run on the routed database yet.
+- The top's static drop is 4.65% on VDD against 2.0%, worst at tile 1's
+  supply pins.
 - Three M4 spacing violations remain where the abutted working-store macros
   meet; the column needs a gap of one M4 pitch.
 - The reserved-M7 check cannot read patches on a routed database, so it has
   not passed on the routed top.
-- Flat timing has run only on the top after its clock tree.
+- Flat timing of the routed top fails as the top does, and adds 74 lane
+  inputs from tile 6 into tile 7 that miss hold by up to 25.2 ps at FF.
 - The flow times the shift paths at 1 GHz, which limits hold repair on them.
 - The four-state reset check fails on the top RTL, because Icarus 13.0 cannot
   compile it. The tile RTL and the elaborated top pass.
