@@ -227,4 +227,9 @@ What was checked
 The trial (run 002) ran synthesis, floorplan, power grid and placement on
 the placed tile's views. ``scripts/check_m7_tracks`` passed on the floorplan
 and on the placed database. Run 004 took the routed tile's views through the
-clock tree to global routing, with no overflow.
+clock tree to global routing, with no overflow. Run 010 routed the top in
+detail and wrote its GDS. Its router left three M4 spacing violations where
+the abutted working-store macros meet (the lowest ``read_data[0]`` pin of
+each upper macro against the macro below), and its static drop was 4.65% on
+VDD at tile 1's supply pins, over the 2.0% budget. The M7 check cannot read
+patches on routed wires and has not passed on the routed top.

@@ -111,9 +111,40 @@ The first whole sign-off run of the top, on commit 80248f0 with the tile of
 run 006::
 
     signoff run signoff/buxton_pmb.toml -j 7 --out build/signoff/top_full
-SIGNOFF_LINES
+    PASS  lock         2 of 2 items passed, 0 s
+    N/A   frozen       the configuration freezes nothing
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    N/A   antenna      the kit has no antenna rules
+    PASS  size         2 of 2 items passed, 38 s
+    FAIL  structure    5 of 7 items passed, 71 s
+    PASS  design       14 of 14 items passed, 72 s
+    PASS  placement    4 of 4 items passed, 85 s
+    PASS  crossings    3 of 3 items passed, 111 s
+    PASS  grid         7 of 7 items passed, 172 s
+    PASS  equiv        6 of 6 items passed, 187 s
+    PASS  coverage     3 of 3 items passed, 252 s
+    PASS  parasitics   3 of 3 items passed, 266 s
+    FAIL  electrical   7 of 13 items passed, 266 s
+    FAIL  slack        33 of 36 items passed, 269 s
+    PASS  corners      11 of 11 items passed, 270 s
+    PASS  bench        11 of 11 items passed, 353 s
+    PASS  macros       15 of 15 items passed, 576 s
+    PASS  power        3 of 3 items passed, 652 s
+    PASS  exceptions   3 of 3 items passed, 694 s
+    FAIL  clocks       5 of 10 items passed, 694 s
+    PASS  constrained  19 of 19 items passed, 694 s
+    PASS  sdc          20 of 20 items passed, 696 s
+    PASS  lvs          7 of 7 items passed, 757 s
+    PASS  gatesim      16 of 16 items passed, 1104 s
+    FAIL  ir           0 of 2 items passed, 1286 s
+    FAIL  routing      5 of 6 items passed, 1817 s
+    (rtl, mutants, drc, levels, goals, record and faults had not finished
+     when the run was stopped, 31 minutes in, with drc at 83 of 279 windows)
 
-The structure check failed only on stream bits that are constant or unread
+The run was stopped before its verdict, so it wrote no report.json and
+``runs/signoff.csv`` holds no top figures yet. Of the checks that finished,
+slack, electrical, clocks, ir and routing fail as listed in
+``signoff/pending``. The structure check failed only on stream bits that are constant or unread
 by the specification (``m_axis_tlast``, ``m_axis_tuser[31:30]`` and
 ``[21:20]``, ``s_axis_tuser[7:2]``); they are now listed under ``[[allow]]``
 with their reasons, and the check has not been run again.

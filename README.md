@@ -17,7 +17,9 @@ on commit f445485 (run 006). The top `buxton_pmb` went through every stage
 to GDS and its hand-off views in run 010 (commit 80248f0), and its first
 sign-off run fails on setup (-123.8 ps), hold (-27.8 ps), slew and clock
 skew after routing, static IR drop (4.65%) and three M4 spacing violations
-at the working-store column; no repair has run on the routed database yet. The block as a whole is therefore
+at the working-store column; no repair has run on the routed database yet,
+and that run was stopped before its drc, rtl, mutants, levels, goals and
+record checks finished. The block as a whole is therefore
 not signed off, and RTL freeze has not been declared. Open items stand in
 `signoff/pending`.
 
@@ -52,8 +54,8 @@ the scan chains of both levels (two a tile; eight at the top, each through
 one tile with a lockup latch after each tile chain) and their shift check on
 both final netlists, the top's floorplan, power grid, reserved M7 tracks,
 placement and clock tree (setup and hold met in the flow), global and
-detailed routing, the top's GDS and hand-off views, a first sign-off run of
-each level, and CI.
+detailed routing, the top's GDS and hand-off views, the tile's sign-off run,
+and CI.
 
 Open, each with its figure in `signoff/pending` or the run records:
 
@@ -64,6 +66,8 @@ Open, each with its figure in `signoff/pending` or the run records:
   see 277 ps of slew. No repair has run on the routed database yet.
 - The top's static drop is 4.65% on VDD against 2.0%, worst at tile 1's
   supply pins.
+- The top's first sign-off run was stopped before its drc, rtl, mutants,
+  levels, goals and record checks finished.
 - Three M4 spacing violations remain where the abutted working-store macros
   meet; the column needs a gap of one M4 pitch.
 - The reserved-M7 check cannot read patches on a routed database, so it has
