@@ -37,6 +37,7 @@ proc pmb_ungated {net} {
 # Target: 60 ps before the mean arrival of the flops on ungated leaves, as
 # at the tree stage.
 set arrivals {}
+set ungated_flops {}
 set taps {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -48,6 +49,7 @@ foreach inst [$block getInsts] {
   foreach sink [$output getITerms] {
     if {[[$sink getMTerm] getName] eq "CLK" && [string match *DF* [[[$sink getInst] getMaster] getName]]} {
       lappend arrivals [pmb_arrival [[$sink getInst] getName]/CLK]
+      lappend ungated_flops [[$sink getInst] getName]/CLK
     }
   }
 }
@@ -126,6 +128,189 @@ for {set count 0} {[$block findInst clkbuf_sram_$count] ne "NULL"} {incr count} 
     $pin $arrival $error [pmb_arrival $pin]]
 }
 utl::info FLW 764 "moved $moved SRAM clock taps"
+
+# An SRAM that no tap within reach clocks late enough gets a chain of
+# buffers in front of its tap buffer (below, with the clock gates'). In
+# front of the buffer beside the SRAM, the first one would only trade its
+# own delay for the lighter load that it puts on the long wire.
+# Each entry: instance, pin, the clock pins it moves, their offset now, and
+# the offset wanted.
+set early {}
+for {set count 0} {[$block findInst clkbuf_sram_$count] ne "NULL"} {incr count} {
+  set far [$block findInst clkbuf_sram_$count]
+  set sink [lindex [lmap it [[[$far findITerm Y] getNet] getITerms] {
+    if {[$it getInst] eq $far} continue
+    set it
+  }] 0]
+  set pin "[[$sink getInst] getName]/[[$sink getMTerm] getName]"
+  set offset [expr {[pmb_arrival $pin] - $register_arrival}]
+  if {$offset < -60 - 25} {
+    lappend early [list [$block findInst clkbuf_sram_tap_$count] A [list $pin] $offset -60]
+  }
+}
+
+# CLOCK GATES
+# The tree builder balances each gated tree on its own and hangs its clock
+# gate on the register tree with no regard to the registers' arrival: in run
+# 014 the 1,295 flops behind u_sched.u_addsub's gate were clocked at 330 ps
+# and the ungated flops at 608 ps (FF, router's parasitics), which cost 1,527
+# hold misses of up to 150 ps, and setup the other way. Each gate whose flops
+# sit more than 25 ps from the ungated mean moves its clock input to the tap
+# within 120 um whose estimate (its routed arrival and the difference of the
+# two wires) brings them nearest that mean; what a later tap cannot add, a
+# chain of buffers beside the gate adds, at the delay of one such buffer as
+# timed on this design. The wires are short and a gate loads its tap with
+# one pin, so all gates move on the estimate and are routed together.
+proc pmb_gated_flops {net} {
+  set pins {}
+  if {$net eq "NULL"} {
+    return $pins
+  }
+  foreach sink [$net getITerms] {
+    if {[$sink isOutputSignal]} continue
+    set inst [$sink getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match *DF* $master] && [[$sink getMTerm] getName] eq "CLK"} {
+      lappend pins [$inst getName]/CLK
+    } elseif {([string match BUF* $master] || [string match INV* $master]) && [$inst findITerm Y] ne "NULL"} {
+      lappend pins {*}[pmb_gated_flops [[$inst findITerm Y] getNet]]
+    }
+  }
+  return $pins
+}
+
+proc pmb_mean {pins} {
+  return [expr {[tcl::mathop::+ {*}[lmap pin $pins {pmb_arrival $pin}]] / double([llength $pins])}]
+}
+
+set gates {}
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} continue
+  set gated [[$inst findITerm GCLK] getNet]
+  if {$gated eq "NULL" || [[$inst findITerm CLK] getNet] eq "NULL"} continue
+  set pins [pmb_gated_flops $gated]
+  if {![llength $pins]} continue
+  lappend gates [list $inst $pins]
+}
+set register_arrival [pmb_mean $ungated_flops]
+set gate_reach [expr {120 * $dbu}]
+set chain_master [[ord::get_db] findMaster BUFx4f_ASAP7_75t_R]
+if {$chain_master eq "NULL"} {
+  utl::error FLW 769 "BUFx4f_ASAP7_75t_R not found"
+}
+set moves {}
+foreach gate $gates {
+  lassign $gate inst pins
+  set offset [expr {[pmb_mean $pins] - $register_arrival}]
+  if {abs($offset) <= 25} {
+    utl::info FLW 771 [format "gate %s: %d flops %+.1f ps from the ungated mean, kept" [$inst getName] [llength $pins] $offset]
+    continue
+  }
+  set clock_net [[$inst findITerm CLK] getNet]
+  lassign [$inst getLocation] gate_x gate_y
+  set gate_arrival [pmb_arrival [$inst getName]/CLK]
+  lassign [[[$clock_net getFirstOutput] getInst] getLocation] driver_x driver_y
+  set current_estimate [pmb_tap_estimate [expr {abs($driver_x - $gate_x) + abs($driver_y - $gate_y)}]]
+  set best [list [expr {abs($offset)}] $clock_net $offset]
+  foreach tap $taps {
+    lassign $tap tap_net tap_x tap_y tap_arrival
+    if {$tap_net eq $clock_net} continue
+    set distance [expr {abs($tap_x - $gate_x) + abs($tap_y - $gate_y)}]
+    if {$distance > $gate_reach} continue
+    set estimate [expr {$offset + $tap_arrival - $gate_arrival + [pmb_tap_estimate $distance] - $current_estimate}]
+    if {abs($estimate) < [lindex $best 0]} {
+      set best [list [expr {abs($estimate)}] $tap_net $estimate]
+    }
+  }
+  lappend moves [list $inst $pins $offset {*}[lrange $best 1 2]]
+}
+
+# Buffers in front of an input pin of an instance, beside the instance.
+set pmb_chain_count 0
+proc pmb_chain {inst pin count master} {
+  global pmb_chain_count
+  set block [ord::get_db_block]
+  set input [$inst findITerm $pin]
+  set net [$input getNet]
+  $input disconnect
+  lassign [$inst getLocation] x y
+  for {set k 0} {$k < $count} {incr k} {
+    set buffer [odb::dbInst_create $block $master clkbuf_delay_$pmb_chain_count]
+    set next [odb::dbNet_create $block clknet_delay_$pmb_chain_count]
+    incr pmb_chain_count
+    $next setSigType CLOCK
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $next
+    set net $next
+  }
+  $input connect $net
+}
+
+global_route -start_incremental
+foreach move $moves {
+  lassign $move inst pins offset net estimate
+  if {[[$inst findITerm CLK] getNet] ne $net} {
+    [$inst findITerm CLK] disconnect
+    [$inst findITerm CLK] connect $net
+  }
+}
+global_route -end_incremental
+estimate_parasitics -global_routing
+set register_arrival [pmb_mean $ungated_flops]
+foreach move $moves {
+  lassign $move inst pins offset net estimate
+  set now [expr {[pmb_mean $pins] - $register_arrival}]
+  utl::info FLW 772 [format "gate %s: %d flops %+.1f ps from the ungated mean, tap estimate %+.1f ps, now %+.1f ps" \
+    [$inst getName] [llength $pins] $offset $estimate $now]
+  if {$now < -25} {
+    lappend early [list $inst CLK $pins $now 0]
+  }
+}
+
+# Chains for the SRAMs and gates that no tap within reach makes late
+# enough. The first buffer of a chain adds less than the next ones, since
+# it also lightens the load on the net in front of it, so a trial chain on
+# the first of them is timed with one buffer and with two.
+if {[llength $early]} {
+  lassign [lindex $early 0] inst pin pins now
+  set delays {}
+  foreach k {1 2} {
+    global_route -start_incremental
+    pmb_chain $inst $pin 1 $chain_master
+    global_route -end_incremental
+    estimate_parasitics -global_routing
+    lappend delays [expr {[pmb_mean $pins] - [pmb_mean $ungated_flops] - $now}]
+  }
+  lassign $delays first two
+  set step [expr {$two - $first}]
+  utl::info FLW 773 [format "in front of %s, one %s adds %.1f ps and two add %.1f ps" \
+    [$inst getName] [$chain_master getName] $first $two]
+  if {$first < 1 || $step < 5} {
+    utl::error FLW 774 "a chain buffer adds too little: [format {%.1f and %.1f} $first $two] ps"
+  }
+  global_route -start_incremental
+  foreach entry $early {
+    lassign $entry inst pin pins now wanted
+    if {$inst eq [lindex $early 0 0]} {
+      set count [expr {int(round(($wanted - $now - $two) / $step))}]
+    } else {
+      set count [expr {1 + int(round(($wanted - $now - $first) / $step))}]
+    }
+    if {$count > 0} {
+      pmb_chain $inst $pin $count $chain_master
+    }
+  }
+  global_route -end_incremental
+  estimate_parasitics -global_routing
+  set register_arrival [pmb_mean $ungated_flops]
+  foreach entry $early {
+    lassign $entry inst pin pins now wanted
+    utl::info FLW 775 [format "%s: %+.1f ps from the ungated mean, %+.1f wanted, with its chain %+.1f ps" \
+      [$inst getName] $now $wanted [expr {[pmb_mean $pins] - $register_arrival}]]
+  }
+}
 
 # The moved tap buffers stand on their new tap's buffer until legalized.
 global_route -start_incremental
