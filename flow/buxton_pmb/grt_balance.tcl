@@ -226,7 +226,7 @@ foreach gate $gates {
 }
 
 # Buffers in front of an input pin of an instance, beside the instance.
-set pmb_chain_count 0
+set ::pmb_chain_count 0
 proc pmb_chain {inst pin count master} {
   global pmb_chain_count
   set block [ord::get_db_block]
