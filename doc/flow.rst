@@ -229,7 +229,9 @@ Target              Result
 ``top-floorplan``   outline, macros, pins, scan flops, taps and power grid
 ``top-place``       placement with the top's flops stitched into the chains
 ``top-cts``         clock tree, SRAM and latch clocks, setup and hold repair
-``top-grt``         global route, no repair
+``top-grt``         global route, SRAM clock taps chosen again on its
+                    parasitics, then a second route with slew, setup and
+                    hold repair
 ``top-route``       detailed route, fill cells and the post-route repair
 ``top-final``       ``6_final.odb``, ``6_final.gds`` with the tile's GDS, the
                     final timing report and the reserved-M7 check
@@ -259,9 +261,17 @@ clock tree   ``PRE_CTS_TCL``, ``POST_CTS_TCL``               SRAM and latch cloc
                                                              timing; setup and hold repair
 clock tree   ``HOLD_SLACK_MARGIN = 20``                      detailed routing moved hold by up to 37 ps
                                                              (run 010)
-global       ``grt_layers.tcl``,                             M5 and M7 derated 15% (run 013 overflowed on
-route        ``SKIP_INCREMENTAL_REPAIR = 1`` (``rules.mk``)  them), and no repair, which took three minutes
-                                                             a thousand nets with overflow left (run 013)
+global       ``grt_layers.tcl``                              M5 and M7 derated 15% (run 013 overflowed on
+route        (``PRE_GLOBAL_ROUTE_TCL``)                      them)
+global       ``grt_balance.tcl``                             on the router's parasitics run 014's tree
+route        (``POST_GLOBAL_ROUTE_TCL``), with               spread by over 300 ps, from nets routed round
+             ``SKIP_INCREMENTAL_REPAIR = 1``                 the tiles: SRAM taps chosen again on them (run
+                                                             015), clock gates moved and chains added (from
+                                                             commit 6eab74d)
+global       ``grt_repair.tcl``, a session of its own        repair after the hook's netlist edits stops
+route                                                        with EST-0104 in the same session (run 015);
+                                                             its new route gave the clock nets other routes
+                                                             and undid the hook's SRAM taps (run 015)
 post-route   ``eco.tcl``, ``eco_apply.tcl``                  threshold swaps on failing setup paths
 ===========  ==============================================  ================================================
 

@@ -46,6 +46,10 @@ Run    Stage           WNS (ps)   TNS      Hold      Overflow  DRC    Area (um2)
 013    top tree        -15.1      -16.1    +18.2     n/a       n/a    7,057 (53.4%)
 013    top global      n/a        n/a      n/a       620       n/a    n/a
 014    top global      -303.9     -142379  -150.3    0         n/a    6,884 (53.3%)
+015    top global      -313.4     n/a      -135.2    0         n/a    n/a
+015    top repaired    -74.9      n/a      -115.8    0         n/a    n/a
+015    top repaired    -696.4     -292578  -62.8     0         n/a    7,568 (53.8%)
+015b   top global      -381.4     n/a      -120.0    0         n/a    n/a
 =====  ==============  =========  =======  ========  ========  =====  ==============
 
 The synthesis slack is without wires. The routed row is signoff's timing on
@@ -69,3 +73,10 @@ Run 013's global-route row is the router's overflow on the third and fourth
 attempts; the run stopped there, before detailed routing. Run 014's
 global-route row is on the router's parasitics with no repair at that
 stage; it was not detailed-routed.
+
+Run 015's global rows are on the router's parasitics after its hook moved
+SRAM clock taps (015) and also clock gates and SRAM chains (015b), before
+repair. Its first repaired row is the second session after setup repair,
+with hold before hold repair; the second is the stage report at the end of
+that session, after hold repair and a last incremental route. Neither run
+was detailed-routed.

@@ -12,25 +12,30 @@ at 1.0 GHz with OpenROAD-flow-scripts and the project's own Tcl hooks.
 ![routed top, run 012](runs/buxton_pmb_final.png)
 
 **Status: not signed off.** The tile `pmb_tile` signs off: `signoff run
-signoff/pmb_tile.toml` gave SIGNOFF PASS (27 checks passed, 6 not
-applicable) on commit f9b8b1d, recorded in `runs/signoff.csv` (first signed
-off at f445485, run 006; its layout is unchanged since). The top
-`buxton_pmb` is not signed off. Its last whole sign-off run, on run 012's
-layout (commit 185180b), ended SIGNOFF OPEN with 23 checks passing and
-setup, hold, slew, port-register skew, IR drop and DRC open. Run 011
-(commit 185180b) fixed the grid and routing faults but missed setup by
-125.8 ps. Run 013 (commits 08d9de9 to 5380106) moved the output stream to
-the east edge as the requirements ask, chose the SRAM clock taps by timing
-on the built tree (within 32 ps of target on the placement estimate) and
-gave the lockup latches buffer pairs, but stopped at global routing with 620 overflows left,
-at the output unit's block, which took 1,237 hold buffers, and at the hub's
-north-west corner (`runs/013_top_east_outputs.rst`). Run 014 (commit
-512acd2) widened the output block and corrected the grid's M8 ends; its
-global routing is clean (no overflow), but on the router's parasitics the
-clock tree spreads by over 300 ps and setup misses by 303.9 ps and hold by
-150.3 ps, so it was not detailed-routed (`runs/014_top_wider_output_block.rst`).
-`signoff/pending` lists every open item with its figure. The flow at HEAD
-is run 014's.
+signoff/pmb_tile.toml` gave SIGNOFF PASS (28 checks passed, 6 not
+applicable) on commit 5cd557b, whose tile flow is unchanged since f9b8b1d
+(27 checks, recorded in `runs/signoff.csv`; first signed off at f445485,
+run 006; its layout is unchanged since). The top `buxton_pmb` is not
+signed off. Its last whole sign-off run, on run 012's layout (commit
+185180b), ended SIGNOFF OPEN with 23 checks passing and setup, hold, slew,
+port-register skew, IR drop and DRC open. Run 011 (commit 185180b) fixed
+the grid and routing faults but missed setup by 125.8 ps. Run 013 (commits
+08d9de9 to 5380106) moved the output stream to the east edge as the
+requirements ask, but stopped at global routing with 620 overflows
+(`runs/013_top_east_outputs.rst`). Run 014 (commit 512acd2) routes
+globally with no overflow, but on the router's parasitics the clock tree
+spreads by over 300 ps (`runs/014_top_wider_output_block.rst`). Run 015
+(commit 5cd557b, run 014's tree) found the cause, tree nets routed round
+the tiles, chose the SRAM clock taps again on the router's parasitics and
+repaired in a session of its own: setup repair took the miss from 313.4 ps
+to 74.9 ps, but the hold repair that followed (467 buffers, about two
+hours) and the session's last incremental route left setup 696.4 ps short
+on a write-data net with 2 ns of slew, and that session's new route had
+undone the SRAM taps, so run 015 was not detailed-routed
+(`runs/015_top_grt_balance.rst`). `signoff/pending` lists
+every open item with its figure. The flow at HEAD (8822ad7) adds clock
+gates and SRAM chains to run 015's hook; it has been run to global routing
+only.
 
 **RTL freeze** is declared at commit d327090. The block outline at freeze is
 449.085 x 300.845 um (135,105 um2), given in `doc/plan.rst` and held as
@@ -84,11 +89,19 @@ Open, each with its figure in `signoff/pending` or the run records:
   port registers spread by 92 ps against 50 at SS. Run 011's layout misses
   setup by 125.8 ps, from late SRAM clock taps that run 013 corrects.
 - The top's clock tree is balanced, and its SRAM taps chosen, on clock
-  wires estimated as M5. On global-route parasitics (run 014) the same tree
-  spreads by over 300 ps: setup misses by 303.9 ps on 1,579 endpoints and
-  hold by 150.3 ps on 1,527, with no repair at that stage. The clock nets
-  must be routed before the taps are chosen and the port registers
-  balanced.
+  wires estimated as M5. M1 to M6 are closed over the tiles and M7 runs
+  north-south only, so tree nets whose pins lie east and west of a tile
+  are routed round it; the tree builder puts its branch points in the
+  channels between tiles. On the router's parasitics run 014's tree
+  spreads by over 300 ps; run 015's setup misses by 313.4 ps before
+  repair, 74.9 ps after setup repair and 696.4 ps after hold repair and
+  the last incremental route. A probe with M8 opened to routing (outside
+  the requirements) routed in a tenth of the time and missed setup by
+  101.1 ps on the same tree; a tree built beside the tile array halved the
+  worst clock-wire error but still missed by 273.3 ps. The east-west
+  crossing of the tile array, for the clock and the data, is what the
+  floorplan and the tree must change; SRAM taps must be chosen in the
+  session that repairs.
 - Run 013's global routing left 620 overflows, at the output unit's block
   (1,237 hold buffers between the gated FIFO entries and the port
   registers, which sit on different branches of the tree) and at the hub's
@@ -139,8 +152,8 @@ lock,design,bench,coverage,mutants` on both levels, the tile's flow through
 placement with its floorplan, scan and Vt checks, the reserved-M7 check on
 its two fault cases (`make m7-faults`), the top's pin-side check on its two cases (`make floorplan-faults`), the tile's abstract and the
 top's synthesis, and `signoff run --early` on both levels. `.ci/run` calls it.
-It took 14 minutes on a clean clone of commit 52a246b, with the tile's
-flow on 8 cores.
+It took about 17 minutes on a clean clone of commit 8822ad7, with the
+tile's flow on 8 cores while other runs shared the machine.
 
 `make signoff` rebuilds both levels to GDS, writes the hand-off views
 (`make handoff`), runs the sign-off command on the tile and then on the top,
