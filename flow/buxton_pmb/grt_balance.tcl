@@ -8,9 +8,7 @@
 # 601.5 to 938.2 ps. Here, on the router's parasitics, each SRAM whose clock
 # is more than 25 ps off its target tries the two nearest-estimated other
 # taps, each routed incrementally and timed, and keeps the best. Repair
-# follows in a session of its own (grt_repair.tcl), since the estimator
-# refuses repair in a session whose netlist was edited outside the repair
-# commands (EST-0104).
+# follows on the same route (grt_repair.tcl, from grt_post.tcl).
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 

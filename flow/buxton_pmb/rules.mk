@@ -35,7 +35,7 @@ TOP_PLACE_INPUTS = $(TOP_STAMPS)/floorplan.sha flow/buxton_pmb/place_repair.tcl 
                    $(TOP_TILE_VIEWS)
 TOP_CTS_INPUTS = $(TOP_STAMPS)/place.sha flow/buxton_pmb/pre_cts.tcl flow/buxton_pmb/post_cts.tcl \
                  flow/common/pre_cts.tcl flow/common/post_cts.tcl
-TOP_ROUTE_INPUTS = $(TOP_STAMPS)/cts.sha $(addprefix flow/buxton_pmb/,grt_layers.tcl grt_balance.tcl grt_repair.tcl)
+TOP_ROUTE_INPUTS = $(TOP_STAMPS)/cts.sha $(addprefix flow/buxton_pmb/,grt_layers.tcl grt_post.tcl grt_balance.tcl grt_repair.tcl)
 TOP_ECO_INPUTS = $(TOP_STAMPS)/route.sha flow/buxton_pmb/eco.tcl flow/buxton_pmb/eco_apply.tcl
 TOP_FINAL_INPUTS = $(TOP_STAMPS)/eco.sha flow/buxton_pmb/final_rc.tcl $(PMB_TILE_GDS)
 
@@ -62,7 +62,7 @@ $(TOP_STAMPS)/cts.sha: $(TOP_CTS_INPUTS) FORCE
 
 # The global-route stage's settings are part of its stamp.
 TOP_GRT_SETTINGS = PRE_GLOBAL_ROUTE_TCL=flow/buxton_pmb/grt_layers.tcl \
-                   POST_GLOBAL_ROUTE_TCL=flow/buxton_pmb/grt_balance.tcl SKIP_INCREMENTAL_REPAIR=1
+                   POST_GLOBAL_ROUTE_TCL=flow/buxton_pmb/grt_post.tcl SKIP_INCREMENTAL_REPAIR=1
 $(TOP_STAMPS)/route.sha: private STAMP_SETTINGS = $(TOP_GRT_SETTINGS)
 $(TOP_STAMPS)/route.sha: $(TOP_ROUTE_INPUTS) FORCE
 	$(top_stamp)
@@ -102,13 +102,11 @@ $(TOP_RESULTS)/4_cts.odb: $(TOP_STAMPS)/cts.sha $(TOP_RESULTS)/3_place.odb
 # (grt_layers.tcl), so that placement keeps the platform's. The stage stops
 # on any overflow that is left, since detailed routing starts only from a
 # clean global route. Since run 014 the route is clean. On the router's
-# parasitics, its hook (grt_balance.tcl) moves SRAM clock taps and the
-# leaves of port registers; a second session (grt_repair.tcl) routes again
-# and repairs slew, setup and hold there, since the estimator refuses repair
-# in the session that edited the netlist.
+# parasitics, its hook (grt_post.tcl) moves SRAM clock taps, clock gates and
+# chains (grt_balance.tcl), then repairs slew, setup and hold on the same
+# route (grt_repair.tcl).
 $(TOP_RESULTS)/5_1_grt.odb: $(TOP_STAMPS)/route.sha $(TOP_RESULTS)/4_cts.odb
 	$(TOP_FLOW) $(TOP_GRT_SETTINGS) do-5_1_grt
-	$(TOP_FLOW) RUN_SCRIPT=flow/buxton_pmb/grt_repair.tcl RUN_LOG_NAME_STEM=5_1_grt_repair run
 	touch $@
 
 $(TOP_RESULTS)/5_3_fillcell.odb: $(TOP_RESULTS)/5_1_grt.odb
