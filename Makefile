@@ -15,7 +15,7 @@ include flow/checks.mk
 RTL_FILES := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 
 lint:
-	verilator --lint-only -Wall -Wno-UNUSEDPARAM --top-module buxton_pmb $(RTL_FILES) tb/models/*.sv
+	verilator --lint-only -Wall -Wno-UNUSEDPARAM --top-module buxton_pmb rtl/lint.vlt $(RTL_FILES) tb/models/*.sv
 
 model:
 	python3 -m model selftest
