@@ -42,7 +42,9 @@ ci-function: model
 ci-flow: tile-place tile-check m7-faults floorplan-faults
 	python3 scripts/vt_mix.py $(TILE_RESULTS)/3_place.odb
 
-ci-early: tile-place tile-abstract top-synth
+# CI synthesizes the top on the placed tile's views, so it never routes the tile.
+ci-early: tile-place tile-abstract
+	$(MAKE) --no-print-directory top-synth PMB_TILE_VIEWS_SOURCE=3_place
 	signoff run signoff/pmb_tile.toml --early $(TILE_RESULTS)/3_place.odb -j $(THREADS) --out $(SIGNOFF_OUT)/ci_tile_early
 	signoff run signoff/buxton_pmb.toml --early $(TOP_RESULTS)/1_2_yosys.v -j $(THREADS) --out $(SIGNOFF_OUT)/ci_top_early
 

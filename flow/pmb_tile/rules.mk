@@ -87,12 +87,14 @@ TILE_CLOCK_BUILT = $(if $(filter 2_% 3_%,$(TILE_ABSTRACT_SOURCE)),0,1)
 
 tile-abstract: tile-place
 	mkdir -p $(TILE_VIEWS)
+	rm -f $(TILE_VIEWS)/SOURCE
 	for corner in slow typical fast; do \
 	  env TILE_DB=$(TILE_RESULTS)/$(TILE_ABSTRACT_SOURCE).odb TILE_SDC=constraints/pmb_tile.func.sdc \
 	    TILE_CORNER=$$corner TILE_CLOCK_BUILT=$(TILE_CLOCK_BUILT) TILE_VIEWS=$(TILE_VIEWS) \
 	    taskset -c $(TILE_CPUS) openroad -no_splash -threads $(THREADS) -exit flow/pmb_tile/abstract.tcl \
 	    > $(TILE_VIEWS)/abstract_$$corner.log 2>&1 || { tail -20 $(TILE_VIEWS)/abstract_$$corner.log; exit 1; }; \
 	done
+	echo $(TILE_ABSTRACT_SOURCE) > $(TILE_VIEWS)/SOURCE
 
 # TIMING AND PICTURE
 # Timing of one stage's database in the functional mode at both corners, and
