@@ -145,20 +145,31 @@ handoff: tile-final top-final
 # SIGN-OFF
 # Every level from its sources to GDS, the sign-off command on each, then the
 # project's own checks. The tile goes first, because the top's levels check
-# reads the tile's run.
+# reads the tile's run. Every step runs even when one before it fails, so
+# that one run gives every verdict; the target fails if any step failed, and
+# names those steps.
+SIGNOFF_STEPS = \
+  "signoff run signoff/pmb_tile.toml -j $(THREADS) --out $(SIGNOFF_OUT)/pmb_tile" \
+  "signoff run signoff/buxton_pmb.toml -j $(THREADS) --out $(SIGNOFF_OUT)/buxton_pmb" \
+  "python3 scripts/vt_mix.py $(TILE_RESULTS)/6_final.odb" \
+  "python3 scripts/vt_mix.py $(TOP_RESULTS)/6_final.odb $(TILE_RESULTS)/6_final.odb@8" \
+  "python3 scripts/check_floorplan.py flow/pmb_tile/config.mk $(TILE_RESULTS)/6_final.odb" \
+  "python3 scripts/check_floorplan.py flow/buxton_pmb/config.mk $(TOP_RESULTS)/6_final.odb" \
+  "scripts/check_m7_tracks $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.def" \
+  "$(MAKE) latency" \
+  "$(MAKE) scan-shift-tile" \
+  "$(MAKE) scan-shift-top" \
+  "$(MAKE) fourstate" \
+  "$(MAKE) flat-timing"
+
 signoff: handoff
-	signoff run signoff/pmb_tile.toml -j $(THREADS) --out $(SIGNOFF_OUT)/pmb_tile
-	signoff run signoff/buxton_pmb.toml -j $(THREADS) --out $(SIGNOFF_OUT)/buxton_pmb
-	python3 scripts/vt_mix.py $(TILE_RESULTS)/6_final.odb
-	python3 scripts/vt_mix.py $(TOP_RESULTS)/6_final.odb $(TILE_RESULTS)/6_final.odb@8
-	python3 scripts/check_floorplan.py flow/pmb_tile/config.mk $(TILE_RESULTS)/6_final.odb
-	python3 scripts/check_floorplan.py flow/buxton_pmb/config.mk $(TOP_RESULTS)/6_final.odb
-	scripts/check_m7_tracks $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.def
-	$(MAKE) latency
-	$(MAKE) scan-shift-tile
-	$(MAKE) scan-shift-top
-	$(MAKE) fourstate
-	$(MAKE) flat-timing
+	@failed=; \
+	for step in $(SIGNOFF_STEPS); do \
+	  echo "== $$step"; \
+	  eval "$$step" || failed="$$failed$$step; "; \
+	done; \
+	if [ -n "$$failed" ]; then echo "signoff: failed steps: $$failed"; exit 1; fi; \
+	echo "signoff: every step passed"
 
 clean:
 	rm -rf build/pmb_tile build/buxton_pmb build/signoff build/latency_tb

@@ -208,9 +208,13 @@ corner. With both corners in one session the fast view would get the slow
 clock-to-output. The views are written from the functional SDC without
 ``set_driving_cell``, since ``write_timing_model`` would count the clock
 port's driver into every arc, and with ``scan_en`` free so that the shift
-arcs are in the view. Until the tile is routed the views come from the placed
-database (``TILE_ABSTRACT_SOURCE = 3_place``), with an ideal clock, so their
-clock-to-output and hold figures are estimates.
+arcs are in the view. The top is built on the routed tile's views
+(``PMB_TILE_VIEWS_SOURCE = 6_final``): its rules take the tile to GDS and
+write the views from ``6_final.odb`` when they are missing, older than that
+database, or from another stage. ``build/pmb_tile/views/SOURCE`` names the
+stage that the views came from. CI synthesizes the top on the placed tile's
+views (``3_place``, with an ideal clock), since synthesis reads only the
+tile's pins.
 
 Top
 ---
@@ -229,9 +233,9 @@ Target              Result
 ``top-floorplan``   outline, macros, pins, scan flops, taps and power grid
 ``top-place``       placement with the top's flops stitched into the chains
 ``top-cts``         clock tree, SRAM and latch clocks, setup and hold repair
-``top-grt``         global route, SRAM clock taps chosen again on its
-                    parasitics, then a second route with slew, setup and
-                    hold repair
+``top-grt``         global route, SRAM clock taps, clock gates and chains
+                    moved on its parasitics, then slew, setup and hold
+                    repair on the same route
 ``top-route``       detailed route, fill cells and the post-route repair
 ``top-final``       ``6_final.odb``, ``6_final.gds`` with the tile's GDS, the
                     final timing report and the reserved-M7 check
@@ -256,6 +260,9 @@ all repair   ``SLEW_MARGIN = 20``, ``CAP_MARGIN = 20``       routed wires left 2
                                                              in run 010
 clock tree   ``CTS_CLUSTER_SIZE = 12``,                      leaves of up to 20 flops over 50 um took up to
              ``CTS_CLUSTER_DIAMETER = 25``                   108 ps (run 011)
+clock tree   ``PRE_CTS_TCL``: one placement blockage over    the tree builder put branch points in the
+             the tile array while the tree is built          channels between tiles, whose nets are routed
+                                                             round the tiles (run 015); run 016
 clock tree   ``PRE_CTS_TCL``, ``POST_CTS_TCL``               SRAM and latch clocks off the tree, then hung on
                                                              it by buffer pairs, each SRAM's tap chosen by
                                                              timing; setup and hold repair
@@ -268,10 +275,13 @@ route        (``POST_GLOBAL_ROUTE_TCL``), with               spread by over 300 
              ``SKIP_INCREMENTAL_REPAIR = 1``                 the tiles: SRAM taps chosen again on them (run
                                                              015), clock gates moved and chains added (from
                                                              commit 6eab74d)
-global       ``grt_repair.tcl``, a session of its own        repair after the hook's netlist edits stops
-route                                                        with EST-0104 in the same session (run 015);
-                                                             its new route gave the clock nets other routes
-                                                             and undid the hook's SRAM taps (run 015)
+global       ``grt_repair.tcl``, in the hook's session       a second session's new route gave the clock nets
+route        (``grt_post.tcl`` sources it after             other routes and undid the hook's SRAM taps
+             ``grt_balance.tcl``)                            (run 015); a placement estimate and then the
+                                                             router's estimate clear EST-0104, so repair
+                                                             runs on the hook's route (run 016)
+global       hold repair bounded to 800 iterations, then     run 015's unbounded hold repair took two hours
+route        slew and setup repaired again                   and left 2 ns of slew on a write-data net
 post-route   ``eco.tcl``, ``eco_apply.tcl``                  threshold swaps on failing setup paths
 ===========  ==============================================  ================================================
 

@@ -10,6 +10,9 @@ TOP_TILE_VIEWS = $(PMB_TILE_VIEWS)/pmb_tile.lef $(PMB_TILE_VIEWS)/pmb_tile_slow.
 # The GDS merge takes the tile's GDS. The SRAMs are the kit's abstracts and
 # have no layout, so their cells stay empty.
 PMB_TILE_GDS ?= build/pmb_tile/results/asap7/pmb_tile/base/6_final.gds
+ifeq ($(PMB_TILE_GDS),$(TILE_RESULTS)/6_final.gds)
+$(PMB_TILE_GDS): tile-final ;
+endif
 
 # The platform overwrites DONT_USE_CELLS and MAKE_TRACKS, so both go on
 # the command line. DFFHQx4 has no scan twin.
