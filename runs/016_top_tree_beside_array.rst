@@ -102,3 +102,13 @@ In the probe, ``clknet_2_1_0_core_clk_regs`` again gains 100.9 ps of wire
 delay from the estimate to the router's parasitics, as in run 014. Neither
 blockage gives a tree whose spread on the router's parasitics is near its
 spread on the estimate.
+
+Detailed routing
+----------------
+
+Detailed routing of the global-route stage's database started with
+8 threads. The router's violation counts were 22,818 after its first
+iteration, 3,809 after the second and 3,087 after the third, at a peak of
+about 29 GB. The machine's session ended during the fourth iteration and the
+work folder was not kept, so run 016 has no routed database. Run 017
+builds both levels again from a clean work folder with the same flow.

@@ -50,6 +50,8 @@ Run    Stage           WNS (ps)   TNS      Hold      Overflow  DRC    Area (um2)
 015    top repaired    -74.9      n/a      -115.8    0         n/a    n/a
 015    top repaired    -696.4     -292578  -62.8     0         n/a    7,568 (53.8%)
 015b   top global      -381.4     n/a      -120.0    0         n/a    n/a
+016    top global      -252.8     n/a      -72.3     0         n/a    n/a
+016    top repaired    -39.0      n/a      -42.5     0         n/a    n/a (53.6%)
 =====  ==============  =========  =======  ========  ========  =====  ==============
 
 The synthesis slack is without wires. The routed row is signoff's timing on
@@ -80,3 +82,9 @@ repair. Its first repaired row is the second session after setup repair,
 with hold before hold repair; the second is the stage report at the end of
 that session, after hold repair and a last incremental route. Neither run
 was detailed-routed.
+
+Run 016's global rows are on the router's parasitics before and after the
+repair that now runs in the hook's session, on the hook's route; its setup
+misses are the scan inputs into the tiles' ``scan_in[0]``. Its detailed
+route was stopped in its fourth iteration (3,087 violations after the
+third) when the machine's session ended, and its work folder was not kept.
