@@ -11,31 +11,24 @@ at 1.0 GHz with OpenROAD-flow-scripts and the project's own Tcl hooks.
 
 ![routed top, run 012](runs/buxton_pmb_final.png)
 
-**Status: not signed off.** The tile `pmb_tile` signs off: `signoff run
-signoff/pmb_tile.toml` gave SIGNOFF PASS (28 checks passed, 6 not
-applicable) on commit 5cd557b, whose tile flow is unchanged since f9b8b1d
-(27 checks, recorded in `runs/signoff.csv`; first signed off at f445485,
-run 006; its layout is unchanged since). The top `buxton_pmb` is not
-signed off. Its last whole sign-off run, on run 012's layout (commit
-185180b), ended SIGNOFF OPEN with 23 checks passing and setup, hold, slew,
-port-register skew, IR drop and DRC open. Run 011 (commit 185180b) fixed
-the grid and routing faults but missed setup by 125.8 ps. Run 013 (commits
-08d9de9 to 5380106) moved the output stream to the east edge as the
-requirements ask, but stopped at global routing with 620 overflows
-(`runs/013_top_east_outputs.rst`). Run 014 (commit 512acd2) routes
-globally with no overflow, but on the router's parasitics the clock tree
-spreads by over 300 ps (`runs/014_top_wider_output_block.rst`). Run 015
-(commit 5cd557b, run 014's tree) found the cause, tree nets routed round
-the tiles, chose the SRAM clock taps again on the router's parasitics and
-repaired in a session of its own: setup repair took the miss from 313.4 ps
-to 74.9 ps, but the hold repair that followed (467 buffers, about two
-hours) and the session's last incremental route left setup 696.4 ps short
-on a write-data net with 2 ns of slew, and that session's new route had
-undone the SRAM taps, so run 015 was not detailed-routed
-(`runs/015_top_grt_balance.rst`). `signoff/pending` lists
-every open item with its figure. The flow at HEAD (8822ad7) adds clock
-gates and SRAM chains to run 015's hook; it has been run to global routing
-only.
+**Status: not signed off.** The tile `pmb_tile` signs off: in run 017,
+rebuilt from an empty work folder with the flow of commit 902d2e1 (its tile
+flow unchanged since f9b8b1d), `signoff run signoff/pmb_tile.toml` gave
+SIGNOFF PASS (28 checks passed, 6 not applicable) and `signoff run
+--release` gave SIGNOFF PASS, with the same figures as run 006. The top
+`buxton_pmb` is not signed off. TOP_STATUS_PLACEHOLDER
+
+Its last whole sign-off run, on run 012's layout (commit 185180b), ended
+SIGNOFF OPEN with 23 checks passing and setup, hold, slew, port-register
+skew, IR drop and DRC open; that layout had the output stream on the south
+edge. Since then the output stream is on the east edge (run 013), the
+global route has no overflow (run 014), the SRAM clock taps, clock gates
+and chains are chosen on the router's parasitics (run 015), and the tree is
+built beside the tile array with repair on the hook's own route (run 016):
+at global routing the top misses setup by 39.0 ps, on the scan inputs into
+the tiles, and hold by 42.5 ps, against 696.4 ps and 62.8 ps in run 015.
+Run 017 reproduced run 016's global route and repair to the hundredth of a
+picosecond. `signoff/pending` lists every open item with its figure.
 
 **RTL freeze** is declared at commit d327090. The block outline at freeze is
 449.085 x 300.845 um (135,105 um2), given in `doc/plan.rst` and held as
