@@ -16,7 +16,8 @@ rebuilt from an empty work folder with the flow of commit 902d2e1 (its tile
 flow unchanged since f9b8b1d), `signoff run signoff/pmb_tile.toml` gave
 SIGNOFF PASS (28 checks passed, 6 not applicable) and `signoff run
 --release` gave SIGNOFF PASS, with the same figures as run 006. The top
-`buxton_pmb` is not signed off. TOP_STATUS_PLACEHOLDER
+`buxton_pmb` is not signed off, and run 017 has no sign-off run of the
+top yet.
 
 Its last whole sign-off run, on run 012's layout (commit 185180b), ended
 SIGNOFF OPEN with 23 checks passing and setup, hold, slew, port-register
