@@ -146,15 +146,18 @@ lock,design,bench,coverage,mutants` on both levels, the tile's flow through
 placement with its floorplan, scan and Vt checks, the reserved-M7 check on
 its two fault cases (`make m7-faults`), the top's pin-side check on its two cases (`make floorplan-faults`), the tile's abstract and the
 top's synthesis, and `signoff run --early` on both levels. `.ci/run` calls it.
-It took about 17 minutes on a clean clone of commit 8822ad7, with the
-tile's flow on 8 cores while other runs shared the machine.
+It took about 23 minutes on a clean clone of commit 902d2e1, with an empty
+HOME and 7 threads while the top's flow ran beside it.
 
-`make signoff` rebuilds both levels to GDS, writes the hand-off views
+`make signoff` rebuilds both levels to GDS (the top on the routed tile's
+views, which it writes first), writes the hand-off views
 (`make handoff`), runs the sign-off command on the tile and then on the top,
 and the project's own checks: Vt mix per level and for the assembled block,
 floorplan and scan targets, reserved M7 tracks, product latency
 (`make latency`), scan shift of both levels (`make scan-shift-tile`,
 `make scan-shift-top`), the four-state reset simulation (`make fourstate`)
-and flat timing (`make flat-timing`). It takes hours and runs outside CI.
+and flat timing (`make flat-timing`). Every step runs even when one before
+it fails, and the target fails at the end, naming the failed steps. It
+takes hours and runs outside CI.
 Other targets: `make tile-final` (the tile to GDS), `make top-cts`,
 `make top-grt`, `make top-final`, `make lint`.
