@@ -42,6 +42,12 @@ from = ["rst_n"]
 modes = ["func"]
 reason = "asynchronous reset input, taken through two flops on both edges"
 
+[[crossing]]
+scheme = "synchroniser"
+from = ["rst_n"]
+modes = ["shift"]
+reason = "the same asynchronous reset in scan shift mode: the two synchronizer flops are kept off the scan chains (PMB_SCAN_EXCLUDE), so shifting passes the same two-flop structure"
+
 [[allow]]
 what = "latch"
 names = ["g_scan*u_lockup*"]
