@@ -40,3 +40,71 @@ slew violations               293          9            8            2
 
 The hold repair took 1,581 s. The stage ended at 03:47, 2 hours 10 minutes
 after the top's synthesis started.
+
+Detailed routing
+----------------
+
+The detailed route took 8,560 s with 8 threads and peaked at 29.2 GB. Its
+violation counts after each iteration were 22,818, 3,809, 3,087, 161, 1
+and 0 (iterations of 47.5, 55.3, 21.7, 11.5, 2.0 minutes and 3 s). Run
+016's route had the same first three counts, so run 017 continues it. The
+routed wire is 1,102,533 um with 661,851 vias, 30,958 um of it on M7.
+
+The post-route stage extracted the routed wires and swapped 236 cells on
+failing setup paths to a faster threshold variant, which left setup at
++3.3 ps on its own view (the write data of ``u_node_bank_3`` first). On the
+same view hold missed by 33.7 ps, on the scan inputs of the hub's flops
+(``u_mul_head.up_n[15]``, ``u_sched.pending[6][8]``) and by 26.4 ps on
+``u_sched.pending[2][31]/D``; this stage swaps thresholds only and repairs
+no hold.
+
+Post-route stage, final stage and hand-off
+------------------------------------------
+
+The post-route stage and the final stage (GDS with the tiles merged) took
+about 20 minutes together. ``make handoff`` then wrote the views of both
+levels and read each one back (12 read-backs, every one ``READBACK PASS``).
+The Vt mix of the final layouts::
+
+    tile                          RVT 76.8%  LVT 22.9%  SLVT 0.3%
+    top's own cells (51,981)      RVT 82.9%  LVT 12.3%  SLVT 4.8%
+    block with 8 tiles (251,917)  RVT 78.1%  LVT 20.7%  SLVT 1.2%
+
+Sign-off
+--------
+
+``make signoff`` passed the tile's sign-off again (SIGNOFF PASS, 28 checks)
+and was stopped when it reached the top's sign-off, since a whole top run
+takes over an hour here and the session had to end. The top was judged
+instead by ``signoff run signoff/buxton_pmb.toml --only`` with every check
+but drc and levels (6 threads, started as soon as the final GDS existed,
+with the configuration of commit 902d2e1), and by a drc run of its own::
+
+    PASS  lock, size, design, placement, structure, grid, equiv, parasitics,
+          corners, coverage, bench, lvs, power, exceptions, constrained,
+          sdc, macros, gatesim, routing
+    OPEN  electrical   7 of 13   33 pins over 320 ps at SS, worst
+                                 clkbuf_lockup_5/A 390.7 ps
+    OPEN  slack        32 of 36  setup met everywhere (+3.3 ps at SS);
+                                 hold -33.7 ps at FF (34 functional and
+                                 38 shift endpoints), -14.2 ps at TT
+    OPEN  clocks       7 of 10   port skew 52.97 ps at SS (2 of 838), clock
+                                 slew 151.5 ps at TT on one pin
+    OPEN  ir           1 of 2    VDD 1.53%, VSS 2.60% at
+                                 clkbuf_leaf_7_core_clk (161.7, 39.4)
+    FAIL  crossings    4 of 5    rst_n into the reset synchronizer has no
+                                 entry in shift mode
+
+The sign-off command now judges crossings in every mode. Commit ddee7df
+lists the same synchronizer for shift mode, and a crossings run on the
+same netlist then passed (6 of 6 items).
+
+This is the first routed top to meet setup at sign-off. Between global
+routing (-39.05 ps on the router's parasitics) and sign-off, the
+scan-input paths into the tiles came to meet setup on the extracted wires
+with the post-route stage's 236 threshold swaps, whose view gave +3.3 ps,
+as sign-off does; which of the two moved those paths was not measured.
+Hold is what stays: the global-route hook left -42.5 ps, the detailed
+route moved it to -33.7 ps, and the post-route stage repairs no hold. Most
+hold misses are scan inputs of flops in the hub, whose clocks are the
+late south-west leaves of run 016's diagnosis.

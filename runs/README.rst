@@ -52,6 +52,10 @@ Run    Stage           WNS (ps)   TNS      Hold      Overflow  DRC    Area (um2)
 015b   top global      -381.4     n/a      -120.0    0         n/a    n/a
 016    top global      -252.8     n/a      -72.3     0         n/a    n/a
 016    top repaired    -39.0      n/a      -42.5     0         n/a    n/a (53.6%)
+017    tile routed     +9.9       0        +11.1     0         0      2,920.2 (66.7%)
+017    top global      -252.8     n/a      -72.3     0         n/a    n/a
+017    top repaired    -39.0      n/a      -42.5     0         n/a    n/a
+017    top routed      +3.3       0        -33.7     0         0      n/a
 =====  ==============  =========  =======  ========  ========  =====  ==============
 
 The synthesis slack is without wires. The routed row is signoff's timing on
@@ -88,3 +92,7 @@ repair that now runs in the hook's session, on the hook's route; its setup
 misses are the scan inputs into the tiles' ``scan_in[0]``. Its detailed
 route was stopped in its fourth iteration (3,087 violations after the
 third) when the machine's session ended, and its work folder was not kept.
+
+Run 017 rebuilt both levels from an empty work folder; its global rows
+equal run 016's. Its routed rows are sign-off's (the tile's whole run, the
+top's run of every check but drc and levels).

@@ -9,15 +9,29 @@ identical hardened tiles (`pmb_tile`), scheduled by eight permutation contexts
 in the top (`buxton_pmb`) with 11 SRAM macros. The block is hardened on ASAP7
 at 1.0 GHz with OpenROAD-flow-scripts and the project's own Tcl hooks.
 
-![routed top, run 012](runs/buxton_pmb_final.png)
+![routed top, run 017](runs/buxton_pmb_final.png)
 
 **Status: not signed off.** The tile `pmb_tile` signs off: in run 017,
 rebuilt from an empty work folder with the flow of commit 902d2e1 (its tile
 flow unchanged since f9b8b1d), `signoff run signoff/pmb_tile.toml` gave
 SIGNOFF PASS (28 checks passed, 6 not applicable) and `signoff run
 --release` gave SIGNOFF PASS, with the same figures as run 006. The top
-`buxton_pmb` is not signed off, and run 017 has no sign-off run of the
-top yet.
+`buxton_pmb` is not signed off. Run 017's routed top (commit 902d2e1) is
+the first to meet setup at sign-off, +3.3 ps at SS, after a detailed route
+with no violation and the post-route threshold swaps. It misses hold by
+33.7 ps at FF (34 functional and 38 shift endpoints, scan inputs of the
+hub's flops among them), 33 pins are over the slew limit at SS (worst
+390.7 ps at a lockup latch's clock buffer), the port registers spread
+52.97 ps about their mean against 50 (2 of 838), one register clock pin
+has 151.5 ps of slew at TT against 60, and the static drop on VSS is
+2.60% against 2.0% (VDD 1.53%). The sign-off run that gave these figures
+was `signoff run signoff/buxton_pmb.toml --only` every check but drc and
+levels, on run 017's final databases; it also failed crossings on the
+reset in shift mode, which commit ddee7df lists (a crossings run then
+passed, 6 of 6). The DRC deck's run on run 017's GDS is recorded in run 017's record. The `make signoff` of run 017
+built both levels, wrote and read back every hand-off view and passed
+the tile's sign-off; it was stopped at the top's sign-off step, which
+ran separately as above, so release 1.0 has not been cut.
 
 Its last whole sign-off run, on run 012's layout (commit 185180b), ended
 SIGNOFF OPEN with 23 checks passing and setup, hold, slew, port-register
@@ -46,20 +60,21 @@ typical-only models, so they are estimates.
 
 | Target | Limit | Tile | Top | Run |
 |---|---|---|---|---|
-| Setup at SS 0.63 V 100 C, 1.0 GHz | WNS >= 0 | +9.9 ps routed | -24.2 ps routed (56 endpoints) after the post-route repair, -123.8 ps before it; run 011: -125.8 ps (29 endpoints) | tile: sign-off, run 006; top: sign-off, runs 012, 010 and 011 |
-| Hold at SS and FF | >= 0 | +11.1 ps (FF) | -27.8 ps routed (FF, 311 endpoints); run 011: -1.2 ps (1 endpoint) | tile: sign-off, run 006; top: sign-off, runs 012 and 011 |
+| Setup at SS 0.63 V 100 C, 1.0 GHz | WNS >= 0 | +9.9 ps routed | +3.3 ps routed (every mode and corner met); run 012: -24.2 ps | sign-off, run 017 (both levels) |
+| Hold at SS and FF | >= 0 | +11.1 ps (FF) | -33.7 ps routed at FF (34 functional and 38 shift endpoints), -14.2 ps at TT (4), met at SS | sign-off, run 017 (both levels) |
 | Product rate | 1 every 8 cycles | 8 cycles | | tile bench `workload` |
-| Compression rate, sustained | <= 9,500 cycles | | 8,204 cycles | top bench `workload`, sign-off run 012 |
+| Compression rate, sustained | <= 9,500 cycles | | 8,204 cycles | top bench `workload`, sign-off run 017 |
 | Product latency, store read to write-back | <= 72 cycles | | 60 cycles | `make latency` |
-| Vt mix, RVT / SLVT | >= 35% / <= 35% | 76.8% / 0.3% | block 78.0% / 1.5% | `scripts/vt_mix.py`: final tile, run 006; block = final top of run 012 plus 8 final tiles, 251,776 cells |
-| Static IR drop | 1.0% tile, 2.0% top | 0.50% | 1.59% VDD, 2.007% VSS (run 011's grid); 4.65% / 3.31% with run 010's | sign-off: tile run 006, top runs 011 (ir only) and 012 |
+| Vt mix, RVT / SLVT | >= 35% / <= 35% | 76.8% / 0.3% | top's own cells 82.9% / 4.8%; block 78.1% / 1.2% of 251,917 cells | `scripts/vt_mix.py` in `make handoff`, run 017 |
+| Static IR drop | 1.0% tile, 2.0% top | 0.50% | 1.53% VDD, 2.60% VSS (at `clkbuf_leaf_7_core_clk`, south strip) | sign-off, run 017 (both levels) |
 | Utilization at start | 60% tile, 52% top | 59.9% | 52.9% | runs 001, 010 |
 | Cells | about 24,000 a tile, 18,000 top in the specification, the top corrected to about 42,000 in `doc/plan.rst` (the lock's 36,000 cells are the synthesis ceiling of sign-off's design check) | 23,762 | 41,948 | synthesis |
 
 The top's own logic is over its estimate: the node store's presence bits, the
 output FIFO with its input register and the add unit's two 260-bit candidates
 take most of it (see `doc/units.rst` and `doc/sched.rst`). The top's
-routed figures come from its sign-off run on the final database of run 012.
+routed figures come from its sign-off run on the final databases of run 017
+(commit 902d2e1; sign-off configuration of ddee7df).
 
 ## Closed and open
 
@@ -78,42 +93,32 @@ integration notes (`doc/integration.rst`), the top's size estimate
 
 Open, each with its figure in `signoff/pending` or the run records:
 
-- The top is not signed off. On run 012's layout it misses setup by
-  24.2 ps and hold by 27.8 ps, 208 pins are over the slew limit, and the
-  port registers spread by 92 ps against 50 at SS. Run 011's layout misses
-  setup by 125.8 ps, from late SRAM clock taps that run 013 corrects.
-- The top's clock tree is balanced, and its SRAM taps chosen, on clock
-  wires estimated as M5. M1 to M6 are closed over the tiles and M7 runs
-  north-south only, so tree nets whose pins lie east and west of a tile
-  are routed round it; the tree builder puts its branch points in the
-  channels between tiles. On the router's parasitics run 014's tree
-  spreads by over 300 ps; run 015's setup misses by 313.4 ps before
-  repair, 74.9 ps after setup repair and 696.4 ps after hold repair and
-  the last incremental route. A probe with M8 opened to routing (outside
-  the requirements) routed in a tenth of the time and missed setup by
-  101.1 ps on the same tree; a tree built beside the tile array halved the
-  worst clock-wire error but still missed by 273.3 ps. The east-west
-  crossing of the tile array, for the clock and the data, is what the
-  floorplan and the tree must change; SRAM taps must be chosen in the
-  session that repairs.
-- Run 013's global routing left 620 overflows, at the output unit's block
-  (1,237 hold buffers between the gated FIFO entries and the port
-  registers, which sit on different branches of the tree) and at the hub's
-  north-west corner. Run 014's wider block routes globally with no
-  overflow, but the skew behind those hold buffers is still there.
-- The static drop is 2.007% on VSS against 2.0% with run 011's grid, worst
-  at the working-store SRAM in the south-west corner. The M8 straps are
-  1.92 um wide from run 013 on; no routed run has measured it.
-- The DRC deck finds 149 M8 feature-length, 10 M8 spacing and 42 V8
-  enclosure faults on run 011's layout, where an M8 mesh strap ends inside
-  an M9 strap at tile 7's halo and where a moved M7 landing leaves its M8
-  patch 8 nm away (fixed in the grid scripts from commit 512acd2 on; no
-  drc run on a layout with the fix yet).
-- Flat timing of run 011's routed top at FF misses hold by 7.3 ps on
-  `s_axis_tvalid` (tile-to-tile paths pass, +49.9 ps); run 010's 74 lane
-  inputs into tile 7 came from a late branch of its tree.
-- Release 1.0 has not been cut, since neither a whole `make signoff` from a
-  clean checkout nor the top's sign-off has passed.
+- Hold. Run 017 misses hold by 33.7 ps at FF on 34 functional and 38 shift
+  endpoints. The global-route hook's hold repair, bounded to 800
+  iterations, stalled at -49.1 ps on a tile-to-top path and left -42.5 ps;
+  the post-route stage swaps thresholds only, so it repairs no hold. A
+  post-route stage that inserts hold buffers and routes them incrementally
+  (about 30 GB here) is written down in run 016's record and not built.
+- Slew and clock slew. 33 pins over 320 ps at SS (worst 390.7 ps at
+  `clkbuf_lockup_5/A`), and 151.5 ps at TT on `u_mul_head.up_n[2]`'s clock
+  pin against 60.
+- Port-register skew. 52.97 ps at SS against 50 (2 of 838 registers, the
+  earliest `u_stream_in.const_data[4]`).
+- Static drop on VSS. 2.60% against 2.0% at a clock leaf buffer in the
+  south strip (VDD 1.53%).
+- The clock tree. With the tree kept out of the tile array, every branch
+  point of its first five levels lies on the array's north edge and the
+  hub's south-west leaves are fed round the array, about 300 ps late on the
+  router's parasitics before the hook moves taps and gates (run 016). The
+  next step, an own trunk from the clock pin with a branch to the hub and
+  one along the south strip, is described in run 016's record.
+- DRC. No drc run has ended on a layout with the grid fixes of commit
+  512acd2 (run 011 found 149 M8 feature-length, 10 M8 spacing and 42 V8
+  enclosure faults before them).
+- Flat timing and scan shift of run 017's final netlists: see run 017's
+  record.
+- Release 1.0 has not been cut: no whole `make signoff` has passed, and
+  the top is not signed off.
 
 ## Layout of the repository
 
