@@ -10,9 +10,15 @@ eight hardened ``pmb_tile`` instances and 11 SRAM macros
 These notes give what the chip needs to place, feed, clock, time and test a
 copy. What the streams carry is specified in ``interface.rst``.
 
-The block is not signed off. The tile signs off, and the top ends SIGNOFF
-OPEN with 23 checks passed and none failed (run 012). The open items are
-listed at the end. Every timing and power figure of the top rests on the
+The block is not signed off. The tile signs off (run 017, commit 902d2e1,
+SIGNOFF PASS and release PASS). The top of run 017, with the output stream
+on the east edge, meets setup at sign-off (+3.3 ps at SS) and misses hold
+by 33.7 ps at FF, the slew limit on 33 pins, port-register skew by 2.97 ps
+and the VSS drop budget (2.60% against 2.0%); ``runs/017_clean_rebuild.rst``
+gives its sign-off run. Where a section below names run 010, 011 or 012, its
+figure is from that run's layout, with the output stream on the south edge,
+and has not been measured again on run 017's. The open items are listed at
+the end. Every timing and power figure of the top rests on the
 SRAMs' typical-only models, so it is an estimate.
 
 Runs behind the figures
@@ -30,6 +36,9 @@ Run    Level  What                                             Commit
               ir and routing
 012    top    run 010's routed database after the post-route   185180b
               repair, whole sign-off run (``--record``)
+017    both   rebuilt from an empty work folder to GDS, views  902d2e1
+              written and read back; tile: whole sign-off run,
+              SIGNOFF PASS; top: every check but drc and levels
 =====  =====  ===============================================  ==================
 
 Runs 010 to 012 had the output stream on the south edge below the hub
@@ -193,22 +202,24 @@ the tile's slow view, run 006). The SRAM clock pins and the 16 lockup latches
 hang on the tree through buffers of their own.
 
 The latency below is the mean clock arrival at the top's own registers, from
-the ``core_clk`` pin, on extracted parasitics. Run 011 is the latest routed
-run whose sign-off report gives it.
+the ``core_clk`` pin, on extracted parasitics, from run 017's sign-off run
+(commit 902d2e1).
 
 ===========================================  ========  ========  ========  =========
 Figure                                       SS        TT        FF        Run
 ===========================================  ========  ========  ========  =========
-mean clock arrival at the top's registers    622 ps    451 ps    352 ps    011
-port register furthest from that mean        83.8 ps   79.5 ps   75.3 ps   011
+mean clock arrival at the top's registers    682 ps    508 ps    405 ps    017
+port register furthest from that mean        53.0 ps   43.5 ps   37.7 ps   017
+scan flop furthest from that mean (shift)    151.3 ps  143.6 ps  138.2 ps  017
 tile's own clock latency                     280 ps                        006
 ===========================================  ========  ========  ========  =========
 
 Port budgets count from that mean arrival, so the chip should clock the
 registers at the other end of each stream at about the same time, or take
 the block's latency into its own budget. The port registers spread further
-than the 50 ps that sign-off allows (see Open items), and a real port
-register can be clocked up to 84 ps off the mean at SS.
+than the 50 ps that sign-off allows at SS (see Open items): the earliest,
+``u_stream_in.const_data[4]``, is clocked 53.0 ps before the mean in run
+017 (84 ps in run 011).
 
 Port timing
 -----------
@@ -331,8 +342,9 @@ Power and threshold mix
 =======================================  =========  ===========================
 Figure                                   Value      Run
 =======================================  =========  ===========================
+power, TT, workload activity             198.3 mW   017, sign-off run
+32 copies at that figure                 6.35 W     017
 power, TT, workload activity             199.9 mW   012, whole sign-off run
-32 copies at that figure                 6.40 W     012
 tile, its own run                        12.0 mW    006
 =======================================  =========  ===========================
 

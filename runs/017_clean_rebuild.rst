@@ -82,7 +82,7 @@ with the configuration of commit 902d2e1), and by a drc run of its own::
 
     PASS  lock, size, design, placement, structure, grid, equiv, parasitics,
           corners, coverage, bench, lvs, power, exceptions, constrained,
-          sdc, macros, gatesim, routing
+          sdc, macros, gatesim, routing, mutants, rtl, goals
     OPEN  electrical   7 of 13   33 pins over 320 ps at SS, worst
                                  clkbuf_lockup_5/A 390.7 ps
     OPEN  slack        32 of 36  setup met everywhere (+3.3 ps at SS);
@@ -94,6 +94,17 @@ with the configuration of commit 902d2e1), and by a drc run of its own::
                                  clkbuf_leaf_7_core_clk (161.7, 39.4)
     FAIL  crossings    4 of 5    rst_n into the reset synchronizer has no
                                  entry in shift mode
+    FAIL  record       14 of 17  runs/signoff.csv holds run 012's figures
+    SIGNOFF FAIL buxton_pmb (not signed off): 22 passed; failed: crossings,
+    record; open: ir, slack, clocks, electrical; not applicable: frozen,
+    antenna, rebuilt, faults; not run: drc, levels
+
+Its figures: 42,444 synthesized cells, 6,857.2 um2 of cells (53.6% of the
+core with the macros), 1,102,533 um of wire, 198.3 mW at TT on the
+workload (179.1 mW of it the SRAMs' allowance), 8,204 cycles a
+compression, 26 of 30 mutants and 19 of 20 control mutants caught, 100% of
+lines covered, mean clock arrival at the registers 682.1 ps at SS and
+404.8 ps at FF.
 
 The sign-off command now judges crossings in every mode. Commit ddee7df
 lists the same synchronizer for shift mode, and a crossings run on the

@@ -68,7 +68,7 @@ typical-only models, so they are estimates.
 | Vt mix, RVT / SLVT | >= 35% / <= 35% | 76.8% / 0.3% | top's own cells 82.9% / 4.8%; block 78.1% / 1.2% of 251,917 cells | `scripts/vt_mix.py` in `make handoff`, run 017 |
 | Static IR drop | 1.0% tile, 2.0% top | 0.50% | 1.53% VDD, 2.60% VSS (at `clkbuf_leaf_7_core_clk`, south strip) | sign-off, run 017 (both levels) |
 | Utilization at start | 60% tile, 52% top | 59.9% | 52.9% | runs 001, 010 |
-| Cells | about 24,000 a tile, 18,000 top in the specification, the top corrected to about 42,000 in `doc/plan.rst` (the lock's 36,000 cells are the synthesis ceiling of sign-off's design check) | 23,762 | 41,948 | synthesis |
+| Cells | about 24,000 a tile, 18,000 top in the specification, the top corrected to about 42,000 in `doc/plan.rst` (the lock's 36,000 cells are the synthesis ceiling of sign-off's design check) | 23,762 | 42,444 | synthesis, sign-off run 017 |
 
 The top's own logic is over its estimate: the node store's presence bits, the
 output FIFO with its input register and the add unit's two 260-bit candidates
@@ -81,7 +81,8 @@ routed figures come from its sign-off run on the final databases of run 017
 Closed: the specification and review table, the reference model, the RTL of
 both levels at full size and its freeze, the benches (all runs pass,
 resets from random and all-ones starts among them; the top's catch 26 of 30
-mutants and cover 99.7% of lines), the four-state reset check on both
+mutants and 19 of 20 in control logic and cover 100% of lines in
+run 017's sign-off run), the four-state reset check on both
 levels' RTL, the tile's flow to GDS and its sign-off, the scan chains of
 both levels and their shift check, `scan_en` timed in shift mode, the
 top's floorplan with the input stream on the west edge and the output
