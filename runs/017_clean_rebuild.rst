@@ -106,7 +106,9 @@ compression, 26 of 30 mutants and 19 of 20 control mutants caught, 100% of
 lines covered, mean clock arrival at the registers 682.1 ps at SS and
 404.8 ps at FF.
 
-The sign-off command now judges crossings in every mode. Commit ddee7df
+A levels run on the same files, after the tile's sign-off run of ``make
+signoff``, passed (1 of 1 item). The sign-off command now judges crossings
+in every mode. Commit ddee7df
 lists the same synchronizer for shift mode, and a crossings run on the
 same netlist then passed (6 of 6 items).
 
@@ -119,3 +121,38 @@ Hold is what stays: the global-route hook left -42.5 ps, the detailed
 route moved it to -33.7 ps, and the post-route stage repairs no hold. Most
 hold misses are scan inputs of flops in the hub, whose clocks are the
 late south-west leaves of run 016's diagnosis.
+
+Own checks on the final layouts
+-------------------------------
+
+``check_floorplan`` on both levels, the reserved-M7 check on the top's
+final layout and ``make scan-shift-top`` (8 chains of 2,430 and 2,431
+flops, each through its tile's two chains and two lockup latches) passed,
+as did ``make latency``, ``make fourstate`` and ``make scan-shift-tile``
+at the start of the run. The Vt checks passed in ``make handoff``.
+
+``make flat-timing`` (both final netlists and SPEFs, the tiles flat) fails
+at SS::
+
+    FAIL setup all                WNS -42.4 ps, worst u_stream_out.ready_q -> m_axis_tdata[3]
+    FAIL setup tile start or end  WNS -4.0 ps, 4 of 24,872 endpoints, inside u_tile_4
+    PASS setup tile-to-tile       WNS +296.6 ps
+    FAIL hold all                 WNS -41.7 ps, worst s_axis_tdata[180] -> u_stream_in.const_data[180]
+    PASS hold tile start or end   WNS +26.4 ps
+    PASS hold tile-to-tile        WNS +164.6 ps
+
+Its worst paths are port paths, which sign-off met. A likely cause, not
+checked: the port budgets count from the mean clock arrival at the
+registers (``at_mean_arrival``), and with the tiles flat that mean also
+takes in their 12,424 register clock pins, so the flat budgets differ from
+sign-off's. The tile's own path misses by
+4.0 ps flat against +9.9 ps alone.
+At FF it fails hold::
+
+    FAIL hold all                 WNS -34.7 ps, worst s_axis_tdata[106] -> u_stream_in.const_data[106]
+    FAIL hold tile start or end   WNS -1.2 ps, 8 of 24,872 endpoints, inside u_tile_4 (an SI pin)
+    PASS hold tile-to-tile        WNS +42.6 ps
+
+The tile's own hold margin (+11.1 ps at FF alone) does not cover the flat
+penalty at its scan inputs in this run.
+

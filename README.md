@@ -116,8 +116,12 @@ Open, each with its figure in `signoff/pending` or the run records:
 - DRC. No drc run has ended on a layout with the grid fixes of commit
   512acd2 (run 011 found 149 M8 feature-length, 10 M8 spacing and 42 V8
   enclosure faults before them).
-- Flat timing and scan shift of run 017's final netlists: see run 017's
-  record.
+- Flat timing (`make flat-timing`, both final netlists flat). Run 017
+  misses setup by 42.4 ps and hold by 41.7 ps at SS and hold by 34.7 ps at
+  FF on port paths that sign-off meets (the flat port budgets likely differ,
+  not checked), and by 4.0 ps (setup, SS) and 1.2 ps (hold, FF) on a few
+  paths inside `u_tile_4`; tile-to-tile paths meet. Scan shift of both
+  final netlists passes.
 - Release 1.0 has not been cut: no whole `make signoff` has passed, and
   the top is not signed off.
 
