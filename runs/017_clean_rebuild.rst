@@ -156,3 +156,19 @@ At FF it fails hold::
 The tile's own hold margin (+11.1 ps at FF alone) does not cover the flat
 penalty at its scan inputs in this run.
 
+DRC
+---
+
+A drc run of its own (``--only drc``, 12 threads, 46 minutes) on run 017's
+GDS checked 279 of the die's 1,395 windows::
+
+    OPEN  drc  3 of 4 items passed
+      fail rule/M9.L.1: 38 of 'Minimum feature length of M9 : 40nm' at
+           (437.69, 105.80), (437.69, 105.52), (437.69, 100.40) and 35 more
+      note: 91853 markers lie in 16 rules that stock blocks break too, and
+            are not judged
+
+The M8 feature-length, M8 spacing and V8 enclosure faults of run 011 are
+gone with the grid fixes of commit 512acd2. The M9 faults lie in one column
+near the east edge and have not been analysed.
+

@@ -28,12 +28,13 @@ has 151.5 ps of slew at TT against 60, and the static drop on VSS is
 was `signoff run signoff/buxton_pmb.toml --only` every check but drc and
 levels, on run 017's final databases; it also failed crossings on the
 reset in shift mode, which commit ddee7df lists (a crossings run then
-passed, 6 of 6). The DRC deck's run on run 017's GDS is recorded in run 017's record. The `make signoff` of run 017
+passed, 6 of 6), and record, since `runs/signoff.csv` still holds run
+012's figures. A drc run of its own on run 017's GDS (279 of the die's 1,395 windows, as the command draws them) found 38 M9 feature-length faults, at x 437.69 um, y 100 to 106 um near the east edge, and none of the M8 and V8 faults of run 011. The `make signoff` of run 017
 built both levels, wrote and read back every hand-off view and passed
 the tile's sign-off; it was stopped at the top's sign-off step, which
 ran separately as above, so release 1.0 has not been cut.
 
-Its last whole sign-off run, on run 012's layout (commit 185180b), ended
+The top's last whole sign-off run, on run 012's layout (commit 185180b), ended
 SIGNOFF OPEN with 23 checks passing and setup, hold, slew, port-register
 skew, IR drop and DRC open; that layout had the output stream on the south
 edge. Since then the output stream is on the east edge (run 013), the
@@ -113,9 +114,10 @@ Open, each with its figure in `signoff/pending` or the run records:
   router's parasitics before the hook moves taps and gates (run 016). The
   next step, an own trunk from the clock pin with a branch to the hub and
   one along the south strip, is described in run 016's record.
-- DRC. No drc run has ended on a layout with the grid fixes of commit
-  512acd2 (run 011 found 149 M8 feature-length, 10 M8 spacing and 42 V8
-  enclosure faults before them).
+- DRC. Run 017's GDS has 38 M9 feature-length faults (M9.L.1, under
+  40 nm) at x 437.69 um, y 100 to 106 um, in the 279 windows that the
+  command checks; the M8 and V8 faults of run 011 are gone with the grid
+  fixes of commit 512acd2. Not analysed yet.
 - Flat timing (`make flat-timing`, both final netlists flat). Run 017
   misses setup by 42.4 ps and hold by 41.7 ps at SS and hold by 34.7 ps at
   FF on port paths that sign-off meets (the flat port budgets likely differ,
