@@ -236,7 +236,9 @@ Target              Result
 ``top-grt``         global route, SRAM clock taps, clock gates and chains
                     moved on its parasitics, then slew, setup and hold
                     repair on the same route
-``top-route``       detailed route, fill cells and the post-route repair
+``top-route``       detailed route, fill cells and the post-route stage
+                    (threshold swaps, added cells with an incremental
+                    detailed route, M9 patches)
 ``top-final``       ``6_final.odb``, ``6_final.gds`` with the tile's GDS, the
                     final timing report and the reserved-M7 check
 ``top-views``       LEF and Liberty at the slow and fast corners
@@ -283,15 +285,48 @@ route        (``grt_post.tcl`` sources it after             other routes and und
 global       hold repair bounded to 800 iterations, then     run 015's unbounded hold repair took two hours
 route        slew and setup repaired again                   and left 2 ns of slew on a write-data net
 post-route   ``eco.tcl``, ``eco_apply.tcl``                  threshold swaps on failing setup paths
+post-route   ``eco_insert.tcl`` (with ``rail_jumpers.tcl``),  run 017's routed top missed hold by 33.7 ps,
+             ``eco_route.tcl``                               slew on 33 pins, clock slew on one pin, port
+                                                             skew on two registers and VSS drop in the south
+                                                             strip, none of which a swap can mend (run 018)
+post-route   ``m9_patch.tcl``                                run 017's 38 M9.L.1 faults: M9 via enclosures
+                                                             standing 4 to 50 nm outside their strap
 ===========  ==============================================  ================================================
 
 The post-route stage reads ``5_3_fillcell.odb``, the detailed router's
-result, and writes ``5_route.odb``. It extracts the routed wires and swaps
-each cell on a failing setup path to the next faster threshold variant with
-exactly the same size and pins, never a clock buffer and never a cell whose
-output has less than 20 ps of hold slack. No wire changes, so the router
-does not run again. Buffers or larger cells would need an incremental
-detailed route, which on this design takes about 30 GB and the time of a
-full route. Extraction re-encodes the wires without their patches, so the
-swaps are chosen in one session and made on a fresh copy of the database in
-a second.
+result, and writes ``5_route.odb`` in five sessions:
+
+1. ``eco.tcl`` extracts the routed wires, writes them as a SPEF that the
+   third session reads too, and chooses the threshold swaps: each cell on a
+   failing setup path goes to the next faster threshold variant with
+   exactly the same size and pins, never a clock buffer and never a cell
+   whose output has less than 20 ps of hold slack. Extraction re-encodes
+   the wires without their patches, so the swaps are only written out here.
+2. ``eco_apply.tcl`` makes them on a fresh copy of the routed database
+   (``5_4_eco_swap.odb``). No wire changes.
+3. ``eco_insert.tcl`` reads that database with the SPEF (the placement
+   estimate goes first, so that nets that the repair changes are estimated
+   from their placement) and adds cells where a swap cannot mend a miss:
+   jumpers from a VSS rail that the grid leaves unfed along the tiles'
+   south halo edge to the next VSS rail (``rail_jumpers.tcl``); register
+   clock pins moved off nets that also feed leaf buffers onto the nearest
+   ungated leaf net; a buffer midway on a clock wire between two buffers
+   with more than 250 ps of slew at its end; a buffer beside each tile
+   clock pin with more than 100 ps of slew at SS (and one midway when its
+   driver is more than 100 um away); a BUFx2 on the clock pin of each port
+   register more than 40 ps before the port registers' mean arrival; then
+   slew and capacitance repair, setup repair with a 5 ps margin and hold
+   repair with an 8 ps margin. The cells that were routed stay locked while
+   the new ones are legalised, the touched nets are routed globally and
+   lose their wires, and the result is ``5_4_eco_placed.odb``.
+4. ``eco_route.tcl`` runs the detailed router with the flow's settings: it
+   keeps every other wire, routes the touched nets and moves signal wires
+   out of the jumpers' way, and stops on any violation that it leaves or
+   any unrouted net. Fill cells go back after it (``5_4_eco_routed.odb``).
+   On this design the router's first pass still visits the whole die,
+   about 50 minutes with 8 threads and 27 GB.
+5. ``m9_patch.tcl`` widens each M9 strap over every via enclosure that
+   stands outside it (pdngen puts via columns at a strap's edge where a
+   tile's halo cuts the crossing short, and ``pdn_m7.tcl`` moves them up to
+   64 nm), by at least 48 nm past the edge, so that no M9 edge is shorter
+   than 40 nm. M9 carries no signal wire.

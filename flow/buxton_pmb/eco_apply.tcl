@@ -1,7 +1,7 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 
 # The swaps that eco.tcl chose, made on the routed database as it left the
-# detailed router.
+# detailed router. eco_insert.tcl and eco_route.tcl then add cells.
 load_design 5_3_fillcell.odb 5_route.sdc
 set block [ord::get_db_block]
 set instances [llength [$block getInsts]]
@@ -28,5 +28,4 @@ if {![design_is_routed]} {
 }
 utl::info FLW 777 "$swapped cells swapped to a faster threshold variant"
 
-write_db $::env(RESULTS_DIR)/5_route.odb
-write_sdc -no_timestamp $::env(RESULTS_DIR)/5_route.sdc
+write_db $::env(RESULTS_DIR)/5_4_eco_swap.odb

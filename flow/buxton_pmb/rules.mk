@@ -39,7 +39,8 @@ TOP_PLACE_INPUTS = $(TOP_STAMPS)/floorplan.sha flow/buxton_pmb/place_repair.tcl 
 TOP_CTS_INPUTS = $(TOP_STAMPS)/place.sha flow/buxton_pmb/pre_cts.tcl flow/buxton_pmb/post_cts.tcl \
                  flow/common/pre_cts.tcl flow/common/post_cts.tcl
 TOP_ROUTE_INPUTS = $(TOP_STAMPS)/cts.sha $(addprefix flow/buxton_pmb/,grt_layers.tcl grt_post.tcl grt_balance.tcl grt_repair.tcl)
-TOP_ECO_INPUTS = $(TOP_STAMPS)/route.sha flow/buxton_pmb/eco.tcl flow/buxton_pmb/eco_apply.tcl
+TOP_ECO_INPUTS = $(TOP_STAMPS)/route.sha $(addprefix flow/buxton_pmb/,eco.tcl eco_apply.tcl eco_common.tcl \
+                 eco_insert.tcl eco_route.tcl m9_patch.tcl rail_jumpers.tcl)
 TOP_FINAL_INPUTS = $(TOP_STAMPS)/eco.sha flow/buxton_pmb/final_rc.tcl $(PMB_TILE_GDS)
 
 # A stamp holds the hashes of its inputs and the settings given on the
@@ -132,12 +133,29 @@ $(TOP_RESULTS)/5_3_fillcell.odb: $(TOP_RESULTS)/5_1_grt.odb
 	touch $@
 
 # The post-route repair reads the detailed route's result (5_3_fillcell)
-# and writes 5_route, so it never runs twice on one database. It runs in two
-# sessions, since extraction drops the patches of the wires that it reads.
-$(TOP_RESULTS)/5_route.odb: $(TOP_STAMPS)/eco.sha $(TOP_RESULTS)/5_3_fillcell.odb
+# and writes 5_route, so it never runs twice on one database. The threshold
+# swaps take two sessions, since extraction drops the patches of the wires
+# that it reads (eco.tcl chooses, eco_apply.tcl makes them). Two more add
+# cells where a swap cannot mend a miss: eco_insert.tcl places them and
+# routes their nets globally, eco_route.tcl routes them in detail.
+$(TOP_RESULTS)/5_4_eco_swap.odb: $(TOP_STAMPS)/eco.sha $(TOP_RESULTS)/5_3_fillcell.odb
 	$(TOP_FLOW) do-5_route do-5_route.sdc
 	$(TOP_FLOW) RUN_SCRIPT=flow/buxton_pmb/eco.tcl RUN_LOG_NAME_STEM=5_4_eco run
 	$(TOP_FLOW) RUN_SCRIPT=flow/buxton_pmb/eco_apply.tcl RUN_LOG_NAME_STEM=5_4_eco_apply run
+	touch $@
+
+$(TOP_RESULTS)/5_4_eco_placed.odb: $(TOP_RESULTS)/5_4_eco_swap.odb
+	$(TOP_FLOW) RUN_SCRIPT=flow/buxton_pmb/eco_insert.tcl RUN_LOG_NAME_STEM=5_4_eco_insert run
+	touch $@
+
+$(TOP_RESULTS)/5_4_eco_routed.odb: $(TOP_RESULTS)/5_4_eco_placed.odb
+	$(TOP_FLOW) RUN_SCRIPT=flow/buxton_pmb/eco_route.tcl RUN_LOG_NAME_STEM=5_4_eco_route run
+	touch $@
+
+# Last, the M9 enclosures that the grid leaves outside their straps get
+# patches (m9_patch.tcl).
+$(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_4_eco_routed.odb
+	$(TOP_FLOW) RUN_SCRIPT=flow/buxton_pmb/m9_patch.tcl RUN_LOG_NAME_STEM=5_4_m9_patch run
 	touch $@
 
 $(TOP_RESULTS)/6_final.odb: $(TOP_STAMPS)/final.sha $(TOP_RESULTS)/5_route.odb
