@@ -76,13 +76,72 @@ foreach {path file} $spefs {
 if {$top_spef eq ""} { verdict 0 "top parasitics" "none read, so top nets have no wire delay" }
 
 # CONSTRAINTS
+# The SDC counts the port budgets from the register that at_mean_arrival
+# picks: the one nearest the mean clock arrival of the registers that it
+# sees. The top's own timing (openroad, tiles and SRAMs as macros) sees the
+# top's registers only; a flat netlist in sta shows it the tiles' 12,424
+# registers as well, and in run 017 that put the reference 62 ps before the
+# top's mean (u_tile_4/n_in[12], 665.3 ps at SS, against 727.6 ps), which
+# moved every port budget by as much. So the flat run reads the SDC with
+# that one call replaced by flat_reference: the top-level register nearest
+# the mean late arrival of the top-level registers (SRAMs left out, as
+# macros are there), so that the reference stands among the same registers
+# as in the top's own timing. at_mean_arrival takes the midpoint of the
+# early and late arrival; the late one serves here, since only a pin near
+# the mean is sought. Any other count of the call in the SDC fails the run.
+proc in_tile {name} {
+  return [expr {[regexp {^([^/]+)/} $name -> head] && $head in $::tiles}]
+}
+proc flat_reference {clock} {
+  set_propagated_clock [all_clocks]
+  set pins {}
+  set total 0.0
+  foreach pin [all_registers -clock_pins] {
+    if {[in_tile [get_full_name $pin]]} continue
+    if {[string match fakeram* [get_property [$pin instance] ref_name]]} continue
+    set arrival [get_property $pin arrival_max_rise]
+    if {$arrival eq ""} continue
+    lappend pins [list $pin $arrival]
+    set total [expr {$total + $arrival}]
+  }
+  if {![llength $pins]} { error "flat_reference: no top-level register reached by $clock" }
+  set mean [expr {$total / [llength $pins]}]
+  set best ""
+  foreach entry $pins {
+    lassign $entry pin arrival
+    set off [expr {abs($arrival - $mean)}]
+    if {$best eq "" || $off < [lindex $best 0] || ($off == [lindex $best 0] && [get_full_name $pin] < [get_full_name [lindex $best 1]])} {
+      set best [list $off $pin $arrival]
+    }
+  }
+  lassign $best off pin arrival
+  set ::flat_reference_note [format "budget reference %s: late arrival %.1f ps, mean late arrival of the top's %d registers %.1f ps" \
+    [get_full_name $pin] $arrival [llength $pins] $mean]
+  return [list -clock $clock -reference_pin $pin]
+}
+
+set stream [open $sdc]
+set text [read $stream]
+close $stream
+set calls [regsub -all {\[at_mean_arrival ([^\]]+)\]} $text {[flat_reference \1]} derived]
+if {$calls != 1} {
+  verdict 0 constraints "$sdc holds $calls calls of at_mean_arrival, where the flat run expects one"
+  finish
+}
+set derived_sdc [file join [expr {[info exists ::env(TMPDIR)] ? $::env(TMPDIR) : "/tmp"}] flat_timing_[pid].sdc]
+set stream [open $derived_sdc w]
+puts -nonewline $stream $derived
+close $stream
 set ::clock_tree_built 1
-if {[catch {read_sdc $sdc} message]} {
+set status [catch {read_sdc $derived_sdc} message]
+file delete $derived_sdc
+if {$status} {
   verdict 0 constraints $message
   finish
 }
 set_propagated_clock [all_clocks]
 puts "timed $corner ($flavour) against [file tail $sdc], [llength [all_clocks]] clocks, propagated"
+puts $::flat_reference_note
 
 # ANNOTATION
 # Drivers with no load (tie cells' spare outputs, clock tree dummy loads)
