@@ -58,10 +58,13 @@ scan-shift-top-faults:
 # which always fails.
 FLAT_THREADS := 2
 FLAT_SDC := constraints/buxton_pmb.func.sdc
-FLAT_TILE_NETLIST ?= $(firstword $(wildcard build/signoff/tile_full/layout/final.v) $(TILE_RESULTS)/6_final.v)
-FLAT_TOP_NETLIST ?= $(firstword $(wildcard build/signoff/top_full/layout/final.v) $(TOP_RESULTS)/6_final.v)
-flat_tile_spef = $(firstword $(wildcard build/signoff/tile_full/parasitics/$(1).spef) $(TILE_RESULTS)/6_final.spef)
-flat_top_spef = $(if $(filter undefined,$(origin FLAT_TOP_SPEF)),$(firstword $(wildcard build/signoff/top_full/parasitics/$(1).spef) $(TOP_RESULTS)/6_final.spef),$(FLAT_TOP_SPEF))
+# Sign-off's files are those of the folders that make signoff writes, taken
+# only when they are newer than the level's final database.
+flat_fresh = $(if $(shell [ -f $(1) ] && [ $(1) -nt $(2) ] && echo yes),$(1),$(3))
+FLAT_TILE_NETLIST ?= $(call flat_fresh,$(SIGNOFF_OUT)/pmb_tile/layout/final.v,$(TILE_RESULTS)/6_final.odb,$(TILE_RESULTS)/6_final.v)
+FLAT_TOP_NETLIST ?= $(call flat_fresh,$(SIGNOFF_OUT)/buxton_pmb/layout/final.v,$(TOP_RESULTS)/6_final.odb,$(TOP_RESULTS)/6_final.v)
+flat_tile_spef = $(call flat_fresh,$(SIGNOFF_OUT)/pmb_tile/parasitics/$(1).spef,$(TILE_RESULTS)/6_final.odb,$(TILE_RESULTS)/6_final.spef)
+flat_top_spef = $(if $(filter undefined,$(origin FLAT_TOP_SPEF)),$(call flat_fresh,$(SIGNOFF_OUT)/buxton_pmb/parasitics/$(1).spef,$(TOP_RESULTS)/6_final.odb,$(TOP_RESULTS)/6_final.spef),$(FLAT_TOP_SPEF))
 
 define flat_session
 env -u PMB_SCAN_FREE FLAT_CORNER=$(1) FLAT_SDC=$(FLAT_SDC) \
