@@ -672,7 +672,8 @@ the paths inside the tile and the real clock arrival at its registers.
 design in OpenSTA, reads the top's SPEF and the tile's SPEF once for each of
 the eight copies (``read_spef -path u_tile_N``), and times
 ``constraints/buxton_pmb.func.sdc`` with propagated clocks. Sign-off's own
-exports are used where they exist, else the flow's final results. Each corner
+exports (the folders that ``make signoff`` writes) are used when they are
+newer than the level's final database, else the flow's final results. Each corner
 runs in a session of its own on two threads.
 
 ======  ==========  ===========
@@ -688,9 +689,25 @@ a tile). A run fails on any negative slack, a missing input, an instance
 without a Liberty cell, a register without a clock, or any net with loads that
 the SPEF files leave unannotated.
 
-We made the check fail on purpose three times: a missing SPEF, the tile's SPEF
-given as the top's (32,780 unannotated nets), and a 600 ps clock (tile-to-tile
-setup from +349 to -51 ps).
+The check was made to fail on purpose three times: a missing SPEF, the
+tile's SPEF given as the top's (32,780 unannotated nets), and a 600 ps clock
+(tile-to-tile setup from +349 to -51 ps).
+
+The SDC counts the port budgets from the register that ``at_mean_arrival``
+picks, the one nearest the mean clock arrival of the registers that it
+sees. In the top's own timing the tiles and SRAMs are macros and only the
+top's registers count; in the flat design the tiles' 12,424 registers
+count too, and on run 017 that put the reference 62 ps before the top's
+mean (``u_tile_4/n_in[12]`` at 665.3 ps against 727.6 ps at SS), so every
+port budget moved by as much: setup -42.4 ps and hold -41.7 ps on port
+paths that sign-off met. Since commit d6b52ab the flat run reads the SDC
+with that one call replaced by the top-level register nearest the mean late
+arrival of the top-level registers (SRAMs left out), and prints the
+reference with both means. On run 017's files the port paths then meet
+and only the 4.0 ps miss inside ``u_tile_4`` stays at SS. An SDC without
+exactly one ``at_mean_arrival`` call fails the run; a copy of the top's SDC
+with the call removed was seen to fail so (``FAIL constraints ... holds 0
+calls of at_mean_arrival``).
 
 On the routed top after the post-route repair (run 012) the check fails:
 setup misses by 21.3 ps at SS on the top's SRAM write data, while every
