@@ -3,8 +3,8 @@ Top-level floorplan
 
 The top of Buxton-PMB is a macro block: eight hardened ``pmb_tile``
 instances, seven ``fakeram7_256x256`` and four ``fakeram7_64x256`` macros
-fill about 48% of the core, and the top's own cells fill under 4%. We place
-the macros by the data flow. The scheduler, the multiplier head and tail and
+fill about 48% of the core, and the top's own cells fill under 4%. The
+macros are placed by the data flow. The scheduler, the multiplier head and tail and
 the add/subtract unit form a hub on the west side. The working store lies
 against the hub on the west edge, the constant store above it on the north
 edge, and the tile array to its east with the chain head ``u_tile_0`` and

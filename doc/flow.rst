@@ -38,7 +38,7 @@ to the cores in ``TILE_CPUS`` (0-7) and use ``THREADS`` (8) threads.
 Floorplan
 ~~~~~~~~~
 
-We size the core from the synthesized netlist after the scan swap, at the
+The core is sized from the synthesized netlist after the scan swap, at the
 planned starting utilization of 60%.
 
 =====================================  ================
@@ -105,7 +105,7 @@ from one, and the neighbour tile is one channel (at most 12 um) away. A
 tile-to-tile path is thus a clock-to-output, the port buffers, a short wire
 inside each tile, the channel wire and a setup time.
 
-We leave 40% of the period outside the tile on each side, in both modes.
+40% of the period is left outside the tile on each side, in both modes.
 
 ==========  =========  ==========  ===============================================
 Mode        Input max  Output max  Inside the tile, after 30 ps of uncertainty

@@ -37,7 +37,7 @@ Arithmetic
 - The word width W was set at the trial synthesis. At 32 bits the tile came to
   22,051 cells (run 001), near the estimate of 24,000. A wider word of up to
   36 bits keeps eight tiles and only adds area, and 28 to 31 bits need nine or
-  ten tiles with a shorter tile latency (DR-2). We kept W = 32.
+  ten tiles with a shorter tile latency (DR-2). W stays 32.
 - The quotient digit is q = (t0 + a_i*b0) * n' mod 2^32 with
   n' = -r^-1 mod 2^32 = 0xefffffff.
 - A leaf or a loaded constant enters only as the A operand of its conversion
@@ -99,12 +99,12 @@ Top size
 
 The specification estimated the top's own logic at about 18,000 cells. The
 flow synthesizes the top to 41,948 cells (run 011), of which 19 are the SRAMs
-and tiles, so we now estimate the top at about 42,000 cells. The locked limit
+and tiles, so the top is now estimated at about 42,000 cells. The locked limit
 of 36,000 cells is not an estimate. It is the ceiling that sign-off's design
 check applies, and synthesis may reach 1.5 times it.
 
-The flow synthesizes flat, so a combinational cell keeps no unit. We
-therefore synthesized the RTL of run 011 (commit 229ca13) once more with its
+The flow synthesizes flat, so a combinational cell keeps no unit. The
+RTL of run 011 (commit 229ca13) was therefore synthesized once more with its
 hierarchy kept, with the same ASAP7 mapping (``dfflibmap`` and ABC's area
 script on the SS libraries of the three thresholds) and with the tiles,
 SRAMs and clock gate cells as black boxes. That netlist has 47,283 standard

@@ -9,7 +9,7 @@ product into the word lanes of tile 0, and ``pmb_mul_tail`` collects the words
 of tile 7 into the product register.
 
 Every store access has a fixed place in a frame of eight cycles. In each frame
-we issue at most one product and two additions, and since no two accesses of
+the scheduler issues at most one product and two additions, and since no two accesses of
 different kinds share a phase, the single-port banks never meet a conflict and
 nothing needs arbitration after an operation is chosen.
 
@@ -300,8 +300,8 @@ chunk through a prefix AND of its own bits and selects the result.
 Trial synthesis
 ~~~~~~~~~~~~~~~
 
-We map ``pmb_sched`` with yosys and ABC (``map -D 600``) to the RVT cells at
-the SS corner and time it with a 1 ns clock, 30 ps uncertainty and a 5% late
+``pmb_sched`` is mapped with yosys and ABC (``map -D 600``) to the RVT cells at
+the SS corner and timed with a 1 ns clock, 30 ps uncertainty and a 5% late
 derate, with ideal clocks and no wires. The scheduler without its macros maps
 to 17,608 cells and 2,496 um^2, of which 975 um^2 are flip-flops. The setup
 slacks of its tightest paths:

@@ -126,8 +126,8 @@ Clock gate and reset
 
 One ``pmb_clock_gate`` drives every datapath register of the tile, with its
 test enable on ``scan_en``. The input registers, the valid and first pipeline,
-the A valid pipeline and the reset register stay on the free clock. We keep
-the input data registers there too, because gating them would put the
+the A valid pipeline and the reset register stay on the free clock. The
+input data registers stay there too, because gating them would put the
 ``up_valid`` port into the gate enable, a path from the channel through logic
 into the gate. The enable is the OR of:
 
@@ -169,9 +169,9 @@ nine under the limit of 72. The limit allows L = 7 at d = 2.
 Trial synthesis
 ~~~~~~~~~~~~~~~
 
-We synthesized the tile with yosys (``read_slang``, flattened), mapped the
-flops to the SS RVT library and the logic with ABC to the SS RVT, LVT and SLVT
-libraries, and timed the netlist with OpenSTA at SS: ideal 1000 ps clock,
+The tile was synthesized with yosys (``read_slang``, flattened), its flops
+mapped to the SS RVT library and its logic with ABC to the SS RVT, LVT and
+SLVT libraries, and the netlist was timed with OpenSTA at SS: ideal 1000 ps clock,
 30 ps setup uncertainty, 5% derate on both edges, 400 ps port delays, no
 placement and no wires.
 

@@ -3,7 +3,7 @@ Buxton-PMB verification
 
 The top-level testbench ``pmb_tb`` (``tb/pmb_tb.sv``) drives ``buxton_pmb``
 through its two streams and its reset only, and checks every output beat
-against values that the reference model in ``model/`` predicts. We wrote it
+against values that the reference model in ``model/`` predicts. It was written
 from the interface specification, and only the leaves of the ``carry`` run
 follow the RTL (see Adder carry chains). Each run reads a list of commands and
 its expected results from ``tests/cases/``, which ``tests/gen_cases.py``
@@ -85,7 +85,7 @@ Held beats
 
 A held beat may already sit in the block's one-beat input register, so the
 cycle in which it is taken tells nothing. ``s_axis_tready`` stays low behind
-it, however, so we check the beat taken after it. That beat must not be taken
+it, however, so the bench checks the beat taken after it. That beat must not be taken
 before the hold has cleared.
 
 ==================================  ===================  =======================================
@@ -239,9 +239,9 @@ Depth-1 trees are checked in most runs, whole depth-2 trees in
 Output entries
 --------------
 
-At the end of ``backpressure`` we stop ``m_axis``, send three status
-requests, let exactly one reply leave (``m_axis_tready`` high for one cycle),
-and then send a depth packet with D = 0 and a fourth request. The fourth reply
+At the end of ``backpressure`` the bench stops ``m_axis``, sends three status
+requests, lets exactly one reply leave (``m_axis_tready`` high for one cycle),
+and then sends a depth packet with D = 0 and a fourth request. The fourth reply
 is written while two replies still wait, one of them on the port, and it
 counts one more dropped packet. A write that lands on a waiting entry
 therefore shows as a reply with the wrong counters. A fifth request follows
@@ -304,7 +304,7 @@ kept, show that the new cases act:
   the request behind the D 9 packet is taken 10 cycles after the load, and the
   one behind the D 0 packet before the root of tree 2.
 
-We also generated the ``reset`` run with shorter resets. At 3 cycles it
+The ``reset`` run was also generated with shorter resets. At 3 cycles it
 passes. At 2 it fails with "status reply 1: depth 4, expected 1", because
 the depth packet offered as ``rst_n`` rose was taken before the block had
 acted on the reset, and was cleared with the old state. At 1 cycle a
@@ -334,7 +334,7 @@ the assertions' own ``disable iff``. Verilator 5.046 accepts the scope
 (``dut``) of these calls but switches every assertion, which does no harm
 because the bench has none of its own.
 
-We ran the eight runs of the same build from each start, with and without
+The eight runs of the same build ran from each start, with and without
 the hold on the assertions:
 
 ===============  ==============================  ==============================
@@ -438,7 +438,7 @@ drains catch mutant 108 (the write enable of output entry 2 stuck on, which
 overwrites a waiting reply with the next one). Sign-off proved one control
 mutant (105, in ``add_read_next``) equivalent and drew another in its place.
 
-Five survivors are left, and we found no port-level test for any of them.
+Five survivors are left, and no port-level test was found for any of them.
 The draw follows line numbers, so the four-state rewrites of the RTL moved
 the numbers below (CI on commit 52a246b):
 
@@ -560,7 +560,7 @@ Icarus 13.0 compiles both RTL trees since the named assignment patterns,
 field selects of array elements and whole unpacked-array assignments of
 ``pmb_sched_pkg.sv``, ``pmb_sched.sv`` and ``pmb_node_store.sv`` were written
 field by field (proved unchanged by ``equiv_simple`` against the earlier
-RTL). We also elaborate the top with yosys-slang (``read_slang``, ``proc``)
+RTL). The top is also elaborated with yosys-slang (``read_slang``, ``proc``)
 and simulate what yosys writes out. That netlist keeps the RTL's assertions
 as immediate ones, and a failed assertion fails the check. Its muxes pass an
 unknown select on where an RTL ``if`` would take its else branch, so it is the
@@ -581,7 +581,7 @@ top, RTL             pass    ``s_axis_tready``, ``m_axis_tvalid`` and
 top, elaborated      pass    as the RTL
 ===================  ======  ==============================================
 
-We removed one reset in a copy of the RTL to see each bench fail. Without the
+One reset was removed in a copy of the RTL to see each bench fail. Without the
 reset of ``forward_valid`` in ``pmb_tile``, ``dn_a_valid`` is unknown in
 cycles 8 to 12. Without the reset of ``m_axis_tvalid`` in ``pmb_stream_out``,
 ``m_axis_tvalid`` and ``m_axis_tuser`` stay unknown and no reply leaves.
@@ -613,8 +613,8 @@ Chain  Flops  Polarity      Out after
 1      777    inverted      777 cycles
 =====  =====  ============  ===========
 
-The 1,553 flops of the final tile are all on a chain. We checked three broken
-copies of the netlist. An SI moved one flop ahead drops that flop from chain
+The 1,553 flops of the final tile are all on a chain. Three broken copies
+of the netlist were checked. An SI moved one flop ahead drops that flop from chain
 0, so the lengths add up to 1,552. An SI connected to the flop's own D net
 stops the trace at an XOR2, and the pattern never comes out. An SE tied low
 leaves ``scan_out[0]`` unknown. Each run fails.

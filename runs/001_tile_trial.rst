@@ -9,8 +9,8 @@ starting utilization.
 Synthesis
 ---------
 
-We synthesized the tile four ways and timed each netlist at the slow corner
-without wires.
+The tile was synthesized four ways and each netlist timed at the slow
+corner without wires.
 
 =============================  ======  =========  ===================  ==========
 Variant                        Cells   Area um2   RVT / LVT / SLVT %   Slack ps
@@ -28,7 +28,7 @@ and the Vt check fails on that netlist::
 
 The hierarchical netlist keeps the zero addend rows of the A times B tree
 (``addend_sum`` and ``addend_carry`` are tied to 0 at the instance), so it is
-4,000 cells larger. We synthesize flat, with SLVT left out of synthesis only.
+4,000 cells larger. Synthesis runs flat, with SLVT left out of synthesis only.
 Repair may still use SLVT where a path needs it.
 
 The chosen netlist has 1,553 flops, all DFFHQN. The scan swap turns them into

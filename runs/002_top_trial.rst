@@ -25,10 +25,10 @@ M7 tracks
     track_grid: 2408
     M7 TRACKS FAIL: 2408 shapes on reserved tracks in .../2_floorplan.odb
 
-The platform's ``config.mk`` sets ``MAKE_TRACKS`` with ``=``, so our setting
+The platform's ``config.mk`` sets ``MAKE_TRACKS`` with ``=``, so the project's setting
 in the design's config never took effect, and the full M7 grid stayed. The
-setting now goes on make's command line, as ``DONT_USE_CELLS`` does. We also
-wrote single shapes into copies of the floorplan: an M7 wire on a reserved
+setting now goes on make's command line, as ``DONT_USE_CELLS`` does. Single
+shapes were also written into copies of the floorplan: an M7 wire on a reserved
 track and an M7 strap there each failed the check, and an M7 wire on a free
 track passed::
 
@@ -65,7 +65,7 @@ an SE pin behind the 400 ps input budget of ``scan_en``::
     u_node_store.presence[330]$_DFF_P_/SE (SDFHx1_ASAP7_75t_R)  869.97  932.38  -62.41 (VIOLATED)
 
 In the functional mode (``scan_en`` held at 0) the same database missed by
-38.6 ps on ten endpoints. We gave ``scan_en`` ten cycles of setup in the flow
+38.6 ps on ten endpoints. ``scan_en`` got ten cycles of setup in the flow
 only, since it changes only around shifting at 10 ns, placed every pin by
 the pin plan, and let a setup repair with placement parasitics run before
 detailed placement. That repair took the flow's worst slack from -32.8 ps to
@@ -123,6 +123,6 @@ path of 4,030 ps (minimum 0), and the repair after the tree then saw::
 
     -3606.118 |  -411232.5 | -1497043.1 |   5763 | u_tile_4/scan_in[0]
 
-We stopped that run. The tree waits for views of the routed tile. ``signoff run --early`` passed with SIGNOFF PARTIAL on the netlist and
+That run was stopped. The tree waits for views of the routed tile. ``signoff run --early`` passed with SIGNOFF PARTIAL on the netlist and
 on the placed database, but only with a typical tile view scaled from the
 slow one, which the tile's views do not include yet.

@@ -13,7 +13,7 @@ views (``top-views``).
 Gap below the north strip
 -------------------------
 
-Before this run we routed the placed database of run 002 globally, without a
+Before this run the placed database of run 002 was routed globally, without a
 tree. After 15 rounds of congestion repair it still overflowed, and almost
 all of it lay within 50 um of the hub's north-east corner::
 
@@ -22,7 +22,7 @@ all of it lay within 50 um of the hub's north-east corner::
 
 The tiles block M2 to M6, so every horizontal wire between the hub and the
 node banks or the third constant-store macro must pass the gap between the
-array and the north strip. We widened that gap from 12 to 24 um, which moves
+array and the north strip. That gap was widened from 12 to 24 um, which moves
 the array down by 12 um and leaves 38.76 um for the south strip. In this
 run the congestion left that corner (overflow 1,147 after five rounds,
 spread in small patches) and fell to 45 after ten.
@@ -43,7 +43,7 @@ The leaf search also took any buffer that drove flops, including those below
 a clock gate, which could have clocked an SRAM from a gated branch. It now
 walks up through buffers to the clock port and takes only ungated leaves.
 
-We then gave each SRAM clock pin a buffer of its own beside the pin
+Each SRAM clock pin then got a buffer of its own beside the pin
 (``clkbuf_sram_*``), first driven from the net right above the nearest
 register leaf. That took the flow's worst hold slack after the tree to
 +9.8 ps, but with 7,138 hold buffers, and global routing then found the
@@ -73,7 +73,7 @@ clock wires on M5, the tree reads -11.1 ps of setup on 22 endpoints (TNS
 -108.7 ps, the worst ``u_sched.u_const_1.u_macro/wd_in[190]``) and +2.4 ps
 of hold at the fast corner.
 
-We also tried moving the 26 clock gates from the tiles' tree onto the
+A trial moved the 26 clock gates from the tiles' tree onto the
 register tree, three stages above the nearest leaf. Their flops then came
 52 ps after the ungated ones on average, and the tree ended at -95.2 ps of
 setup on 508 endpoints. The gates stay where the tree builder puts them.
@@ -101,7 +101,7 @@ added 614 buffers on 320 nets in 7 minutes, and setup repair started at::
     0* | ... | -339.685 | -12798.9 | -117517.4 | 1211 | u_sched.u_const_2.u_macro/wd_in[182]
 
 It stood at -248 ps after 222 rounds, on the output entries
-(``u_stream_out.out_entry[*]``), and we stopped it there and went back to
+(``u_stream_out.out_entry[*]``); it was stopped there and the flow went back to
 the tree as above.
 
 With the SRAMs clocked three stages up and 5,400 fewer hold buffers, global
