@@ -289,12 +289,15 @@ post-route   ``eco_insert.tcl`` (with ``rail_jumpers.tcl``),  run 017's routed t
              ``eco_route.tcl``                               slew on 33 pins, clock slew on one pin, port
                                                              skew on two registers and VSS drop in the south
                                                              strip, none of which a swap can mend (run 018)
+post-route   rounds 2 and 3 (``PMB_ECO_ROUND``)               round 1's estimate of the nets that it changed
+                                                             missed hold by up to 16.6 ps and setup by 20 ps
+                                                             after routing; a scan-out register stayed late
 post-route   ``m9_patch.tcl``                                run 017's 38 M9.L.1 faults: M9 via enclosures
                                                              standing 4 to 50 nm outside their strap
 ===========  ==============================================  ================================================
 
 The post-route stage reads ``5_3_fillcell.odb``, the detailed router's
-result, and writes ``5_route.odb`` in five sessions:
+result, and writes ``5_route.odb``. Its first round takes four sessions:
 
 1. ``eco.tcl`` extracts the routed wires, writes them as a SPEF that the
    third session reads too, and chooses the threshold swaps: each cell on a
@@ -325,6 +328,17 @@ result, and writes ``5_route.odb`` in five sessions:
    any unrouted net. Fill cells go back after it (``5_4_eco_routed.odb``).
    On this design the router's first pass still visits the whole die,
    about 50 minutes with 8 threads and 27 GB.
+Round 2 (``PMB_ECO_ROUND=2``, set in ``eco_common.tcl``) runs the same
+four sessions on round 1's routed database (``5_5_eco_*``), on round 1's
+extracted wires and with wider margins (setup 15 ps, hold 20 ps): round 1
+estimated the nets that it changed from their placement, and after routing
+its hold came out up to 16.6 ps and its setup up to 20 ps worse than that
+estimate (run 018). Round 3 (``PMB_ECO_ROUND=3``) only swaps thresholds on
+round 2's routed database (``5_6_eco_swap.odb``): the setup paths as in
+every round, and the buffer that drives the clock of each port register
+more than 35 ps after the port registers' mean (data ports and
+``scan_out``), so it needs no router. Then:
+
 5. ``m9_patch.tcl`` widens each M9 strap over every via enclosure that
    stands outside it (pdngen puts via columns at a strap's edge where a
    tile's halo cuts the crossing short, and ``pdn_m7.tcl`` moves them up to

@@ -10,16 +10,18 @@ eight hardened ``pmb_tile`` instances and 11 SRAM macros
 These notes give what the chip needs to place, feed, clock, time and test a
 copy. What the streams carry is specified in ``interface.rst``.
 
-The block is not signed off. The tile signs off (run 017, commit 902d2e1,
-SIGNOFF PASS and release PASS). The top of run 017, with the output stream
-on the east edge, meets setup at sign-off (+3.3 ps at SS) and misses hold
-by 33.7 ps at FF, the slew limit on 33 pins, port-register skew by 2.97 ps
-and the VSS drop budget (2.60% against 2.0%); ``runs/017_clean_rebuild.rst``
-gives its sign-off run. Where a section below names run 010, 011 or 012, its
-figure is from that run's layout, with the output stream on the south edge,
-and has not been measured again on run 017's. The open items are listed at
-the end. Every timing and power figure of the top rests on the
-SRAMs' typical-only models, so it is an estimate.
+The block is not signed off. The tile signs off (run 017's layout; sign-off
+and release runs at commit c321fe5, SIGNOFF PASS). The top of run 018 (run
+017's routed database after round 1 of the post-route stage with added
+cells, flow of commit c321fe5) misses setup by 14.5 ps at SS on 6 endpoints,
+hold by 8.3 ps at FF on 11 and the port-register skew by 3.55 ps on one
+register at SS; slew, capacitance, clock slew, IR drop, DRC and LVS meet
+their limits at sign-off. ``runs/018_post_route_cells.rst`` gives its
+sign-off run. Where a section below names run 010, 011 or 012, its figure
+is from that run's layout, with the output stream on the south edge, and
+has not been measured again on a later one. The open items are listed at
+the end. Every timing and power figure of the top rests on the SRAMs'
+typical-only models, so it is an estimate.
 
 Runs behind the figures
 -----------------------
@@ -39,6 +41,10 @@ Run    Level  What                                             Commit
 017    both   rebuilt from an empty work folder to GDS, views  902d2e1
               written and read back; tile: whole sign-off run,
               SIGNOFF PASS; top: every check but drc and levels
+018    top    run 017's routed database after round 1 of the   c321fe5
+              post-route stage with added cells, whole
+              sign-off run (``--record``), views written and
+              read back; tile: sign-off and release runs
 =====  =====  ===============================================  ==================
 
 Runs 010 to 012 had the output stream on the south edge below the hub
@@ -154,6 +160,9 @@ power that sign-off computes on the same run.
 =====================  ======  =======================================  ============================
 Part                   Budget  Drop                                     Run
 =====================  ======  =======================================  ============================
+top, run 018           2.0%    1.53% VDD (at ``u_tile_7``), 1.84% VSS   018, whole sign-off run
+                               (at ``u_sched.u_work_0``), with the
+                               post-route stage's rail jumpers
 top, grid of run 011   2.0%    1.59% VDD (at ``u_tile_7``), 2.007% VSS  011, sign-off ``ir`` check
                                (at ``u_sched.u_work_0``, south-west
                                corner)
@@ -161,8 +170,11 @@ top, grid of run 010   2.0%    4.65% VDD (at ``u_tile_1``), 3.31% VSS   012, who
 tile                   1.0%    0.50%                                    006, whole sign-off run
 =====================  ======  =======================================  ============================
 
-The VSS figure of run 011 is over its budget by 0.007%. These figures are
-estimates, since the SRAMs' power rests on their typical-only models.
+The VSS figure of run 011 is over its budget by 0.007%; run 017's was 2.60%
+in the south strip, from a VSS rail on the tiles' south halo edge that the
+grid fed only between the tiles, which run 018's jumpers join to the next
+VSS rail. These figures are estimates, since the SRAMs' power rests on
+their typical-only models.
 
 Reserved M7 tracks
 ------------------
@@ -202,24 +214,25 @@ the tile's slow view, run 006). The SRAM clock pins and the 16 lockup latches
 hang on the tree through buffers of their own.
 
 The latency below is the mean clock arrival at the top's own registers, from
-the ``core_clk`` pin, on extracted parasitics, from run 017's sign-off run
-(commit 902d2e1).
+the ``core_clk`` pin, on extracted parasitics, from run 018's sign-off run
+(flow of commit c321fe5).
 
 ===========================================  ========  ========  ========  =========
 Figure                                       SS        TT        FF        Run
 ===========================================  ========  ========  ========  =========
-mean clock arrival at the top's registers    682 ps    508 ps    405 ps    017
-port register furthest from that mean        53.0 ps   43.5 ps   37.7 ps   017
-scan flop furthest from that mean (shift)    151.3 ps  143.6 ps  138.2 ps  017
+mean clock arrival at the top's registers    681 ps    507 ps    404 ps    018
+port register furthest from that mean        53.6 ps   45.9 ps   40.6 ps   018
+scan flop furthest from that mean (shift)    151.1 ps  143.3 ps  137.9 ps  018
 tile's own clock latency                     280 ps                        006
 ===========================================  ========  ========  ========  =========
 
 Port budgets count from that mean arrival, so the chip should clock the
 registers at the other end of each stream at about the same time, or take
 the block's latency into its own budget. The port registers spread further
-than the 50 ps that sign-off allows at SS (see Open items): the earliest,
-``u_stream_in.const_data[4]``, is clocked 53.0 ps before the mean in run
-017 (84 ps in run 011).
+than the 50 ps that sign-off allows at SS (see Open items): the furthest,
+``u_stream_out.gen_entry[1].stored[2]`` (the last flop of scan chain 7,
+which drives ``scan_out[7]``), is clocked 53.6 ps after the mean in run 018;
+in run 017 the furthest was ``u_stream_in.const_data[4]``, 53.0 ps before it.
 
 Port timing
 -----------
@@ -342,8 +355,8 @@ Power and threshold mix
 =======================================  =========  ===========================
 Figure                                   Value      Run
 =======================================  =========  ===========================
-power, TT, workload activity             198.3 mW   017, sign-off run
-32 copies at that figure                 6.35 W     017
+power, TT, workload activity             198.3 mW   018, whole sign-off run
+32 copies at that figure                 6.35 W     018
 power, TT, workload activity             199.9 mW   012, whole sign-off run
 tile, its own run                        12.0 mW    006
 =======================================  =========  ===========================
@@ -361,8 +374,10 @@ SRAMs have typical views only.
 Threshold mix of the logic cells   RVT       LVT       SLVT      Run
 =================================  ========  ========  ========  ===========================
 limit                              >= 35%              <= 35%
+block, top and 8 tiles (251,963)   78.1%     20.7%     1.2%      018, with run 017's tiles
+top's own cells (52,027)           82.9%     12.3%     4.8%      018
+tile (24,992)                      76.8%     22.9%     0.3%      017
 block, top and 8 tiles (251,776)   78.0%     20.5%     1.5%      012, with run 006's tiles
-tile                               76.8%               0.3%      006
 =================================  ========  ========  ========  ===========================
 
 Hand-off views
@@ -411,50 +426,36 @@ map.
 Open items
 ----------
 
-The top's figures are estimates (SRAM views typical only).
+The top's figures are estimates (SRAM views typical only). They are run
+018's whole sign-off run unless a run is named.
 
-- Setup. Run 012 misses by 24.2 ps at SS on 56 endpoints, worst
-  ``s_axis_tvalid`` to ``u_stream_in.const_data[2]``. Run 011 misses by
-  125.8 ps on 29 endpoints, from the read data of ``u_sched.u_const_2`` into
-  ``u_sched.u_addsub.b_q[149]``. Its SRAM clock taps come out up to 225 ps
-  late on the routed clock nets, and the read-data wire across the hub has
-  no buffer.
-- Hold. Run 012 misses by 27.8 ps at FF on 311 endpoints (scan SI paths and
-  the lane inputs of ``u_tile_7`` from ``u_tile_6``). The post-route stage
-  cannot add hold buffers. Run 011 is within 1.2 ps, on one scan input, and
-  its hold repair after global routing took 94 minutes.
-- Slew. 208 pins are over the 320 ps limit at SS in run 012 (worst 560 ps),
-  87 in run 011 (worst 594 ps).
-- Port-register skew. 91.9 ps at SS against 50 ps in run 012 (421 of 839
-  port registers over), 83.8 ps in run 011 (127 of 839), from late leaves of
-  the register tree at ``u_stream_in``.
-- Lockup-latch clock slew. 277 ps at TT in run 012 and 223 ps in run 011 on 8
-  latch clock pins, against 60 ps. In run 011 the latches' own buffers sat
-  beside the tree driver, up to 170 um from the latch.
-- Static drop. 2.007% on VSS against 2.0% in run 011, at the working-store
-  SRAM in the south-west corner, and 4.65% on VDD and 3.31% on VSS with run
-  010's grid (run 012).
-- DRC. Run 012 has 1,818 V8 spacings in the M6 to M9 supply stacks, whose
-  0.078 um cut pitch is 0.1 um from run 011 on, and 74 M8 feature lengths and
-  42 V8 enclosures at x 121.6 to 122.0 um, y 186 to 192 um. Its router left
-  three M4 spacings at the working-store column, which run 011 no longer has.
-  The DRC deck and LVS have not run on run 011.
-- Flat timing. Timed flat with both netlists and SPEFs, run 012 misses setup
-  by 21.3 ps at SS on the top's own SRAM write data, with every path into or
-  out of a tile met, and hold at FF by 27.8 ps on shift paths and by 25.2 ps
-  on 74 lane inputs from ``u_tile_6`` into ``u_tile_7``.
-- Shift timing in the flow. Run 012 comes from run 010's flow, which timed
-  the shift paths at 1 GHz and so capped hold repair on them (27.8 ps left on
-  SI pins). From run 011 on the flow gives the scan inputs ten cycles of
-  setup.
-- Size. The top synthesizes to 41,948 cells against an estimate of about
-  18,000 (41,929 in run 012's netlist).
+- Setup. -14.5 ps at SS on 6 endpoints, worst ``u_sched.grant_context[0]``
+  to ``u_sched.pending[5][11]``, in the hub; TT and FF and shift mode meet.
+  Run 017 met setup (+3.3 ps); the post-route stage's first round moved
+  these paths, which its own view put at about +5 ps.
+- Hold. -8.3 ps at FF on 11 endpoints in both modes, scan inputs of flops
+  in the hub (``u_mul_head.up_n[21]`` to ``up_n[22]/SI`` first), whose clock
+  leaves differ by up to 121 ps between neighbours; SS and TT meet. Run 017
+  missed by 33.7 ps at FF.
+- Port-register skew. 53.6 ps at SS against 50 ps on one register, the
+  scan-out register of chain 7; TT (45.9 ps) and FF (40.6 ps) meet.
+- The post-route stage's rounds 2 and 3, which repair these three on round
+  1's extracted wires, have no sign-off run.
+- Flat timing. Timed flat with both netlists and sign-off's SPEFs, run 018
+  misses setup by 14.5 ps at SS and hold by 8.3 ps at FF on the same top
+  paths as sign-off, and setup by 1.5 ps on one scan-input path into
+  ``u_tile_5``; every path inside the tiles and between tiles meets.
+- Static drop, DRC, slew and clock slew meet their limits in run 018 through
+  the post-route stage's rail jumpers, M9 patches and buffers; the grid
+  defects that the jumpers and patches mend are still in the grid scripts.
+- Size. The top synthesizes to 42,444 cells (run 018) against the
+  specification's estimate of about 18,000; ``doc/plan.rst`` corrects the
+  estimate to about 42,000.
 - Abstract outline. Each hand-off LEF obstructs the whole outline on every
   routing layer of its level (M1 to M9 for the top, M1 to M6 for the tile),
   apart from a ring round each pin shape as wide as the layer's wide-metal
   spacing (0.018 um on M1 to M3, 0.072 um on M4 to M7, 0.04 um on M8 and M9)
   and the reserved M7 bands. The supply pins keep their shapes, and the
-  read-back fails on any other open part of the outline. This was checked on
-  the tile's current views and on top views written from run 011's database,
-  and the abstract of the present pin map (run 013 on) has not been read back
-  yet.
+  read-back fails on any other open part of the outline. ``make handoff``
+  wrote and read back the views of both levels from run 017's and from run
+  018's final databases (12 read-backs each, all ``READBACK PASS``).

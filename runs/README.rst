@@ -56,6 +56,7 @@ Run    Stage           WNS (ps)   TNS      Hold      Overflow  DRC    Area (um2)
 017    top global      -252.8     n/a      -72.3     0         n/a    n/a
 017    top repaired    -39.0      n/a      -42.5     0         n/a    n/a
 017    top routed      +3.3       0        -33.7     0         0      n/a
+018    top routed      -14.5      -53.6    -8.3      0         0      6,863.1 (53.6%)
 =====  ==============  =========  =======  ========  ========  =====  ==============
 
 The synthesis slack is without wires. The routed row is signoff's timing on
@@ -96,3 +97,8 @@ third) when the machine's session ended, and its work folder was not kept.
 Run 017 rebuilt both levels from an empty work folder; its global rows
 equal run 016's. Its routed rows are sign-off's (the tile's whole run, the
 top's run of every check but drc and levels).
+
+Run 018 is run 017's routed top after round 1 of the post-route stage with
+added cells (``018_post_route_cells.rst``); its routed row is sign-off's
+whole run, whose hold misses are at FF and whose TNS is the setup misses'
+sum at SS; its DRC count is the incremental detailed route's.

@@ -9,10 +9,11 @@ source $::env(SCRIPTS_DIR)/load.tcl
 # Extraction rewrites the wires in memory and drops their patches, so this
 # session only chooses the swaps and writes them out as commands.
 # eco_apply.tcl then makes them on a fresh copy of the routed database.
-load_design 5_3_fillcell.odb 5_route.sdc
+source flow/buxton_pmb/eco_common.tcl
+load_design $pmb_eco_input 5_route.sdc
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
-set report [open $::env(REPORTS_DIR)/5_4_eco.rpt w]
+set report [open $::env(REPORTS_DIR)/$pmb_eco_stem.rpt w]
 set start [clock seconds]
 
 # PARASITICS
@@ -20,56 +21,16 @@ set start [clock seconds]
 # own annotation. It stays for eco_insert.tcl, since the swaps move no pin.
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
-set spef $::env(OBJECTS_DIR)/5_4_eco.spef
+set spef $::env(OBJECTS_DIR)/$pmb_eco_stem.spef
 write_spef $spef
 foreach corner {slow fast} {
   read_spef -corner $corner $spef
 }
 
-source flow/buxton_pmb/eco_common.tcl
 pmb_summary $report before
 
-# THRESHOLD VARIANTS
-set dont_use {}
-if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
-  foreach pattern $::env(DONT_USE_CELLS) {
-    foreach cell [get_lib_cells -quiet */$pattern] {
-      dict set dont_use [get_name $cell] 1
-    }
-  }
-}
-
-# The pin shapes of a master, for comparing two variants.
-proc pmb_shape {master} {
-  set shape [list [$master getWidth] [$master getHeight]]
-  foreach mterm [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [$master getMTerms]] {
-    lappend shape [$mterm getName]
-    foreach mpin [$mterm getMPins] {
-      foreach box [$mpin getGeometry] {
-        lappend shape [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]
-      }
-    }
-  }
-  return $shape
-}
-
-# The next faster variant of a master with the same shape, or "".
-proc pmb_faster {master} {
-  global dont_use
-  set name [$master getName]
-  if {![regexp {^(.*_ASAP7_75t_)(R|L)$} $name -> stem vt]} {
-    return ""
-  }
-  set faster $stem[dict get {R L L SL} $vt]
-  set candidate [[ord::get_db] findMaster $faster]
-  if {$candidate eq "NULL" || [dict exists $dont_use $faster]} {
-    return ""
-  }
-  if {[pmb_shape $candidate] ne [pmb_shape $master]} {
-    return ""
-  }
-  return $candidate
-}
+# THRESHOLD VARIANTS (eco_common.tcl)
+pmb_read_dont_use
 
 # SWAPS
 # Only cells on the data part of a path are swapped, never a clock buffer.
@@ -111,6 +72,51 @@ for {set pass 1} {$pass <= 20} {incr pass} {
   if {!$swapped} break
 }
 
+# LATE PORT REGISTERS (round 3)
+# Sign-off holds every port register within 50 ps of their mean clock
+# arrival. Round 2 left the scan-out register of chain 7
+# (u_stream_out.gen_entry[1].stored[2], behind a clock gate) 53.6 ps after
+# it at SS; the insertion rounds counted the data ports only, not scan_out,
+# which sign-off's functional mode times too. The buffer that drives the
+# clock pin of each port register more than 35 ps after the mean (late
+# arrival at the slow corner, data ports and scan_out) goes to the next
+# faster threshold variant with the same pins.
+if {$pmb_eco_round == 3} {
+  set port_pins {}
+  foreach end [find_timing_paths -from [get_ports {s_axis_* m_axis_tready}] -path_delay max -corner slow \
+                 -group_path_count 100000 -endpoint_path_count 1] {
+    lappend port_pins [get_property $end endpoint]
+  }
+  foreach end [find_timing_paths -to [get_ports {s_axis_tready m_axis_* scan_out*}] -path_delay max -corner slow \
+                 -group_path_count 100000 -endpoint_path_count 8 -unique_paths_to_endpoint] {
+    lappend port_pins [get_property $end startpoint]
+  }
+  set registers {}
+  foreach pin $port_pins {
+    if {[$pin is_top_level_port]} continue
+    set inst [sta::sta_to_db_inst [$pin instance]]
+    if {$inst eq "NULL" || [[$inst getMaster] isBlock] || ![string match *DF* [[$inst getMaster] getName]]} continue
+    dict set registers [$inst getName]/CLK [get_property [get_pins [$inst getName]/CLK] arrival_max_rise]
+  }
+  set mean [expr {[tcl::mathop::+ {*}[dict values $registers]] / [dict size $registers]}]
+  puts $report [format "port registers %d (data ports and scan_out), mean clock arrival at the slow corner %.1f ps" \
+    [dict size $registers] $mean]
+  dict for {pin arrival} $registers {
+    if {$arrival <= $mean + 35} continue
+    set driver [[[sta::sta_to_db_pin [get_pins $pin]] getNet] getFirstOutput]
+    set inst [$driver getInst]
+    set faster [pmb_faster [$inst getMaster]]
+    if {$faster eq "" || [dict exists $swaps [$inst getName]]} {
+      puts $report [format "port register %s %+.1f ps from the mean: clock driver %s kept" $pin [expr {$arrival - $mean}] [$inst getName]]
+      continue
+    }
+    puts $report [format "port register %s %+.1f ps from the mean: clock driver %s %s -> %s" $pin \
+      [expr {$arrival - $mean}] [$inst getName] [[$inst getMaster] getName] [$faster getName]]
+    dict set swaps [$inst getName] [list [[$inst getMaster] getName] [$faster getName]]
+    replace_cell [$inst getName] [$faster getName]
+  }
+}
+
 # CHECKS
 if {[llength [$block getInsts]] != $instances_before} {
   utl::error FLW 772 "the instance count changed during the repair"
@@ -129,7 +135,7 @@ close $report
 report_checks -path_delay max -corner slow -group_path_count 5 -format end
 report_checks -path_delay min -corner fast -group_path_count 5 -format end
 
-set commands [open $::env(RESULTS_DIR)/5_4_eco_swaps.tcl w]
+set commands [open $::env(RESULTS_DIR)/${pmb_eco_stem}_swaps.tcl w]
 dict for {name masters} $swaps {
   puts $commands [list pmb_swap $name {*}$masters]
 }

@@ -2,7 +2,8 @@ source $::env(SCRIPTS_DIR)/load.tcl
 
 # The swaps that eco.tcl chose, made on the routed database as it left the
 # detailed router. eco_insert.tcl and eco_route.tcl then add cells.
-load_design 5_3_fillcell.odb 5_route.sdc
+source flow/buxton_pmb/eco_common.tcl
+load_design $pmb_eco_input 5_route.sdc
 set block [ord::get_db_block]
 set instances [llength [$block getInsts]]
 
@@ -19,7 +20,7 @@ proc pmb_swap {name from to} {
 }
 
 set swapped 0
-source $::env(RESULTS_DIR)/5_4_eco_swaps.tcl
+source $::env(RESULTS_DIR)/${pmb_eco_stem}_swaps.tcl
 if {[llength [$block getInsts]] != $instances} {
   utl::error FLW 772 "the instance count changed during the swaps"
 }
@@ -28,4 +29,4 @@ if {![design_is_routed]} {
 }
 utl::info FLW 777 "$swapped cells swapped to a faster threshold variant"
 
-write_db $::env(RESULTS_DIR)/5_4_eco_swap.odb
+write_db $::env(RESULTS_DIR)/${pmb_eco_stem}_swap.odb

@@ -1,5 +1,25 @@
-# Procedures shared by the post-route repair sessions (eco.tcl,
-# eco_insert.tcl).
+# Procedures and settings shared by the post-route sessions (eco.tcl,
+# eco_apply.tcl, eco_insert.tcl, eco_route.tcl, m9_patch.tcl).
+
+# ROUNDS
+# The post-route stage runs twice: round 1 on the detailed router's result,
+# round 2 on round 1's routed database. Round 1 estimated the nets that it
+# changed from their placement, and after routing its hold repair came out
+# up to 16.6 ps worse and setup up to 20 ps worse than that estimate (run
+# 018), so round 2 repairs with wider margins on round 1's extracted wires.
+set pmb_eco_round [expr {[info exists ::env(PMB_ECO_ROUND)] ? $::env(PMB_ECO_ROUND) : 1}]
+# Round 3 only swaps thresholds (eco.tcl, eco_apply.tcl) on round 2's
+# routed database: setup paths as in every round, and the clock drivers of
+# port registers that came out late.
+if {$pmb_eco_round ni {1 2 3}} {
+  utl::error FLW 770 "PMB_ECO_ROUND is $pmb_eco_round, not 1, 2 or 3"
+}
+set pmb_eco_stem [dict get {1 5_4_eco 2 5_5_eco 3 5_6_eco} $pmb_eco_round]
+set pmb_eco_input [dict get {1 5_3_fillcell.odb 2 5_4_eco_routed.odb 3 5_5_eco_routed.odb} $pmb_eco_round]
+set pmb_eco_setup_margin [dict get {1 5 2 15 3 15} $pmb_eco_round]
+set pmb_eco_hold_margin [dict get {1 8 2 20 3 20} $pmb_eco_round]
+# The database that the M9 patches go on: the last round's.
+set pmb_eco_final [dict get {1 5_4_eco_routed.odb 2 5_5_eco_routed.odb 3 5_6_eco_swap.odb} $pmb_eco_round]
 
 # Worst and total negative slack from the paths themselves, since the
 # timer's cached worst slack goes stale after replace_cell.
@@ -45,3 +65,50 @@ proc pmb_ungated {net} {
   }
   return [expr {$net ne "NULL"}]
 }
+
+# THRESHOLD VARIANTS
+# The cells that the flow may not use, once the libraries are read.
+proc pmb_read_dont_use {} {
+  global dont_use
+  set dont_use {}
+  if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
+    foreach pattern $::env(DONT_USE_CELLS) {
+      foreach cell [get_lib_cells -quiet */$pattern] {
+        dict set dont_use [get_name $cell] 1
+      }
+    }
+  }
+}
+
+# The pin shapes of a master, for comparing two variants.
+proc pmb_shape {master} {
+  set shape [list [$master getWidth] [$master getHeight]]
+  foreach mterm [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [$master getMTerms]] {
+    lappend shape [$mterm getName]
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        lappend shape [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+      }
+    }
+  }
+  return $shape
+}
+
+# The next faster variant of a master with the same shape, or "".
+proc pmb_faster {master} {
+  global dont_use
+  set name [$master getName]
+  if {![regexp {^(.*_ASAP7_75t_)(R|L)$} $name -> stem vt]} {
+    return ""
+  }
+  set faster $stem[dict get {R L L SL} $vt]
+  set candidate [[ord::get_db] findMaster $faster]
+  if {$candidate eq "NULL" || [dict exists $dont_use $faster]} {
+    return ""
+  }
+  if {[pmb_shape $candidate] ne [pmb_shape $master]} {
+    return ""
+  }
+  return $candidate
+}
+

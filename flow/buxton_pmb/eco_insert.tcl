@@ -14,19 +14,19 @@ source $::env(SCRIPTS_DIR)/load.tcl
 #
 # Order: the clock edits first, since they move arrivals; then slew and
 # capacitance; then hold, which is timed on the moved clocks.
-load_design 5_4_eco_swap.odb 5_route.sdc
+source flow/buxton_pmb/eco_common.tcl
+load_design ${pmb_eco_stem}_swap.odb 5_route.sdc
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-set report [open $::env(REPORTS_DIR)/5_4_eco_insert.rpt w]
+set report [open $::env(REPORTS_DIR)/${pmb_eco_stem}_insert.rpt w]
 set start [clock seconds]
-source flow/buxton_pmb/eco_common.tcl
 
 # PARASITICS
 # The SPEF that eco.tcl extracted from the routed wires. The swaps moved no
 # pin, so it holds for the swapped database. Nets that the repair changes
 # get the placement estimate from here on.
-set spef $::env(OBJECTS_DIR)/5_4_eco.spef
+set spef $::env(OBJECTS_DIR)/$pmb_eco_stem.spef
 if {![file exists $spef]} {
   utl::error FLW 780 "$spef is missing: eco.tcl writes it"
 }
@@ -105,9 +105,24 @@ proc pmb_free_midpoint {x0 y0 x1 y1} {
   return [pmb_on_l $x0 $y0 $x1 $y1 0.5]
 }
 
+# A buffer of the tree itself, one that drives more than one load; the
+# single-load buffers that this stage adds in front of a register, a tile
+# pin or a latch buffer are not.
+proc pmb_tree_buffer {inst} {
+  if {![pmb_clock_buffer $inst]} {
+    return 0
+  }
+  foreach it [$inst getITerms] {
+    if {[$it isOutputSignal] && [$it getNet] ne "NULL" && [llength [[$it getNet] getITerms]] > 2} {
+      return 1
+    }
+  }
+  return 0
+}
+
 # 1. REGISTER CLOCK PINS ON NETS THAT FEED CLOCK BUFFERS
-# A register on a net that also drives leaf buffers sees that net's long
-# wire: u_mul_head.up_n[2] sat 80 um from the buffer that drives nine
+# A register on a net that also drives the tree's own buffers sees that
+# net's long wire: u_mul_head.up_n[2] sat 80 um from the buffer that drives nine
 # leaves (151.5 ps of slew at TT in run 017). Such a pin moves to the
 # nearest leaf net, one whose driver feeds registers only. Both nets are
 # ungated (buffers alone lead up to the clock port), so the register keeps
@@ -123,7 +138,7 @@ foreach net [$block getNets] {
   foreach sink [$net getITerms] {
     if {[$sink isOutputSignal]} continue
     set master [[$sink getInst] getMaster]
-    if {[pmb_clock_buffer [$sink getInst]]} {
+    if {[pmb_tree_buffer [$sink getInst]]} {
       incr buffers
     } elseif {[[$sink getMTerm] getName] eq "CLK" && [string match *DF* [$master getName]]} {
       lappend registers $sink
@@ -269,7 +284,6 @@ utl::info FLW 788 "$tile_buffers tile clock pins given a buffer"
 # Sign-off holds every register on a port path within 50 ps of the mean
 # clock arrival of all such registers at each corner. A register more than
 # 40 ps before the slow corner's mean gets a small buffer on its clock pin.
-# A late one cannot be mended here and is reported.
 # The registers at the far end of every timed path from a data input port
 # and at the near end of every path to a data output port.
 set port_registers {}
@@ -304,6 +318,7 @@ if {![llength $arrivals]} {
 set mean [expr {[tcl::mathop::+ {*}[lmap a $arrivals {lindex $a 1}]] / [llength $arrivals]}]
 puts $report [format "port registers %d, mean clock arrival at the slow corner %.1f ps" [llength $arrivals] $mean]
 set delayed 0
+set late {}
 foreach a $arrivals {
   lassign $a pin arrival
   if {$arrival < $mean - 40} {
@@ -315,11 +330,35 @@ foreach a $arrivals {
       -location [list [expr {$px / double($dbu)}] [expr {$py / double($dbu)}]] \
       -buffer_name $name -net_name clknet_eco_skew_$delayed
     incr delayed
-  } elseif {$arrival > $mean + 45} {
-    puts $report [format "port register %s at %.1f ps (%+.1f from the mean): late, not mended" $pin $arrival [expr {$arrival - $mean}]]
+  } elseif {$pmb_eco_round == 2 && $arrival > $mean + 35} {
+    lappend late $pin
   }
 }
 utl::info FLW 785 "$delayed port registers given a delay buffer on their clock pin"
+
+# In round 2, a register more than 35 ps after the mean (round 1 left
+# u_stream_out.gen_entry[1].stored[2] 53.6 ps after it at sign-off, where
+# this view had it within 45) gets an earlier clock: the buffer that drives
+# its clock pin goes to the next faster threshold variant with the same
+# pins, which needs no new wire. A gate or a buffer that has none stays.
+pmb_read_dont_use
+set quickened {}
+foreach pin $late {
+  set iterm [sta::sta_to_db_pin [get_pins $pin]]
+  set driver [[[$iterm getNet] getFirstOutput] getInst]
+  set faster [pmb_faster [$driver getMaster]]
+  if {$faster eq "" || [dict exists $quickened [$driver getName]]} {
+    puts $report [format "port register %s at %.1f ps after the mean: clock driver %s (%s) kept" $pin \
+      [expr {[get_property [get_pins $pin] arrival_max_rise] - $mean}] [$driver getName] [[$driver getMaster] getName]]
+    continue
+  }
+  puts $report [format "port register %s at %.1f ps after the mean: clock driver %s %s -> %s" $pin \
+    [expr {[get_property [get_pins $pin] arrival_max_rise] - $mean}] [$driver getName] \
+    [[$driver getMaster] getName] [$faster getName]]
+  replace_cell [$driver getName] [$faster getName]
+  dict set quickened [$driver getName] 1
+}
+utl::info FLW 789 "[dict size $quickened] clock drivers of late port registers swapped to a faster threshold"
 
 # 4. SLEW AND CAPACITANCE
 repair_design -slew_margin 10 -cap_margin 10
@@ -328,15 +367,15 @@ pmb_summary $report after_design
 # 5. SETUP
 # The clock edits move arrivals: the tile clock buffer left one path at
 # -2.6 ps on this view in a trial. Setup is repaired before hold, with a
-# margin.
-repair_timing -setup -setup_margin 5 -max_utilization 90
+# margin (5 ps in round 1, 15 ps in round 2; hold 8 and 20 ps).
+repair_timing -setup -setup_margin $pmb_eco_setup_margin -max_utilization 90
 pmb_summary $report after_setup
 
 # 6. HOLD
 # The global-route hook bounds its hold repair (grt_repair.tcl) and leaves
 # the rest here. Setup keeps its margin: a hold buffer that would break
 # setup is not taken.
-repair_timing -hold -hold_margin 8 -setup_margin 0 -max_utilization 90
+repair_timing -hold -hold_margin $pmb_eco_hold_margin -setup_margin 0 -max_utilization 90
 pmb_summary $report after_hold
 
 # LEGALISATION
@@ -375,7 +414,10 @@ dict for {name -} $changed {
 foreach trunk $trunks {
   dict set nets [[lindex $trunk 0] getName] [lindex $trunk 0]
 }
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+# Round 2's incremental route of round 1's database ended with congestion
+# (GRT-0116) where round 1's did not; the detailed router takes the guides
+# as they are, and any overflow is in the congestion report.
+global_route -end_incremental -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/congestion_$pmb_eco_stem.rpt
 set destroyed 0
 dict for {name net} $nets {
   set wire [$net getWire]
@@ -392,7 +434,7 @@ pmb_summary $report after_legalisation
 puts $report "runtime_s [expr {[clock seconds] - $start}]"
 close $report
 
-set lst [open $::env(RESULTS_DIR)/5_4_eco_nets.txt w]
+set lst [open $::env(RESULTS_DIR)/${pmb_eco_stem}_nets.txt w]
 puts $lst [join [dict keys $nets] \n]
 close $lst
-write_db $::env(RESULTS_DIR)/5_4_eco_placed.odb
+write_db $::env(RESULTS_DIR)/${pmb_eco_stem}_placed.odb

@@ -4,12 +4,13 @@ source $::env(SCRIPTS_DIR)/load.tcl
 # eco_insert.tcl placed the new and changed cells, routed their nets
 # globally and removed their old wires. The detailed router keeps every
 # other wire and routes those nets; the fillers go back after it.
-load_design 5_4_eco_placed.odb 5_route.sdc
+source flow/buxton_pmb/eco_common.tcl
+load_design ${pmb_eco_stem}_placed.odb 5_route.sdc
 set block [ord::get_db_block]
 set start [clock seconds]
 
 set nets {}
-set lst [open $::env(RESULTS_DIR)/5_4_eco_nets.txt]
+set lst [open $::env(RESULTS_DIR)/${pmb_eco_stem}_nets.txt]
 foreach name [split [string trim [read $lst]] \n] {
   set net [$block findNet $name]
   if {$net eq "NULL"} {
@@ -30,7 +31,7 @@ append_env_var arguments VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
 append_env_var arguments VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
 append_env_var arguments DISABLE_VIA_GEN -disable_via_gen 0
 append_env_var arguments DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
-set drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt
+set drc $::env(REPORTS_DIR)/${pmb_eco_stem}_drc.rpt
 detailed_route -output_drc $drc -verbose 1 {*}$arguments
 
 # The router writes one marker block for each violation left.
@@ -56,4 +57,4 @@ global_connect
 check_placement -verbose
 utl::info FLW 794 "repair routed in [expr {[clock seconds] - $start}] s"
 
-write_db $::env(RESULTS_DIR)/5_4_eco_routed.odb
+write_db $::env(RESULTS_DIR)/${pmb_eco_stem}_routed.odb

@@ -11,7 +11,8 @@ source $::env(SCRIPTS_DIR)/load.tcl
 # its net that widens the strap over the enclosure's height, at least
 # 48 nm past the strap edge, so that no edge of the step is under 40 nm.
 # M9 carries no signal wire, so the routing stays as it is.
-load_design 5_4_eco_routed.odb 5_route.sdc
+source flow/buxton_pmb/eco_common.tcl
+load_design $pmb_eco_final 5_route.sdc
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set m9 [[ord::get_db_tech] findLayer M9]

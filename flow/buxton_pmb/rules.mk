@@ -152,10 +152,50 @@ $(TOP_RESULTS)/5_4_eco_routed.odb: $(TOP_RESULTS)/5_4_eco_placed.odb
 	$(TOP_FLOW) RUN_SCRIPT=flow/buxton_pmb/eco_route.tcl RUN_LOG_NAME_STEM=5_4_eco_route run
 	touch $@
 
+# Round 2 (PMB_ECO_ROUND=2, eco_common.tcl) runs the same four sessions on
+# round 1's routed database, with round 1's extracted wires and wider
+# margins.
+TOP_ECO_ROUND2 = env PMB_ECO_ROUND=2 $(TOP_FLOW)
+$(TOP_RESULTS)/5_5_eco_swap.odb: $(TOP_RESULTS)/5_4_eco_routed.odb
+	$(TOP_ECO_ROUND2) RUN_SCRIPT=flow/buxton_pmb/eco.tcl RUN_LOG_NAME_STEM=5_5_eco run
+	$(TOP_ECO_ROUND2) RUN_SCRIPT=flow/buxton_pmb/eco_apply.tcl RUN_LOG_NAME_STEM=5_5_eco_apply run
+	touch $@
+
+$(TOP_RESULTS)/5_5_eco_placed.odb: $(TOP_RESULTS)/5_5_eco_swap.odb
+	$(TOP_ECO_ROUND2) RUN_SCRIPT=flow/buxton_pmb/eco_insert.tcl RUN_LOG_NAME_STEM=5_5_eco_insert run
+	touch $@
+
+$(TOP_RESULTS)/5_5_eco_routed.odb: $(TOP_RESULTS)/5_5_eco_placed.odb
+	$(TOP_ECO_ROUND2) RUN_SCRIPT=flow/buxton_pmb/eco_route.tcl RUN_LOG_NAME_STEM=5_5_eco_route run
+	touch $@
+
+# Round 3 (PMB_ECO_ROUND=3) swaps thresholds only, on round 2's routed
+# database, so it needs no router.
+TOP_ECO_ROUND3 = env PMB_ECO_ROUND=3 $(TOP_FLOW)
+$(TOP_RESULTS)/5_6_eco_swap.odb: $(TOP_RESULTS)/5_5_eco_routed.odb
+	$(TOP_ECO_ROUND3) RUN_SCRIPT=flow/buxton_pmb/eco.tcl RUN_LOG_NAME_STEM=5_6_eco run
+	$(TOP_ECO_ROUND3) RUN_SCRIPT=flow/buxton_pmb/eco_apply.tcl RUN_LOG_NAME_STEM=5_6_eco_apply run
+	touch $@
+
 # Last, the M9 enclosures that the grid leaves outside their straps get
-# patches (m9_patch.tcl).
-$(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_4_eco_routed.odb
-	$(TOP_FLOW) RUN_SCRIPT=flow/buxton_pmb/m9_patch.tcl RUN_LOG_NAME_STEM=5_4_m9_patch run
+# patches (m9_patch.tcl), on the database of the last round. Rounds 2 and
+# 3 run with PMB_ECO_ROUNDS=3; by default the stage ends after round 1,
+# whose layout run 018 signed off, since rounds 2 and 3 have no sign-off
+# run yet. The round count has a stamp of its own, so that changing it
+# rebuilds the patched database and nothing before the last round.
+PMB_ECO_ROUNDS ?= 1
+ifeq ($(filter 1 3,$(PMB_ECO_ROUNDS)),)
+$(error PMB_ECO_ROUNDS is $(PMB_ECO_ROUNDS), not 1 or 3)
+endif
+TOP_ECO_LAST = $(TOP_RESULTS)/$(if $(filter 3,$(PMB_ECO_ROUNDS)),5_6_eco_swap.odb,5_4_eco_routed.odb)
+$(TOP_STAMPS)/eco_rounds.sha: FORCE
+	@mkdir -p $(@D)
+	@echo 'PMB_ECO_ROUNDS=$(PMB_ECO_ROUNDS)' > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(TOP_RESULTS)/5_route.odb: $(TOP_STAMPS)/eco_rounds.sha $(TOP_ECO_LAST)
+	env PMB_ECO_ROUND=$(PMB_ECO_ROUNDS) $(TOP_FLOW) RUN_SCRIPT=flow/buxton_pmb/m9_patch.tcl \
+	  RUN_LOG_NAME_STEM=5_route_m9_patch run
 	touch $@
 
 $(TOP_RESULTS)/6_final.odb: $(TOP_STAMPS)/final.sha $(TOP_RESULTS)/5_route.odb
