@@ -168,5 +168,8 @@ floorplan and scan targets, reserved M7 tracks, product latency
 and flat timing (`make flat-timing`). Every step runs even when one before
 it fails, and the target fails at the end, naming the failed steps. It
 takes hours and runs outside CI.
+The post-route stage ends after its first round by default;
+`PMB_ECO_ROUNDS=3` on make's command line adds rounds 2 and 3 (see
+`doc/flow.rst`), which no sign-off run has judged yet.
 Other targets: `make tile-final` (the tile to GDS), `make top-cts`,
 `make top-grt`, `make top-final`, `make lint`.
