@@ -339,8 +339,8 @@ every round, and the buffer that drives the clock of each port register
 more than 35 ps after the port registers' mean (data ports and
 ``scan_out``), so it needs no router. Rounds 2 and 3 run only with
 ``PMB_ECO_ROUNDS=3`` on make's command line; by default the stage ends
-after round 1, whose layout run 018 signed off, and the round count has a
-stamp of its own, so that changing it rebuilds only the last session. Then:
+after round 1, the layout that run 018's sign-off run judged, and the
+round count has a stamp of its own, so that changing it rebuilds only the last session. Then:
 
 5. ``m9_patch.tcl`` widens each M9 strap over every via enclosure that
    stands outside it (pdngen puts via columns at a strap's edge where a

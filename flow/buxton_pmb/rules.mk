@@ -180,8 +180,8 @@ $(TOP_RESULTS)/5_6_eco_swap.odb: $(TOP_RESULTS)/5_5_eco_routed.odb
 # Last, the M9 enclosures that the grid leaves outside their straps get
 # patches (m9_patch.tcl), on the database of the last round. Rounds 2 and
 # 3 run with PMB_ECO_ROUNDS=3; by default the stage ends after round 1,
-# whose layout run 018 signed off, since rounds 2 and 3 have no sign-off
-# run yet. The round count has a stamp of its own, so that changing it
+# whose layout run 018's sign-off run judged, since rounds 2 and 3 have no
+# sign-off run yet. The round count has a stamp of its own, so that changing it
 # rebuilds the patched database and nothing before the last round.
 PMB_ECO_ROUNDS ?= 1
 ifeq ($(filter 1 3,$(PMB_ECO_ROUNDS)),)
