@@ -17,7 +17,10 @@ cells, flow of commit c321fe5) misses setup by 14.5 ps at SS on 6 endpoints,
 hold by 8.3 ps at FF on 11 and the port-register skew by 3.55 ps on one
 register at SS; slew, capacitance, clock slew, IR drop, DRC and LVS meet
 their limits at sign-off. ``runs/018_post_route_cells.rst`` gives its
-sign-off run. Where a section below names run 010, 011 or 012, its figure
+sign-off run. Rounds 2 and 3 of that stage (``PMB_ECO_ROUNDS=3``) gave run
+018b on the same database: setup met (+3.7 ps at SS), hold -1.7 ps at FF on
+3 endpoints of one input port, port skew, slew and IR met, in a sign-off
+run of those checks only. Where a section below names run 010, 011 or 012, its figure
 is from that run's layout, with the output stream on the south edge, and
 has not been measured again on a later one. The open items are listed at
 the end. Every timing and power figure of the top rests on the SRAMs'
@@ -440,7 +443,9 @@ The top's figures are estimates (SRAM views typical only). They are run
 - Port-register skew. 53.6 ps at SS against 50 ps on one register, the
   scan-out register of chain 7; TT (45.9 ps) and FF (40.6 ps) meet.
 - The post-route stage's rounds 2 and 3, which repair these three on round
-  1's extracted wires, have no sign-off run.
+  1's extracted wires, gave run 018b: setup and port skew met, hold -1.7 ps
+  at FF on the input port ``s_axis_tdata[106]``; drc, lvs and the other
+  checks have not run on it.
 - Flat timing. Timed flat with both netlists and sign-off's SPEFs, run 018
   misses setup by 14.5 ps at SS and hold by 8.3 ps at FF on the same top
   paths as sign-off, and setup by 1.5 ps on one scan-input path into

@@ -185,13 +185,57 @@ Run 017's 4.0 ps setup miss inside ``u_tile_4`` and 1.2 ps hold miss at
 its scan inputs are gone with the buffer on its clock pin (18 ps of slew
 at SS on the round's view, from 280.8 ps).
 
+Rounds 2 and 3 (018b)
+---------------------
+
+Rounds 2 and 3 of the stage (``PMB_ECO_ROUNDS=3``, commit 08c1d0c) ran on
+round 1's routed database in the same work folder:
+
+- Round 2's first session extracted round 1's wires and swapped 38 cells
+  on failing setup paths (its view: setup met). Its insertion session
+  repaired hold with a 20 ps margin (view: hold +20.0 ps, setup met; 170
+  cells added, resized or moved, 339 nets rerouted); its incremental global
+  route ended with congestion (GRT-0115), which it now allows. The detailed
+  route left 502, 139, 121 and 0 violations (5,958 s, 28.9 GB), with
+  1,102,596 um of wire.
+- Round 3 extracted round 2's wires: setup +3.7 ps and hold +9.8 ps on its
+  view before any swap; it swapped one cell, the leaf buffer of the
+  scan-out register of chain 7 (``clkbuf_leaf_18_u_stream_out.gen_entry[1]
+  .u_clock_gate.gated_clk``, BUFx12 RVT to LVT), 60.1 ps after the port
+  registers' mean on its view.
+- The flow's final report: setup +3.7 ps at the slow corner and hold
+  +9.8 ps at the fast corner, none failing.
+
+A first trial of round 2 had moved 48 register clock pins: the single-load
+buffers that round 1 put in front of port registers made their leaf nets
+look like trunks. The trunk rule now counts only buffers that drive more
+than one load; round 1's session, run again with that rule, gave the same
+report.
+
+Sign-off of checks slack, clocks, electrical and ir only
+(``--only``, 14 threads, about 16 minutes) on the final databases of
+rounds 2 and 3::
+
+    PASS  electrical   13 of 13   every slew and capacitance met
+    OPEN  slack        34 of 36   setup met in every mode and corner
+                                  (+3.691 ps at SS); hold -1.7 ps at FF in
+                                  both modes on 3 endpoints, the input port
+                                  s_axis_tdata[106] to
+                                  u_stream_in.const_data[106]/D
+    FAIL  clocks       10 of 11   every port-register skew and clock slew
+                                  met; only the pending row failed
+    PASS  ir           2 of 2
+
+Drc, lvs, the benches on the final netlist and the other checks were not
+run on this layout, so it has no whole sign-off run; the stage's default
+stays at round 1. The remaining hold miss is on an input-port path, which
+the flow's view (+9.8 ps) measures against the SDC that the flow wrote,
+whose port-budget reference was chosen when the tree was built, while
+sign-off chooses it on the final layout.
+
 Next
 ----
 
-Rounds 2 and 3 of the stage (``PMB_ECO_ROUNDS=3``): round 2 takes round
-1's routed database and its extracted wires, swaps 38 cells on failing
-setup paths, and repairs hold with a 20 ps margin (its view: hold +20.0
-ps, setup met; 170 cells added, resized or moved); round 3 swaps the clock
-driver of port registers more than 35 ps after the mean, scan_out
-included. Their first run started at the end of this run and had no
-sign-off run in it.
+A whole sign-off run on rounds 2 and 3 (``make signoff
+PMB_ECO_ROUNDS=3``), with the hold repair of the port paths done against
+sign-off's budget reference; then the round count can become the default.

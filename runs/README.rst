@@ -57,6 +57,7 @@ Run    Stage           WNS (ps)   TNS      Hold      Overflow  DRC    Area (um2)
 017    top repaired    -39.0      n/a      -42.5     0         n/a    n/a
 017    top routed      +3.3       0        -33.7     0         0      n/a
 018    top routed      -14.5      -53.6    -8.3      0         0      6,863.1 (53.6%)
+018b   top routed      +3.7       0        -1.7      0         0      n/a
 =====  ==============  =========  =======  ========  ========  =====  ==============
 
 The synthesis slack is without wires. The routed row is signoff's timing on
@@ -102,3 +103,6 @@ Run 018 is run 017's routed top after round 1 of the post-route stage with
 added cells (``018_post_route_cells.rst``); its routed row is sign-off's
 whole run, whose hold misses are at FF and whose TNS is the setup misses'
 sum at SS; its DRC count is the incremental detailed route's.
+Run 018b is the same database after rounds 2 and 3 of that stage; its
+routed row is sign-off's run of checks slack, clocks, electrical and ir
+only.

@@ -33,11 +33,17 @@ SIGNOFF FAIL with 24 checks passed. Two are open:
 Four more failed only because `signoff/pending` still listed them: slew and
 capacitance, IR drop (VDD 1.53%, VSS 1.84% against 2.0%), DRC (no judged
 violation) and the record (its figures are now in `runs/signoff.csv`);
-those rows are gone. Rounds 2 and 3 of the post-route stage, which repair
-the two open items on round 1's extracted wires (`PMB_ECO_ROUNDS=3`), are
-in the flow but have no sign-off run; by default the stage ends after round
-1. Release 1.0 has not been cut: no whole `make signoff` from a clean
-checkout has passed, and the top is not signed off.
+those rows are gone. Rounds 2 and 3 of the post-route stage
+(`PMB_ECO_ROUNDS=3`, commit 08c1d0c) repair the two open items on round
+1's extracted wires. On the same database they gave run 018b, whose
+sign-off run of checks slack, clocks, electrical and ir only met setup in
+every mode and corner (+3.7 ps at SS), every port-register skew and clock
+slew, slew, capacitance and IR, and left hold -1.7 ps at FF on 3 endpoints
+(the input port `s_axis_tdata[106]` to `u_stream_in.const_data[106]`).
+Drc, lvs and the other checks have not run on run 018b, so the stage
+still ends after round 1 by default. Release 1.0 has not been cut: no
+whole `make signoff` from a clean checkout has passed, and the top is not
+signed off.
 
 **RTL freeze** is declared at commit d327090. The block outline at freeze is
 449.085 x 300.845 um (135,105 um2), given in `doc/plan.rst` and held as
@@ -54,8 +60,8 @@ typical-only models, so they are estimates.
 
 | Target | Limit | Tile | Top | Run |
 |---|---|---|---|---|
-| Setup at SS 0.63 V 100 C, 1.0 GHz | WNS >= 0 | +9.9 ps routed | -14.5 ps routed at SS (6 endpoints), met at TT and FF and in shift mode; run 017: +3.3 ps | sign-off, tile run 017, top run 018 |
-| Hold at SS and FF | >= 0 | +11.1 ps (FF) | -8.3 ps routed at FF (11 endpoints, both modes), met at SS and TT; run 017: -33.7 ps | sign-off, tile run 017, top run 018 |
+| Setup at SS 0.63 V 100 C, 1.0 GHz | WNS >= 0 | +9.9 ps routed | -14.5 ps routed at SS (6 endpoints), met at TT and FF and in shift mode; run 018b (rounds 2 and 3, checks slack, clocks, electrical, ir only): +3.7 ps | sign-off, tile run 017, top runs 018 and 018b |
+| Hold at SS and FF | >= 0 | +11.1 ps (FF) | -8.3 ps routed at FF (11 endpoints, both modes), met at SS and TT; run 018b: -1.7 ps at FF (3 endpoints) | sign-off, tile run 017, top runs 018 and 018b |
 | Product rate | 1 every 8 cycles | 8 cycles | | tile bench `workload` |
 | Compression rate, sustained | <= 9,500 cycles | | 8,204 cycles | top bench `workload`, sign-off run 018 |
 | Product latency, store read to write-back | <= 72 cycles | | 60 cycles | `make latency` |
@@ -97,12 +103,15 @@ Open, each with its figure in `signoff/pending` or the run records:
   +8.3 ps) with the nets that it changed estimated from their placement;
   after routing they came out 16.6 ps (hold) and up to 20 ps (setup) worse.
   Rounds 2 and 3 (`make ... PMB_ECO_ROUNDS=3`) repair them again on round
-  1's extracted wires with 15 and 20 ps margins; they are in the flow but
-  no sign-off run has judged them.
-- Port-register skew. 53.55 ps at SS against 50 on one register, the
-  scan-out register of chain 7 behind the output FIFO's clock gate, which
-  round 1 did not count as a port register. Round 3 swaps its clock
-  driver to LVT; not judged yet.
+  1's extracted wires with 15 and 20 ps margins: run 018b meets setup and
+  misses hold by 1.7 ps at FF on one input-port path, which the flow's view
+  put at +9.8 ps, since the flow's SDC keeps the port-budget reference
+  chosen when the tree was built. Run 018b has had only the timing, clock,
+  electrical and IR checks.
+- Port-register skew. 53.55 ps at SS against 50 in run 018 on one
+  register, the scan-out register of chain 7 behind the output FIFO's clock
+  gate, which round 1 did not count as a port register; round 3 swaps its
+  leaf buffer to LVT, and run 018b meets the skew at every corner.
 - The clock tree. With the tree kept out of the tile array, every branch
   point of its first five levels lies on the array's north edge and the
   hub's south-west leaves are fed round the array; two leaves 10 um apart
