@@ -149,8 +149,8 @@ handoff: tile-final top-final
 # that one run gives every verdict; the target fails if any step failed, and
 # names those steps.
 SIGNOFF_STEPS = \
-  "signoff run signoff/pmb_tile.toml -j $(THREADS) --out $(SIGNOFF_OUT)/pmb_tile" \
-  "signoff run signoff/buxton_pmb.toml -j $(THREADS) --out $(SIGNOFF_OUT)/buxton_pmb" \
+  "signoff run signoff/pmb_tile.toml --record -j $(THREADS) --out $(SIGNOFF_OUT)/pmb_tile" \
+  "signoff run signoff/buxton_pmb.toml --record -j $(THREADS) --out $(SIGNOFF_OUT)/buxton_pmb" \
   "python3 scripts/vt_mix.py $(TILE_RESULTS)/6_final.odb" \
   "python3 scripts/vt_mix.py $(TOP_RESULTS)/6_final.odb $(TILE_RESULTS)/6_final.odb@8" \
   "python3 scripts/check_floorplan.py flow/pmb_tile/config.mk $(TILE_RESULTS)/6_final.odb" \

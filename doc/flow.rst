@@ -292,6 +292,9 @@ post-route   ``eco_insert.tcl`` (with ``rail_jumpers.tcl``),  run 017's routed t
 post-route   rounds 2 and 3 (``PMB_ECO_ROUND``)               round 1's estimate of the nets that it changed
                                                              missed hold by up to 16.6 ps and setup by 20 ps
                                                              after routing; a scan-out register stayed late
+post-route   round 3 reads the SDC again and swaps to        run 018b: hold -1.7 ps at sign-off on an input
+             slower variants on hold paths                   port that the flow's tree-stage reference put
+                                                             at +9.8 ps
 post-route   ``m9_patch.tcl``                                run 017's 38 M9.L.1 faults: M9 via enclosures
                                                              standing 4 to 50 nm outside their strap
 ===========  ==============================================  ================================================
@@ -334,13 +337,23 @@ extracted wires and with wider margins (setup 15 ps, hold 20 ps): round 1
 estimated the nets that it changed from their placement, and after routing
 its hold came out up to 16.6 ps and its setup up to 20 ps worse than that
 estimate (run 018). Round 3 (``PMB_ECO_ROUND=3``) only swaps thresholds on
-round 2's routed database (``5_6_eco_swap.odb``): the setup paths as in
-every round, and the buffer that drives the clock of each port register
-more than 35 ps after the port registers' mean (data ports and
-``scan_out``), so it needs no router. Rounds 2 and 3 run only with
-``PMB_ECO_ROUNDS=3`` on make's command line; by default the stage ends
-after round 1, the layout that run 018's sign-off run judged, and the
-round count has a stamp of its own, so that changing it rebuilds only the last session. Then:
+round 2's routed database (``5_6_eco_swap.odb``), so it needs no router.
+It first reads the SDC again on the extracted wires, so that
+``at_mean_arrival`` chooses the port-budget reference from the routed
+layout's arrivals as sign-off does (``5_route.sdc`` keeps the pin chosen
+when the tree was built, which put an input-port hold path 11.5 ps apart
+from sign-off in run 018b). Then it swaps: the setup paths as in every
+round, with 10 ps kept on the paths that end at a tile's pins (flat timing
+read one of them 1.7 ps short where the tile's view gave slack); the
+buffer that drives the clock of each port register more than 35 ps after
+the port registers' mean (data ports and ``scan_out``); and, on paths
+under +5 ps of hold at the fast corner, each data cell to its next slower
+threshold variant while the worst setup path through it keeps 40 ps, a
+swap that leaves it under 20 ps being taken back (run 019). By default
+all three rounds run; ``PMB_ECO_ROUNDS=1`` on make's command line ends
+the stage after round 1, the layout that run 018's sign-off run judged.
+The round count has a stamp of its own, so that changing it rebuilds only
+the last session. Then:
 
 5. ``m9_patch.tcl`` widens each M9 strap over every via enclosure that
    stands outside it (pdngen puts via columns at a strap's edge where a

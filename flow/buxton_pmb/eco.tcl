@@ -1,7 +1,8 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 
 # Post-route setup repair on the routed database. A cell on a failing path
-# moves to the next faster threshold variant of the same size, whose pins
+# moves to the next faster threshold variant of the same size (round 3 also
+# mends hold by the next slower one), whose pins
 # lie exactly where the old ones did, so every routed wire stays valid. New
 # buffers or sizes would need the detailed router again, which on this
 # design takes the memory and time of a full route.
@@ -27,6 +28,23 @@ foreach corner {slow fast} {
   read_spef -corner $corner $spef
 }
 
+# PORT BUDGETS (round 3)
+# 5_route.sdc keeps the port-budget reference pin that at_mean_arrival chose
+# at the tree stage, while sign-off chooses it on the final layout. In run
+# 018b the two differed by 11.5 ps at FF: s_axis_tdata[106] to
+# u_stream_in.const_data[106] held +9.8 ps here and missed by 1.7 ps at
+# sign-off. Round 3 reads the SDC again on the extracted wires of the routed
+# layout, so that the reference is chosen from the arrivals that sign-off
+# sees. Both corners are loaded here, while sign-off loads one at a time, so
+# the pin can still differ by the spread between the corners' choices.
+if {$pmb_eco_round == 3} {
+  set ::clock_tree_built 1
+  read_sdc $::env(PMB_FLOW_SDC)
+  set_propagated_clock [all_clocks]
+  set reference [dict get [at_mean_arrival core_clk] -reference_pin]
+  puts $report "port budgets against [get_full_name $reference]"
+}
+
 pmb_summary $report before
 
 # THRESHOLD VARIANTS (eco_common.tcl)
@@ -39,8 +57,32 @@ pmb_read_dont_use
 set hold_guard 20
 set swaps {}
 set instances_before [llength [$block getInsts]]
+# Round 3 also holds 10 ps on the paths that end at a tile's pins: flat
+# timing of run 018b (both netlists) read scan_in[5] to u_tile_5's first
+# scan flop 1.7 ps short, where the tile's timing view gave the top slack.
+set tile_inputs {}
+if {$pmb_eco_round == 3} {
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach pin [get_pins -of_objects [get_cells [$inst getName]]] {
+      if {[get_property $pin direction] ne "input"} continue
+      set iterm [sta::sta_to_db_pin $pin]
+      if {$iterm ne "NULL" && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] ni {CLOCK POWER GROUND}} {
+        lappend tile_inputs $pin
+      }
+    }
+  }
+  utl::info FLW 779 "[llength $tile_inputs] tile input pins held at 10 ps of setup"
+  if {![llength $tile_inputs]} {
+    utl::error FLW 780 "no tile input pins found"
+  }
+}
 for {set pass 1} {$pass <= 20} {incr pass} {
   set ends [find_timing_paths -path_delay max -sort_by_slack -group_path_count 2000 -endpoint_path_count 1 -slack_max 0]
+  if {[llength $tile_inputs]} {
+    lappend ends {*}[find_timing_paths -path_delay max -to $tile_inputs -sort_by_slack -group_path_count 2000 \
+                       -endpoint_path_count 1 -slack_max 10]
+  }
   if {![llength $ends]} break
   # The paths go stale with the first swap, so their pins are read first.
   set outputs {}
@@ -117,9 +159,67 @@ if {$pmb_eco_round == 3} {
   }
 }
 
+# HOLD BY SWAPS (round 3)
+# A hold miss left after the insertion rounds is mended here by the next
+# slower threshold variant (SL to L, L to R) of a data cell on the path, with
+# the same size and pins, so that no wire moves and the extracted view stays
+# the one that sign-off reads. A cell is swapped only while the worst setup
+# path through its output keeps 40 ps at the slow corner, and a swap that
+# leaves less than 20 ps there is taken back. The target is +5 ps at the fast
+# corner, for the spread between the corners' reference pins above.
+if {$pmb_eco_round == 3} {
+  set hold_target 5
+  set setup_guard 40
+  set setup_floor 20
+  for {set pass 1} {$pass <= 10} {incr pass} {
+    set ends [find_timing_paths -path_delay min -corner fast -sort_by_slack -group_path_count 2000 \
+                -endpoint_path_count 1 -slack_max $hold_target]
+    if {![llength $ends]} break
+    set outputs {}
+    foreach end $ends {
+      foreach point [get_property $end points] {
+        set pin [get_property $point pin]
+        if {[get_property $pin direction] ne "output"} continue
+        set iterm [sta::sta_to_db_pin $pin]
+        if {$iterm eq "NULL" || [$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] eq "CLOCK"} continue
+        dict set outputs [get_full_name $pin] [$iterm getInst]
+      }
+    }
+    set swapped 0
+    dict for {name inst} $outputs {
+      set slower [pmb_slower [$inst getMaster]]
+      if {$slower eq ""} continue
+      set setup [get_property [get_pins $name] slack_max]
+      if {$setup eq "" || $setup < $setup_guard} continue
+      set before [[$inst getMaster] getName]
+      replace_cell [$inst getName] [$slower getName]
+      set setup [get_property [get_pins $name] slack_max]
+      if {$setup < $setup_floor} {
+        replace_cell [$inst getName] $before
+        continue
+      }
+      set original $before
+      if {[dict exists $swaps [$inst getName]]} {
+        set original [lindex [dict get $swaps [$inst getName]] 0]
+      }
+      dict set swaps [$inst getName] [list $original [$slower getName]]
+      puts $report [format "hold: %s %s -> %s" [$inst getName] $before [$slower getName]]
+      incr swapped
+    }
+    utl::info FLW 778 [format "hold pass %d: %d cells swapped, hold WNS %.1f ps" $pass $swapped \
+      [lindex [pmb_slack min fast] 0]]
+    if {!$swapped} break
+  }
+}
+
 # CHECKS
 if {[llength [$block getInsts]] != $instances_before} {
   utl::error FLW 772 "the instance count changed during the repair"
+}
+dict for {name masters} $swaps {
+  if {[lindex $masters 0] eq [lindex $masters 1]} {
+    set swaps [dict remove $swaps $name]
+  }
 }
 dict for {name masters} $swaps {
   set inst [$block findInst $name]

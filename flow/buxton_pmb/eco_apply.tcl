@@ -27,6 +27,6 @@ if {[llength [$block getInsts]] != $instances} {
 if {![design_is_routed]} {
   utl::error FLW 774 "unrouted nets after the swaps"
 }
-utl::info FLW 777 "$swapped cells swapped to a faster threshold variant"
+utl::info FLW 777 "$swapped cells swapped to another threshold variant"
 
 write_db $::env(RESULTS_DIR)/${pmb_eco_stem}_swap.odb

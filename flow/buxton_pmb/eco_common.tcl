@@ -9,8 +9,9 @@
 # 018), so round 2 repairs with wider margins on round 1's extracted wires.
 set pmb_eco_round [expr {[info exists ::env(PMB_ECO_ROUND)] ? $::env(PMB_ECO_ROUND) : 1}]
 # Round 3 only swaps thresholds (eco.tcl, eco_apply.tcl) on round 2's
-# routed database: setup paths as in every round, and the clock drivers of
-# port registers that came out late.
+# routed database: setup paths as in every round, the clock drivers of port
+# registers that came out late, and data cells on hold paths to a slower
+# variant, against port budgets read again on the routed layout.
 if {$pmb_eco_round ni {1 2 3}} {
   utl::error FLW 770 "PMB_ECO_ROUND is $pmb_eco_round, not 1, 2 or 3"
 }
@@ -94,16 +95,22 @@ proc pmb_shape {master} {
   return $shape
 }
 
-# The next faster variant of a master with the same shape, or "".
+# The next faster or slower variant of a master with the same shape, or "".
 proc pmb_faster {master} {
+  return [pmb_variant $master {R L L SL}]
+}
+proc pmb_slower {master} {
+  return [pmb_variant $master {SL L L R}]
+}
+proc pmb_variant {master next} {
   global dont_use
   set name [$master getName]
-  if {![regexp {^(.*_ASAP7_75t_)(R|L)$} $name -> stem vt]} {
+  if {![regexp {^(.*_ASAP7_75t_)(R|L|SL)$} $name -> stem vt] || ![dict exists $next $vt]} {
     return ""
   }
-  set faster $stem[dict get {R L L SL} $vt]
-  set candidate [[ord::get_db] findMaster $faster]
-  if {$candidate eq "NULL" || [dict exists $dont_use $faster]} {
+  set variant $stem[dict get $next $vt]
+  set candidate [[ord::get_db] findMaster $variant]
+  if {$candidate eq "NULL" || [dict exists $dont_use $variant]} {
     return ""
   }
   if {[pmb_shape $candidate] ne [pmb_shape $master]} {

@@ -178,12 +178,12 @@ $(TOP_RESULTS)/5_6_eco_swap.odb: $(TOP_RESULTS)/5_5_eco_routed.odb
 	touch $@
 
 # Last, the M9 enclosures that the grid leaves outside their straps get
-# patches (m9_patch.tcl), on the database of the last round. Rounds 2 and
-# 3 run with PMB_ECO_ROUNDS=3; by default the stage ends after round 1,
-# whose layout run 018's sign-off run judged, since rounds 2 and 3 have no
-# sign-off run yet. The round count has a stamp of its own, so that changing it
-# rebuilds the patched database and nothing before the last round.
-PMB_ECO_ROUNDS ?= 1
+# patches (m9_patch.tcl), on the database of the last round. By default
+# all three rounds run; PMB_ECO_ROUNDS=1 ends the stage after round 1, whose
+# layout run 018's sign-off run judged (setup -14.5 ps, hold -8.3 ps). The
+# round count has a stamp of its own, so that changing it rebuilds the
+# patched database and nothing before the last round.
+PMB_ECO_ROUNDS ?= 3
 ifeq ($(filter 1 3,$(PMB_ECO_ROUNDS)),)
 $(error PMB_ECO_ROUNDS is $(PMB_ECO_ROUNDS), not 1 or 3)
 endif
