@@ -10,21 +10,20 @@ eight hardened ``pmb_tile`` instances and 11 SRAM macros
 These notes give what the chip needs to place, feed, clock, time and test a
 copy. What the streams carry is specified in ``interface.rst``.
 
-The block is not signed off. The tile signs off (run 017's layout; sign-off
-and release runs at commit c321fe5, SIGNOFF PASS). The top of run 018 (run
-017's routed database after round 1 of the post-route stage with added
-cells, flow of commit c321fe5) misses setup by 14.5 ps at SS on 6 endpoints,
-hold by 8.3 ps at FF on 11 and the port-register skew by 3.55 ps on one
-register at SS; slew, capacitance, clock slew, IR drop, DRC and LVS meet
-their limits at sign-off. ``runs/018_post_route_cells.rst`` gives its
-sign-off run. Rounds 2 and 3 of that stage (``PMB_ECO_ROUNDS=3``) gave run
-018b on the same database: setup met (+3.7 ps at SS), hold -1.7 ps at FF on
-3 endpoints of one input port, port skew, slew and IR met, in a sign-off
-run of those checks only. Where a section below names run 010, 011 or 012, its figure
-is from that run's layout, with the output stream on the south edge, and
-has not been measured again on a later one. The open items are listed at
-the end. Every timing and power figure of the top rests on the SRAMs'
-typical-only models, so it is an estimate.
+Both levels give SIGNOFF PASS in run 019 (``make signoff`` at commit
+7d710b6, in the work folder that holds run 017's routed top after the
+post-route stage's rounds 1 and 2 of runs 018 and 018b, with round 3 run
+again): the tile with run 017's layout, the top with setup +5.1 ps at SS,
+hold +4.2 ps at FF, every port register within 50 ps of the mean, and
+slew, capacitance, clock slew, IR drop, DRC and LVS within their limits.
+The block is not released: flat timing, one of the project's own checks,
+misses setup by 1.7 ps at SS on one scan-input path into ``u_tile_5``, and
+no whole ``make signoff`` has run from a clean checkout.
+``runs/019_port_reference.rst`` gives the run. Where a section below names
+run 010, 011 or 012, its figure is from that run's layout, with the output
+stream on the south edge, and has not been measured again on a later one.
+The open items are listed at the end. Every timing and power figure of the
+top rests on the SRAMs' typical-only models, so it is an estimate.
 
 Runs behind the figures
 -----------------------
@@ -48,6 +47,9 @@ Run    Level  What                                             Commit
               post-route stage with added cells, whole
               sign-off run (``--record``), views written and
               read back; tile: sign-off and release runs
+019    both   run 018b's round-2 database after round 3 run    7d710b6
+              again, ``make signoff``: views written and read
+              back, SIGNOFF PASS at both levels, own checks
 =====  =====  ===============================================  ==================
 
 Runs 010 to 012 had the output stream on the south edge below the hub
@@ -163,19 +165,19 @@ power that sign-off computes on the same run.
 =====================  ======  =======================================  ============================
 Part                   Budget  Drop                                     Run
 =====================  ======  =======================================  ============================
-top, run 018           2.0%    1.53% VDD (at ``u_tile_7``), 1.84% VSS   018, whole sign-off run
+top, run 019           2.0%    1.53% VDD (at ``u_tile_7``), 1.84% VSS   019, whole sign-off run
                                (at ``u_sched.u_work_0``), with the
                                post-route stage's rail jumpers
 top, grid of run 011   2.0%    1.59% VDD (at ``u_tile_7``), 2.007% VSS  011, sign-off ``ir`` check
                                (at ``u_sched.u_work_0``, south-west
                                corner)
 top, grid of run 010   2.0%    4.65% VDD (at ``u_tile_1``), 3.31% VSS   012, whole sign-off run
-tile                   1.0%    0.50%                                    006, whole sign-off run
+tile                   1.0%    0.50%                                    019, whole sign-off run
 =====================  ======  =======================================  ============================
 
 The VSS figure of run 011 is over its budget by 0.007%; run 017's was 2.60%
 in the south strip, from a VSS rail on the tiles' south halo edge that the
-grid fed only between the tiles, which run 018's jumpers join to the next
+grid fed only between the tiles, which the jumpers of runs 018 and 019 join to the next
 VSS rail. These figures are estimates, since the SRAMs' power rests on
 their typical-only models.
 
@@ -217,25 +219,26 @@ the tile's slow view, run 006). The SRAM clock pins and the 16 lockup latches
 hang on the tree through buffers of their own.
 
 The latency below is the mean clock arrival at the top's own registers, from
-the ``core_clk`` pin, on extracted parasitics, from run 018's sign-off run
-(flow of commit c321fe5).
+the ``core_clk`` pin, on extracted parasitics, from run 019's sign-off run
+(commit 7d710b6).
 
 ===========================================  ========  ========  ========  =========
 Figure                                       SS        TT        FF        Run
 ===========================================  ========  ========  ========  =========
-mean clock arrival at the top's registers    681 ps    507 ps    404 ps    018
-port register furthest from that mean        53.6 ps   45.9 ps   40.6 ps   018
-scan flop furthest from that mean (shift)    151.1 ps  143.3 ps  137.9 ps  018
-tile's own clock latency                     280 ps                        006
+mean clock arrival at the top's registers    681 ps    508 ps    404 ps    019
+port register furthest from that mean        49.1 ps   39.4 ps   37.3 ps   019
+scan flop furthest from that mean (shift)    151.4 ps  143.6 ps  138.2 ps  019
+tile's own clock latency                     280 ps    195 ps    146 ps    019
 ===========================================  ========  ========  ========  =========
 
 Port budgets count from that mean arrival, so the chip should clock the
 registers at the other end of each stream at about the same time, or take
-the block's latency into its own budget. The port registers spread further
-than the 50 ps that sign-off allows at SS (see Open items): the furthest,
-``u_stream_out.gen_entry[1].stored[2]`` (the last flop of scan chain 7,
-which drives ``scan_out[7]``), is clocked 53.6 ps after the mean in run 018;
-in run 017 the furthest was ``u_stream_in.const_data[4]``, 53.0 ps before it.
+the block's latency into its own budget. The port registers lie within the
+50 ps that sign-off allows at every corner in run 019: the furthest at SS,
+``u_node_store.presence[67]``, is clocked 49.1 ps before the mean. In run
+018 the last flop of scan chain 7 (``u_stream_out.gen_entry[1].stored[2]``,
+which drives ``scan_out[7]``) was 53.6 ps after it; round 3 of the
+post-route stage moved its leaf buffer to LVT.
 
 Port timing
 -----------
@@ -358,10 +361,10 @@ Power and threshold mix
 =======================================  =========  ===========================
 Figure                                   Value      Run
 =======================================  =========  ===========================
-power, TT, workload activity             198.3 mW   018, whole sign-off run
-32 copies at that figure                 6.35 W     018
+power, TT, workload activity             198.3 mW   019, whole sign-off run
+32 copies at that figure                 6.35 W     019
 power, TT, workload activity             199.9 mW   012, whole sign-off run
-tile, its own run                        12.0 mW    006
+tile, its own run                        12.0 mW    019
 =======================================  =========  ===========================
 
 The activity is that of the top bench's ``workload`` run on the final
@@ -377,9 +380,9 @@ SRAMs have typical views only.
 Threshold mix of the logic cells   RVT       LVT       SLVT      Run
 =================================  ========  ========  ========  ===========================
 limit                              >= 35%              <= 35%
-block, top and 8 tiles (251,963)   78.1%     20.7%     1.2%      018, with run 017's tiles
-top's own cells (52,027)           82.9%     12.3%     4.8%      018
-tile (24,992)                      76.8%     22.9%     0.3%      017
+block, top and 8 tiles (252,127)   78.1%     20.7%     1.2%      019, with run 017's tiles
+top's own cells (52,191)           82.9%     12.3%     4.8%      019
+tile (24,992)                      76.8%     22.9%     0.3%      019
 block, top and 8 tiles (251,776)   78.0%     20.5%     1.5%      012, with run 006's tiles
 =================================  ========  ========  ========  ===========================
 
@@ -430,30 +433,28 @@ Open items
 ----------
 
 The top's figures are estimates (SRAM views typical only). They are run
-018's whole sign-off run unless a run is named.
+019's ``make signoff`` unless a run is named.
 
-- Setup. -14.5 ps at SS on 6 endpoints, worst ``u_sched.grant_context[0]``
-  to ``u_sched.pending[5][11]``, in the hub; TT and FF and shift mode meet.
-  Run 017 met setup (+3.3 ps); the post-route stage's first round moved
-  these paths, which its own view put at about +5 ps.
-- Hold. -8.3 ps at FF on 11 endpoints in both modes, scan inputs of flops
-  in the hub (``u_mul_head.up_n[21]`` to ``up_n[22]/SI`` first), whose clock
-  leaves differ by up to 121 ps between neighbours; SS and TT meet. Run 017
-  missed by 33.7 ps at FF.
-- Port-register skew. 53.6 ps at SS against 50 ps on one register, the
-  scan-out register of chain 7; TT (45.9 ps) and FF (40.6 ps) meet.
-- The post-route stage's rounds 2 and 3, which repair these three on round
-  1's extracted wires, gave run 018b: setup and port skew met, hold -1.7 ps
-  at FF on the input port ``s_axis_tdata[106]``; drc, lvs and the other
-  checks have not run on it.
-- Flat timing. Timed flat with both netlists and sign-off's SPEFs, run 018
-  misses setup by 14.5 ps at SS and hold by 8.3 ps at FF on the same top
-  paths as sign-off, and setup by 1.5 ps on one scan-input path into
-  ``u_tile_5``; every path inside the tiles and between tiles meets.
-- Static drop, DRC, slew and clock slew meet their limits in run 018 through
-  the post-route stage's rail jumpers, M9 patches and buffers; the grid
+- Flat timing. Timed flat with both netlists and sign-off's SPEFs, run 019
+  misses setup by 1.7 ps at SS on one path, ``scan_in[5]`` to
+  ``u_tile_5/b_stage[0][60]/SI``; every other path meets at SS, and every
+  path at FF (hold +1.9 ps between ``u_tile_5`` and ``u_tile_6``). The
+  tile's timing view gives its input pins scalar setup and hold
+  constraints, written with no input slew, and the top drives
+  ``u_tile_5/scan_in[0]`` through 46 ps of wire with 140.6 ps of slew at
+  SS, which the view does not carry. The block's own timing view, written
+  from the top with the tiles' views, carries the same optimism on
+  ``scan_in[5]``. Scan inputs change only while shifting, at 10 ns, where
+  the path has nanoseconds to spare, but the functional mode times them
+  at 1 GHz. The fix is in the block: a repeater on that wire, or a slew
+  bound on the tiles' pins at the top with the tiles' views written for it.
+- Release. The block's sign-off runs passed in the work folder, not from
+  a clean checkout, and release 1.0 has not been cut.
+- Static drop, DRC, slew and clock slew meet their limits through the
+  post-route stage's rail jumpers, M9 patches and buffers; the grid
   defects that the jumpers and patches mend are still in the grid scripts.
-- Size. The top synthesizes to 42,444 cells (run 018) against the
+  DRC ran on the 279 of the die's 1,395 windows that sign-off draws.
+- Size. The top synthesizes to 42,444 cells (run 019) against the
   specification's estimate of about 18,000; ``doc/plan.rst`` corrects the
   estimate to about 42,000.
 - Abstract outline. Each hand-off LEF obstructs the whole outline on every
@@ -462,5 +463,5 @@ The top's figures are estimates (SRAM views typical only). They are run
   spacing (0.018 um on M1 to M3, 0.072 um on M4 to M7, 0.04 um on M8 and M9)
   and the reserved M7 bands. The supply pins keep their shapes, and the
   read-back fails on any other open part of the outline. ``make handoff``
-  wrote and read back the views of both levels from run 017's and from run
-  018's final databases (12 read-backs each, all ``READBACK PASS``).
+  wrote and read back the views of both levels from the final databases of
+  runs 017, 018 and 019 (12 read-backs each, all ``READBACK PASS``).

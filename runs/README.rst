@@ -58,6 +58,7 @@ Run    Stage           WNS (ps)   TNS      Hold      Overflow  DRC    Area (um2)
 017    top routed      +3.3       0        -33.7     0         0      n/a
 018    top routed      -14.5      -53.6    -8.3      0         0      6,863.1 (53.6%)
 018b   top routed      +3.7       0        -1.7      0         0      n/a
+019    top routed      +5.1       0        +4.2      0         0      6,880.0 (53.6%)
 =====  ==============  =========  =======  ========  ========  =====  ==============
 
 The synthesis slack is without wires. The routed row is signoff's timing on
@@ -106,3 +107,6 @@ sum at SS; its DRC count is the incremental detailed route's.
 Run 018b is the same database after rounds 2 and 3 of that stage; its
 routed row is sign-off's run of checks slack, clocks, electrical and ir
 only.
+Run 019 is round 3 of that stage run again on run 018b's round-2 database
+with the SDC read again and hold swaps (``019_port_reference.rst``); its
+routed row is sign-off's whole run in ``make signoff``, SIGNOFF PASS.
