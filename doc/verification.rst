@@ -320,7 +320,7 @@ and memories, and the later seed replaces sign-off's, since Verilator takes
 the last one given. ``+verilator+rand+reset+1`` starts everything at ones.
 The tile bench has the same two runs beside its random start with seed 1.
 Sign-off's ``gatesim`` check runs the bench on the netlists from three random
-starts and from all ones, and passed in run 012.
+starts and from all ones, and passed in runs 012 and 019.
 
 Each unit's assertions are disabled by its own registered copy of the reset
 (``in_reset`` in the stream units, the configuration and the node store,
@@ -645,7 +645,8 @@ Chain  Tile flops  Latches  Top flops  Out after
 =====  ==========  =======  =========  ===================================
 
 All eight chains give the figures above on the final netlists of run 010
-(the top's and the tile's of run 006), with a 4,926-bit flush. A chain of
+(the top's and the tile's of run 006), with a 4,926-bit flush, and again on
+those of run 019 (the tile's of run 017), where the flush took 297 s. A chain of
 even length comes out not inverted. The stitch renames the net that it takes
 off each ``scan_out`` port, since a netlist written before the ports were
 buffered would otherwise tie that net to the port.
@@ -714,3 +715,10 @@ setup misses by 21.3 ps at SS on the top's SRAM write data, while every
 path into or out of a tile meets setup; at FF hold misses by 27.8 ps on
 shift paths and by 25.2 ps on 74 lane inputs from ``u_tile_6`` into
 ``u_tile_7``, which the tile's Liberty views put at -18.9 ps. Shift mode is not timed.
+
+On run 019 (``make signoff``) only one path fails: setup by 1.7 ps at SS
+from ``scan_in[5]`` to ``u_tile_5/b_stage[0][60]/SI``, which sign-off's
+view of the tile meets. The tile's views give each input pin scalar setup
+and hold values written with no input slew, and this pin sees 140.6 ps of
+slew at SS through a 46 ps wire from the west edge. Hold meets at SS
+(+12.5 ps) and FF (+1.9 ps, ``u_tile_5`` to ``u_tile_6``).

@@ -137,7 +137,9 @@ with its own ``--out``:
 - ``pmb_tile`` (3 threads): SIGNOFF PASS, 28 checks passed, 6 not
   applicable; its record check compared the 15 figures with
   ``runs/signoff.csv`` and passed.
-- ``buxton_pmb`` (9 threads): TOP_RELEASE_PLACEHOLDER
+- ``buxton_pmb`` (9 threads): SIGNOFF PASS, 30 checks passed, 4 not
+  applicable; levels read the tile's run above, and the record check
+  compared the 18 figures with ``runs/signoff.csv`` and passed.
 
 These are release bars on the work folder, not release 1.0, which needs a
 whole ``make signoff`` from a clean checkout.

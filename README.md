@@ -39,8 +39,9 @@ router's pass over the whole die), longer than a working session. The
 rounds 1 and 2 that run 019's layout went through ran at commits c321fe5
 and 08c1d0c; at 7d710b6 their sessions run the same commands (the commit
 changes round 3 and the wording of one message), which was read from the
-diff, not shown by running them again. `signoff run --release` of both
-levels at 7d710b6 is recorded in `runs/019_port_reference.rst`.
+diff, not shown by running them again. `signoff run --release` at
+7d710b6 on the same work folder gave SIGNOFF PASS on both levels (tile 28
+checks passed, top 30), recorded in `runs/019_port_reference.rst`.
 
 **RTL freeze** is declared at commit d327090. The block outline at freeze is
 449.085 x 300.845 um (135,105 um2), given in `doc/plan.rst` and held as
