@@ -144,6 +144,40 @@ with its own ``--out``:
 These are release bars on the work folder, not release 1.0, which needs a
 whole ``make signoff`` from a clean checkout.
 
+Trial: the ECO nets routed with every other net held
+----------------------------------------------------
+
+Each of the two insertion rounds spends most of its time in the detailed
+router's first two iterations over the whole die: 44 and 39 minutes in
+round 2 for 339 nets (5,958 s in all, 28.9 GB). A trial on round 2's
+placed database (``5_5_eco_placed.odb``, in a scratch folder, not part of
+the flow) copied the wires of the 55,789 other routed nets into special
+wiring (548,585 segments and 659,563 vias), removed their regular wires
+and guides, and ran the same ``detailed_route``:
+
+=====================  ==============  ==============
+Step                   Flow (round 2)  Nets held
+=====================  ==============  ==============
+pin access             6 min 12 s      1 min 30 s
+iteration 0            44 min 29 s     9 min 50 s
+iteration 1            39 min 0 s      9 min 30 s
+violations after it 3  0               16
+peak memory            28.9 GB         12.2 GB
+=====================  ==============  ==============
+
+The violations fell to 6 by iteration 5 and stayed there: M2 shorts
+between ECO nets and held nets (``_00704_`` and ``net21661`` among them).
+The flow's own route had moved 118 of those neighbours, including
+``net21347``, ``_30787_`` and ``_33219_``, so a held neighbour that has to
+move leaves a short. After 20 iterations 13 violations were left, and the
+process stopped with ``double free or corruption`` before writing its
+database. Dropping the shapes more than 6 um from any ECO guide saved no
+router time. Reading the routed nets back into the full database cannot go
+through ``read_def -incremental``, which loads no wiring; a script that
+writes the DEF wiring into the database gave the flow's own 339 nets back
+unchanged and left every other net as it was. The method needs the
+neighbours of each ECO net released too before it can serve the flow.
+
 Not run
 -------
 
