@@ -2,8 +2,11 @@ export FLOW_HOME ?= /opt/orfs/flow
 export PDK_ROOT ?= /opt/pdk
 export TMPDIR := /tmp
 THREADS ?= 8
+# The sign-off command's jobs; the flow's results repeat only at a fixed
+# THREADS, while sign-off's do not depend on this count.
+SIGNOFF_THREADS ?= $(THREADS)
 
-.PHONY: all lint model latency ci ci-function ci-flow ci-early handoff signoff clean
+.PHONY: all lint model latency ci ci-function ci-flow ci-early handoff signoff release clean
 
 all: tile-place
 
@@ -39,7 +42,7 @@ ci-function: model
 	signoff run signoff/pmb_tile.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(SIGNOFF_OUT)/ci_tile_function
 	signoff run signoff/buxton_pmb.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(SIGNOFF_OUT)/ci_top_function
 
-ci-flow: tile-place tile-check m7-faults floorplan-faults
+ci-flow: tile-place tile-check m7-faults floorplan-faults scan-cone-faults
 	python3 scripts/vt_mix.py $(TILE_RESULTS)/3_place.odb
 
 # CI synthesizes the top on the placed tile's views, so it never routes the tile.
@@ -149,8 +152,8 @@ handoff: tile-final top-final
 # that one run gives every verdict; the target fails if any step failed, and
 # names those steps.
 SIGNOFF_STEPS = \
-  "signoff run signoff/pmb_tile.toml --record -j $(THREADS) --out $(SIGNOFF_OUT)/pmb_tile" \
-  "signoff run signoff/buxton_pmb.toml --record -j $(THREADS) --out $(SIGNOFF_OUT)/buxton_pmb" \
+  "signoff run signoff/pmb_tile.toml --record -j $(SIGNOFF_THREADS) --out $(SIGNOFF_OUT)/pmb_tile" \
+  "signoff run signoff/buxton_pmb.toml --record -j $(SIGNOFF_THREADS) --out $(SIGNOFF_OUT)/buxton_pmb" \
   "python3 scripts/vt_mix.py $(TILE_RESULTS)/6_final.odb" \
   "python3 scripts/vt_mix.py $(TOP_RESULTS)/6_final.odb $(TILE_RESULTS)/6_final.odb@8" \
   "python3 scripts/check_floorplan.py flow/pmb_tile/config.mk $(TILE_RESULTS)/6_final.odb" \
@@ -170,6 +173,16 @@ signoff: handoff
 	done; \
 	if [ -n "$$failed" ]; then echo "signoff: failed steps: $$failed"; exit 1; fi; \
 	echo "signoff: every step passed"
+
+# RELEASE
+# The sign-off command's release bars on both levels, on the files that
+# make signoff left; both run even when the first fails.
+.PHONY: release
+release:
+	@status=0; \
+	signoff run signoff/pmb_tile.toml --release -j $(SIGNOFF_THREADS) --out $(SIGNOFF_OUT)/tile_release || status=1; \
+	signoff run signoff/buxton_pmb.toml --release -j $(SIGNOFF_THREADS) --out $(SIGNOFF_OUT)/top_release || status=1; \
+	exit $$status
 
 clean:
 	rm -rf build/pmb_tile build/buxton_pmb build/signoff build/latency_tb

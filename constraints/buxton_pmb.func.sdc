@@ -68,6 +68,18 @@ if {[info exists ::env(PMB_SCAN_FREE)]} {
   }
 }
 
+# With scan_en held low, no flop selects its scan input, so the scan_in ports
+# carry no data that this mode captures. They reach only the scan inputs of
+# the chains' first flops (make flat-timing proves it on the final netlists:
+# every endpoint that they reach is the SI pin of a scan flop whose SE pin
+# is held at 0 here). Their setup gets the ten cycles of the shift period, at
+# which the shift mode times them, and their hold check stays on the launch
+# edge. The flow already gives every SI pin these ten cycles.
+if {![info exists ::env(PMB_SCAN_FREE)]} {
+  set_multicycle_path -setup 10 -from [get_ports {scan_in[*]}]
+  set_multicycle_path -hold 9 -from [get_ports {scan_in[*]}]
+}
+
 # RESET
 # rst_n is asynchronous to core_clk and reaches only the first stage of the
 # reset synchronizer. Its wire is bounded like a control input, and it has

@@ -143,6 +143,15 @@ set_propagated_clock [all_clocks]
 puts "timed $corner ($flavour) against [file tail $sdc], [llength [all_clocks]] clocks, propagated"
 puts $::flat_reference_note
 
+# SCAN INPUTS
+# The functional SDC gives the paths from the scan_in ports the shift
+# period. That holds only while those ports reach nothing but scan inputs
+# that the mode deselects, which the flat netlist shows down to the flops
+# inside the tiles.
+source [file join [file dirname [info script]] scan_cone.tcl]
+lassign [scan_cone_check [get_ports -quiet {scan_in[*]}]] ok text
+verdict $ok "scan-in fan-out" $text
+
 # ANNOTATION
 # Drivers with no load (tie cells' spare outputs, clock tree dummy loads)
 # have no net in the SPEF and are left out of the count.
