@@ -16,10 +16,13 @@ post-route stage's rounds 1 and 2 of runs 018 and 018b, with round 3 run
 again): the tile with run 017's layout, the top with setup +5.1 ps at SS,
 hold +4.2 ps at FF, every port register within 50 ps of the mean, and
 slew, capacitance, clock slew, IR drop, DRC and LVS within their limits.
-The block is not released: flat timing, one of the project's own checks,
-misses setup by 1.7 ps at SS on one scan-input path into ``u_tile_5``, and
-no whole ``make signoff`` has run from a clean checkout.
-``runs/019_port_reference.rst`` gives the run. Where a section below names
+The block is not released: no whole ``make signoff`` has run from a clean
+checkout. In run 019 flat timing, one of the project's own checks, missed
+setup by 1.7 ps at SS on one scan-input path into ``u_tile_5``; since
+commit 002a67b the functional constraints give the ``scan_in`` ports the
+shift period (see Scan), and on run 019's files flat timing then passes at
+both corners (run 020). ``runs/019_port_reference.rst`` and
+``runs/020_scan_in_ports.rst`` give the runs. Where a section below names
 run 010, 011 or 012, its figure is from that run's layout, with the output
 stream on the south edge, and has not been measured again on a later one.
 The open items are listed at the end. Every timing and power figure of the
@@ -258,7 +261,7 @@ Ports                                                Dir    Max, func  Min    Ma
 ``m_axis_tdata``, ``m_axis_tvalid``,                 out    400 ps     0      400 ps
 ``m_axis_tlast``, ``m_axis_tuser``,
 ``s_axis_tready``
-``scan_en``, ``scan_in``                             in     400 ps     0      4,000 ps
+``scan_en``, ``scan_in`` (see Scan)                  in     400 ps     0      4,000 ps
 ``scan_out``                                         out    400 ps     0      4,000 ps
 ``rst_n``, pin to the first synchronizer flop        in     400 ps     none   4,000 ps
 ===================================================  =====  =========  =====  ==========
@@ -346,6 +349,14 @@ passed with a 4,926-bit flush.
   10 ns, with 4,000 ps of the period outside the block.
 - In functional mode ``scan_en`` must be held low. The functional
   constraints set it to 0, so none of its paths is timed at 1 GHz.
+- With ``scan_en`` low no flop selects its scan input, so the functional
+  constraints give the paths from the ``scan_in`` ports ten cycles for
+  setup (the shift period) and keep their hold check on the launch edge
+  (commit 002a67b). ``make flat-timing`` shows on the final netlists that
+  each ``scan_in[k]`` reaches only the SI pin of a scan flop whose SE is at
+  0 in that mode (run 020: 8 ports, 8 endpoints). The chip's functional
+  constraints may do the same; timed at 1 GHz instead, these paths rest on
+  the tiles' views, whose input constraints carry no input slew.
 - A capture at 1 GHz is not covered. ``scan_en`` must settle for a whole
   10 ns cycle before the first functional edge after shifting.
 - ``scan_en`` is the test enable of every clock gate, so every gated clock
@@ -436,20 +447,19 @@ The top's figures are estimates (SRAM views typical only). They are run
 019's ``make signoff`` unless a run is named.
 
 - Flat timing. Timed flat with both netlists and sign-off's SPEFs, run 019
-  misses setup by 1.7 ps at SS on one path, ``scan_in[5]`` to
-  ``u_tile_5/b_stage[0][60]/SI``; every other path meets at SS, and every
-  path at FF (hold +1.9 ps between ``u_tile_5`` and ``u_tile_6``). The
-  tile's timing view gives its input pins scalar setup and hold
-  constraints, written with no input slew, and the top drives
-  ``u_tile_5/scan_in[0]`` through 46 ps of wire with 140.6 ps of slew at
-  SS, which the view does not carry. The block's own timing view, written
-  from the top with the tiles' views, carries the same optimism on
-  ``scan_in[5]``. Scan inputs change only while shifting, at 10 ns, where
-  the path has nanoseconds to spare, but the functional mode times them
-  at 1 GHz. The fix is in the block: a repeater on that wire, or a slew
-  bound on the tiles' pins at the top with the tiles' views written for it.
+  missed setup by 1.7 ps at SS on one path, ``scan_in[5]`` to
+  ``u_tile_5/b_stage[0][60]/SI``, a scan-data path that the functional
+  mode timed at 1 GHz. With the constraints of commit 002a67b the same
+  files pass (run 020): setup +4.9 ps and hold +12.5 ps at SS, hold
+  +1.9 ps at FF (``u_tile_5`` to ``u_tile_6``). A weakness stays in the
+  views: the tile's timing view gives its input pins scalar setup and hold
+  constraints written with no input slew, and the top drives them with up
+  to 140.6 ps of slew at SS (``u_tile_5/scan_in[0]``, through 46 ps of
+  wire); the block's own view, written from the top with the tiles'
+  views, carries the same optimism. Only the flat check sees it.
 - Release. The block's sign-off runs passed in the work folder, not from
-  a clean checkout, and release 1.0 has not been cut.
+  a clean checkout, and release 1.0 has not been cut; the release run at
+  commit 002a67b is under way.
 - Static drop, DRC, slew and clock slew meet their limits through the
   post-route stage's rail jumpers, M9 patches and buffers; the grid
   defects that the jumpers and patches mend are still in the grid scripts.

@@ -722,3 +722,21 @@ view of the tile meets. The tile's views give each input pin scalar setup
 and hold values written with no input slew, and this pin sees 140.6 ps of
 slew at SS through a 46 ps wire from the west edge. Hold meets at SS
 (+12.5 ps) and FF (+1.9 ps, ``u_tile_5`` to ``u_tile_6``).
+
+That path carries scan data only: in the functional mode ``scan_en`` is
+held at 0, so no flop selects its SI pin. Since commit 002a67b the
+functional SDC gives the paths from the ``scan_in`` ports the shift
+period for setup (``set_multicycle_path -setup 10``, hold on the launch
+edge), outside the flow, which already gave every SI pin those cycles.
+The check proves the exception first: it walks each ``scan_in`` port's
+fan-out on the flat timing graph, through wires and combinational arcs,
+and fails unless every endpoint is the SI pin of a scan flop whose SE pin
+is at logic 0 under the mode's case analysis (``scripts/scan_cone.tcl``).
+``make scan-cone-faults``, part of ``make ci``, runs the same walk on two
+small netlists in ``tests/cases/`` and is seen to fail where ``scan_in``
+also reaches a plain flop's D pin and where ``scan_en`` is left free. On
+run 019's files (run 020) the walk finds 8 ports reaching 8 SI pins, and
+both corners pass: setup +4.9 ps at SS (``u_tile_4/n_stage[0][152]`` to
+the lockup latch ``g_scan[4].u_lockup_mid``), hold +12.5 ps at SS and
++1.9 ps at FF. The tile's views stay slew-blind at their input pins; the
+flat check is what measures that, on every path into a tile.

@@ -59,6 +59,7 @@ Run    Stage           WNS (ps)   TNS      Hold      Overflow  DRC    Area (um2)
 018    top routed      -14.5      -53.6    -8.3      0         0      6,863.1 (53.6%)
 018b   top routed      +3.7       0        -1.7      0         0      n/a
 019    top routed      +5.1       0        +4.2      0         0      6,880.0 (53.6%)
+020    top routed      +5.1       0        +4.2      0         0      6,880.0 (53.6%)
 =====  ==============  =========  =======  ========  ========  =====  ==============
 
 The synthesis slack is without wires. The routed row is signoff's timing on
@@ -110,3 +111,7 @@ only.
 Run 019 is round 3 of that stage run again on run 018b's round-2 database
 with the SDC read again and hold swaps (``019_port_reference.rst``); its
 routed row is sign-off's whole run in ``make signoff``, SIGNOFF PASS.
+Run 020 is no flow run: run 019's final files timed again with the
+constraints of commit 002a67b (``020_scan_in_ports.rst``); its row is
+sign-off's checks slack, exceptions, constrained and sdc, with run 019's
+figures unchanged, and flat timing then passes at both corners.

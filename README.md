@@ -26,12 +26,22 @@ and 2 (run 018b) on it, with round 3 run again at that commit:
   IR drop 1.53% (VDD) and 1.84% (VSS) against 2.0%, DRC and LVS clean.
 - The project's own checks: Vt mix, floorplan, reserved M7 tracks, product
   latency, scan shift of both levels and the four-state reset check pass;
-  flat timing fails by 1.7 ps at SS on one path, `scan_in[5]` into
-  `u_tile_5` (see Open), so `make signoff` ended with one failed step.
+  flat timing failed by 1.7 ps at SS on one path, `scan_in[5]` into
+  `u_tile_5`, so `make signoff` ended with one failed step.
 - The 12 read-backs of `make handoff` pass on run 019's views.
+- Run 020 timed run 019's files again with the constraints of commit
+  002a67b, which give the `scan_in` ports the shift period in the
+  functional mode (no flop selects its scan input there; `make
+  flat-timing` proves that each port reaches only such SI pins): flat
+  timing passes at SS (setup +4.9 ps, hold +12.5 ps) and FF (hold
+  +1.9 ps), and sign-off's slack, exceptions, constrained and sdc checks
+  pass with run 019's setup and hold figures
+  (`runs/020_scan_in_ports.rst`).
 
 The block is not released. Release 1.0 is a whole `make signoff` from a
-clean checkout of one commit, and no such run has been made: from
+clean checkout of one commit; the release run, `make signoff THREADS=8
+SIGNOFF_THREADS=12` from a clean checkout of 002a67b, is under way, and
+no such run has finished: from
 synthesis to the final database the top's flow takes about 9 hours on this
 machine (4 h 55 min to the detailed route, then about 2 h for round 1 and
 1 h 50 min for round 2 of the post-route stage, each mostly the detailed
@@ -58,7 +68,7 @@ typical-only models, so they are estimates.
 
 | Target | Limit | Tile | Top | Run |
 |---|---|---|---|---|
-| Setup at SS 0.63 V 100 C, 1.0 GHz | WNS >= 0 | +9.9 ps routed | +5.1 ps routed (flat timing: -1.7 ps on one path, see Open) | sign-off in run 019 (`make signoff`, commit 7d710b6) |
+| Setup at SS 0.63 V 100 C, 1.0 GHz | WNS >= 0 | +9.9 ps routed | +5.1 ps routed; flat timing +4.9 ps (run 020, commit 002a67b's SDC; -1.7 ps in run 019) | sign-off in run 019 (`make signoff`, commit 7d710b6) |
 | Hold at SS and FF | >= 0 | +11.1 ps (FF) | +4.2 ps (FF, both modes), +12.3 ps (SS) | sign-off in run 019 |
 | Product rate | 1 every 8 cycles | 8 cycles | | tile bench `workload` |
 | Compression rate, sustained | <= 9,500 cycles | | 8,204 cycles | top bench `workload`, sign-off in run 019 |
@@ -99,19 +109,21 @@ size estimate (`doc/plan.rst`), and CI.
 Open, each with its figure in `signoff/pending` or the run records:
 
 - Flat timing (`make flat-timing`, both final netlists flat with
-  sign-off's SPEFs). Run 019 misses setup by 1.7 ps at SS on one path,
-  `scan_in[5]` to `u_tile_5/b_stage[0][60]/SI`; every other path meets at
-  SS, and every path at FF (hold +1.9 ps between tiles). The tile's timing
-  view gives `scan_in[0]` a scalar setup constraint, written with no input
-  slew, while the top drives that pin from the west edge through 46 ps of
-  wire with 140.6 ps of slew at SS; the tile's first buffer behind the pin
-  then takes 61.6 ps, against about 30 ps at a sharp edge. The input buffer
-  is already the fastest variant, so a swap cannot mend it: the fix is a
-  repeater on that wire or a slew bound on the tile pins at the top, with
-  views written for the slew that the top guarantees.
-- Release 1.0: no whole `make signoff` from a clean checkout has been run,
+  sign-off's SPEFs) passes on run 019's files with commit 002a67b's
+  constraints (run 020) and stays open until the release run shows it.
+- A weakness of the timing views, which only flat timing measures: the
+  tile's view gives its input pins scalar setup and hold constraints
+  written with no input slew, while the top drives them with up to
+  140.6 ps of slew at SS (`u_tile_5/scan_in[0]`, through 46 ps of wire
+  from the west edge, where the tile's first buffer then takes 61.6 ps
+  against about 30 ps at a sharp edge); the block's own view carries the
+  same optimism. Views written for a slew that the top guarantees, with
+  that bound on the tile pins at the top, would remove it.
+- Release 1.0: no whole `make signoff` from a clean checkout has finished,
   since the flow takes about 9 hours to the final database here (see
-  Status). Making that fit a session means repairing before the detailed
+  Status) and sign-off 1 h 41 min more, longer than a working session;
+  the release run at 002a67b goes on from its stage stamps until it ends.
+  Making the flow fit a session means repairing before the detailed
   route what the post-route rounds now add, so that their two incremental
   detailed routes go.
 - The clock tree. With the tree kept out of the tile array, every branch
