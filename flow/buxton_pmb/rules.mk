@@ -80,13 +80,14 @@ $(TOP_STAMPS)/final.sha: $(TOP_FINAL_INPUTS) FORCE
 # The top is built on the routed tile's views (PMB_TILE_VIEWS_SOURCE), which
 # the tile's rules write from its final database, one session per corner. The
 # views folder records the stage that they came from, so the placed tile's
-# views that CI writes are never taken for the routed tile's. Views in
+# views that CI writes are never taken for the routed tile's, nor views
+# written by other scripts for the current ones. Views in
 # another folder (PMB_TILE_VIEWS) are taken as they are.
 PMB_TILE_VIEWS_SOURCE ?= 6_final
 ifeq ($(PMB_TILE_VIEWS),$(TILE_VIEWS))
 .PHONY: tile-views
 tile-views: $(if $(filter 6_final,$(PMB_TILE_VIEWS_SOURCE)),tile-final,tile-place)
-	@if [ "$$(cat $(TILE_VIEWS)/SOURCE 2>/dev/null)" != "$(PMB_TILE_VIEWS_SOURCE)" ] || \
+	@if [ "$$(cat $(TILE_VIEWS)/SOURCE 2>/dev/null)" != '$(call tile_view_key,$(PMB_TILE_VIEWS_SOURCE))' ] || \
 	    [ $(TILE_RESULTS)/$(PMB_TILE_VIEWS_SOURCE).odb -nt $(TILE_VIEWS)/SOURCE ]; then \
 	  $(MAKE) --no-print-directory tile-abstract TILE_ABSTRACT_SOURCE=$(PMB_TILE_VIEWS_SOURCE); fi
 $(TOP_TILE_VIEWS): tile-views ;

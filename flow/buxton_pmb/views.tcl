@@ -27,6 +27,12 @@ set_clock_latency -source 0 [all_clocks]
 # CORNERS names a single corner in this session.
 set corner $::env(CORNERS)
 write_timing_model -library_name buxton_pmb_$corner $::env(PMB_VIEWS)/buxton_pmb_$corner.lib
+# Each input pin takes the cells' slew limit, so that the chip bounds the
+# slew at the block's pins (flow/common/view_slew_limit.tcl).
+source flow/common/view_slew_limit.tcl
+set flavour [dict get {slow SS typical TT fast FF} $corner]
+pmb_view_slew_limit $::env(PMB_VIEWS)/buxton_pmb_$corner.lib \
+  [pmb_cell_slew_limit $::env(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_INVBUF_RVT_${flavour}_nldm_220122.lib.gz]
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $::env(PMB_VIEWS)/buxton_pmb.lef
 }

@@ -28,4 +28,9 @@ set_clock_latency -source 0 [all_clocks]
 # VIEWS
 write_timing_model -library_name pmb_tile_$::env(TILE_CORNER) \
   $::env(TILE_VIEWS)/pmb_tile_$::env(TILE_CORNER).lib
+# Each input pin takes the cells' slew limit, which the top's repair and its
+# sign-off then hold at the tile's pins (flow/common/view_slew_limit.tcl).
+source flow/common/view_slew_limit.tcl
+pmb_view_slew_limit $::env(TILE_VIEWS)/pmb_tile_$::env(TILE_CORNER).lib \
+  [pmb_cell_slew_limit $platform/lib/NLDM/asap7sc7p5t_INVBUF_RVT_${flavour}_nldm_220122.lib.gz]
 write_abstract_lef -bloat_occupied_layers $::env(TILE_VIEWS)/pmb_tile.lef

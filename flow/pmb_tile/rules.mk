@@ -84,6 +84,12 @@ $(TILE_STAMPS)/final.$(TILE_FINAL_KEY): $(TILE_STAMPS)/route.$(TILE_ROUTE_KEY)
 TILE_ABSTRACT_SOURCE ?= 3_place
 TILE_VIEWS := $(TILE_WORK)/views
 TILE_CLOCK_BUILT = $(if $(filter 2_% 3_%,$(TILE_ABSTRACT_SOURCE)),0,1)
+# The views folder's SOURCE names the stage that the views came from and a
+# hash of the scripts and SDC that wrote them, so that new content in any
+# of them writes the views again.
+TILE_VIEW_SCRIPTS = flow/pmb_tile/abstract.tcl flow/pmb_tile/corner_libs.tcl flow/common/view_slew_limit.tcl \
+                    constraints/pmb_tile.func.sdc
+tile_view_key = $(1) $(firstword $(shell cat $(TILE_VIEW_SCRIPTS) | sha256sum))
 
 tile-abstract: tile-place
 	mkdir -p $(TILE_VIEWS)
@@ -94,7 +100,7 @@ tile-abstract: tile-place
 	    taskset -c $(TILE_CPUS) openroad -no_splash -threads $(THREADS) -exit flow/pmb_tile/abstract.tcl \
 	    > $(TILE_VIEWS)/abstract_$$corner.log 2>&1 || { tail -20 $(TILE_VIEWS)/abstract_$$corner.log; exit 1; }; \
 	done
-	echo $(TILE_ABSTRACT_SOURCE) > $(TILE_VIEWS)/SOURCE
+	echo '$(call tile_view_key,$(TILE_ABSTRACT_SOURCE))' > $(TILE_VIEWS)/SOURCE
 
 # TIMING AND PICTURE
 # Timing of one stage's database in the functional mode at both corners, and

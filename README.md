@@ -170,10 +170,13 @@ Python 3 and the ASAP7 kit in `$FLOW_HOME/platforms/asap7`.
 `make ci` runs the model's self-test, `signoff lock`, `signoff run --only
 lock,design,bench,coverage,mutants` on both levels, the tile's flow through
 placement with its floorplan, scan and Vt checks, the reserved-M7 check on
-its two fault cases (`make m7-faults`), the top's pin-side check on its two cases (`make floorplan-faults`), the tile's abstract and the
-top's synthesis, and `signoff run --early` on both levels. `.ci/run` calls it.
-It took about 32 minutes on a clean clone of commit 7d710b6, with an empty
-HOME and 3 threads while `make signoff` ran beside it.
+its two fault cases (`make m7-faults`), the top's pin-side check on its
+two cases (`make floorplan-faults`), the scan-in fan-out proof of flat
+timing on its three cases (`make scan-cone-faults`), the tile's abstract
+and the top's synthesis, and `signoff run --early` on both levels.
+`.ci/run` calls it. It took 21.7 minutes on a clean clone of commit
+002a67b, with an empty HOME and 6 threads while the release run's tile
+flow ran beside it.
 
 `make signoff` rebuilds both levels to GDS (the top on the routed tile's
 views, which it writes first), writes the hand-off views
@@ -189,6 +192,10 @@ The post-route stage runs three rounds by default (see `doc/flow.rst`);
 `PMB_ECO_ROUNDS=1` on make's command line ends it after round 1. Both
 sign-off runs of `make signoff` write their figures to `runs/signoff.csv`
 (`--record`). In the work folder of run 019, `make signoff` took 1 h 41
-min with 12 threads once the flow was up to date.
+min with 12 threads once the flow was up to date. `THREADS` sets the
+flow's threads, whose results repeat only at a fixed count, and
+`SIGNOFF_THREADS` (by default `THREADS`) the sign-off command's jobs.
+`make release` then runs `signoff run --release` on both levels, on the
+files that `make signoff` left.
 Other targets: `make tile-final` (the tile to GDS), `make top-cts`,
 `make top-grt`, `make top-final`, `make lint`.
