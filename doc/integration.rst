@@ -413,7 +413,8 @@ File                       Contents
                            the reserved tracks
 ``buxton_pmb_slow.lib``    timing model at SS, functional constraints with ``scan_en`` free,
                            clock propagated through the routed tree, no driving cells on the
-                           inputs
+                           inputs; since commit c8a7584 ``max_transition`` 320 ps on every
+                           input pin
 ``buxton_pmb_fast.lib``    the same at FF
 ``buxton_pmb.gds``         layout with the eight tiles merged
 ``buxton_pmb.v``           final netlist
@@ -457,6 +458,15 @@ The top's figures are estimates (SRAM views typical only). They are run
   to 140.6 ps of slew at SS (``u_tile_5/scan_in[0]``, through 46 ps of
   wire); the block's own view, written from the top with the tiles'
   views, carries the same optimism. Only the flat check sees it.
+- Slew at the tiles' ``rst_n`` pins. Up to commit 002a67b the tiles'
+  timing views carry no ``max_transition``, so neither the top's repair
+  nor sign-off bounds the slew at a tile's pins; timed flat on run 019's
+  files, the first buffer behind ``rst_n`` sees 349.6, 432.2 and 450.3 ps
+  at SS in ``u_tile_1``, ``u_tile_2`` and ``u_tile_3``, against its 320 ps
+  limit. The block's own Liberty views of that commit have no
+  ``max_transition`` on their input pins either; the input buffers behind
+  them are held to 320 ps. Commit c8a7584 writes that limit on every input
+  pin of both levels' views (run 021).
 - Release. The block's sign-off runs passed in the work folder, not from
   a clean checkout, and release 1.0 has not been cut; the release run at
   commit 002a67b is under way.

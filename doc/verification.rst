@@ -740,3 +740,12 @@ both corners pass: setup +4.9 ps at SS (``u_tile_4/n_stage[0][152]`` to
 the lockup latch ``g_scan[4].u_lockup_mid``), hold +12.5 ps at SS and
 +1.9 ps at FF. The tile's views stay slew-blind at their input pins; the
 flat check is what measures that, on every path into a tile.
+
+Since commit c8a7584 the check also fails on any pin over its Liberty slew
+or capacitance limit in the flat design (``report_check_types -max_slew
+-max_capacitance``), where the cells behind each tile pin hold their own
+limits. On run 019's files it fails at SS (run 021): three tiles' first
+buffers behind ``rst_n`` (``u_tile_1``, ``u_tile_2``, ``u_tile_3``) see
+349.7, 432.2 and 450.3 ps against 320 ps, which the tiles' views of that
+layout, with no ``max_transition`` on their pins, hid from the top's
+repair and from sign-off.

@@ -192,6 +192,24 @@ foreach pin [all_registers -clock_pins] {
 }
 verdict [expr {$unclocked == 0}] clocks "$unclocked register clock pins without a clock"
 
+# SLEW AND CAPACITANCE
+# The flat design holds every cell behind a tile's pins, so it sees the slew
+# that the top brings to them against those cells' own limits, which a
+# tile's timing view hides unless it carries them.
+sta::redirect_string_begin
+report_check_types -max_slew -max_capacitance -violators -digits 1
+set listing [sta::redirect_string_end]
+set slews [sta::max_slew_violation_count]
+set caps [sta::max_capacitance_violation_count]
+set examples {}
+foreach line [split $listing \n] {
+  if {[regexp {^(\S+)\s+([-0-9.]+)\s+([-0-9.]+)\s+([-0-9.]+) \(VIOLATED\)} $line -> pin limit value slack]} {
+    if {[llength $examples] < 5} { lappend examples "$pin $value against $limit" }
+  }
+}
+verdict [expr {$slews + $caps == 0}] "slew and capacitance" \
+  "$slews pins over their slew limit, $caps over their capacitance limit[expr {[llength $examples] ? ", such as [join $examples {, }]" : ""}]"
+
 # SLACK
 proc tile_of {name} {
   if {[regexp {^([^/]+)/} $name -> head] && $head in $::tiles} { return $head }

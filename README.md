@@ -111,6 +111,18 @@ Open, each with its figure in `signoff/pending` or the run records:
 - Flat timing (`make flat-timing`, both final netlists flat with
   sign-off's SPEFs) passes on run 019's files with commit 002a67b's
   constraints (run 020) and stays open until the release run shows it.
+- Slew at the tiles' `rst_n` pins. Up to commit 002a67b the tile's timing
+  views carry no `max_transition` (write_timing_model writes none, and
+  OpenSTA applies a library's default limit to output pins only), so
+  neither the top's repair nor sign-off's electrical check bounds the slew
+  at a tile's pins. On run 019's files, timed flat, the first buffer behind
+  `rst_n` sees 349.6, 432.2 and 450.3 ps at SS in `u_tile_1`, `u_tile_2`
+  and `u_tile_3` against its 320 ps limit: one BUFx16f drives the tiles'
+  `rst_n` through up to 142.5 ps of wire. Run 019's layout and the release
+  run at 002a67b carry these three violations. Commit c8a7584 writes the
+  cells' limit on every input pin of the views (the block's hand-off view
+  too), and flat timing now checks slew and capacitance; the top's flow on
+  those views is judged at global routing in run 021.
 - A weakness of the timing views, which only flat timing measures: the
   tile's view gives its input pins scalar setup and hold constraints
   written with no input slew, while the top drives them with up to
