@@ -118,8 +118,10 @@ Open, each with its figure in `signoff/pending` or the run records:
   at a tile's pins. On run 019's files, timed flat, the first buffer behind
   `rst_n` sees 349.6, 432.2 and 450.3 ps at SS in `u_tile_1`, `u_tile_2`
   and `u_tile_3` against its 320 ps limit: one BUFx16f drives the tiles'
-  `rst_n` through up to 142.5 ps of wire. Run 019's layout and the release
-  run at 002a67b carry these three violations. Commit c8a7584 writes the
+  `rst_n` through up to 142.5 ps of wire. The release run at 002a67b,
+  whose placement and tree came out as run 017's (the same DEF), is
+  expected to carry the same three, and its commit's flat check does not
+  look at slew. Commit c8a7584 writes the
   cells' limit on every input pin of the views (the block's hand-off view
   too), and flat timing now checks slew and capacitance; the top's flow on
   those views is judged at global routing in run 021.
