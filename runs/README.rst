@@ -60,6 +60,7 @@ Run    Stage           WNS (ps)   TNS      Hold      Overflow  DRC    Area (um2)
 018b   top routed      +3.7       0        -1.7      0         0      n/a
 019    top routed      +5.1       0        +4.2      0         0      6,880.0 (53.6%)
 020    top routed      +5.1       0        +4.2      0         0      6,880.0 (53.6%)
+021    top global      0.0        0        -93.2     0         n/a    7,370 (53.7%)
 =====  ==============  =========  =======  ========  ========  =====  ==============
 
 The synthesis slack is without wires. The routed row is signoff's timing on
@@ -115,3 +116,8 @@ Run 020 is no flow run: run 019's final files timed again with the
 constraints of commit 002a67b (``020_scan_in_ports.rst``); its row is
 sign-off's checks slack, exceptions, constrained and sdc, with run 019's
 figures unchanged, and flat timing then passes at both corners.
+
+Run 021 is the top's flow on the tiles' views with a slew limit on their
+input pins (commit c8a7584) up to global routing, in a work folder of its
+own (``021_tile_pin_slew.rst``); its global row is the stage's report in
+the functional mode at the end of the stage. No detailed route was started.

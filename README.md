@@ -123,8 +123,11 @@ Open, each with its figure in `signoff/pending` or the run records:
   expected to carry the same three, and its commit's flat check does not
   look at slew. Commit c8a7584 writes the
   cells' limit on every input pin of the views (the block's hand-off view
-  too), and flat timing now checks slew and capacitance; the top's flow on
-  those views is judged at global routing in run 021.
+  too), and flat timing now checks slew and capacitance. The top's flow on
+  those views (run 021, to global routing) has no `rst_n` pin over the
+  limit, but comes out with a different tree and hold at -93.2 ps at
+  global routing against run 017's -42.5 ps, so no detailed route was
+  started: the next full run needs the tree's structural fix below.
 - A weakness of the timing views, which only flat timing measures: the
   tile's view gives its input pins scalar setup and hold constraints
   written with no input slew, while the top drives them with up to
@@ -146,7 +149,10 @@ Open, each with its figure in `signoff/pending` or the run records:
   in the hub differ by 121 ps at FF (run 018's diagnosis). The post-route
   rounds repair the hold that this costs; an own trunk from the clock pin
   with a branch to the hub and one along the south strip (run 016's record)
-  is the structural fix.
+  is the structural fix. Run 021 shows how much rests on the tree's chance
+  shape: a small change to the tiles' views gave a new placement and a
+  tree whose hub leaves are skewed as before, with hold at -93.2 ps at
+  global routing.
 - The grid's two defects that the post-route stage mends (the VSS rail on
   the tiles' south halo edge, fed only between the tiles, and M9 via
   enclosures outside their straps at the tiles' halos) stay in the grid
