@@ -160,6 +160,12 @@ Open, each with its figure in `signoff/pending` or the run records:
   top run.
 - DRC ran on 279 of the die's 1,395 windows, the share that sign-off
   draws; `--seed` draws others, and none has been run.
+- The flow reads the functional SDC with `scan_en` free (`PMB_SCAN_FREE`),
+  where two multicycles give ten cycles to the paths from `scan_en` and to
+  every SI pin, so that repair does not time shift paths at 1 GHz. They
+  carry their reasons in the SDC but no proof or bench assertion of their
+  own; sign-off's functional mode holds `scan_en` at 0 instead, and only
+  the `scan_in` exception that it keeps is proved (by `make flat-timing`).
 
 ## Layout of the repository
 
