@@ -121,3 +121,6 @@ Run 021 is the top's flow on the tiles' views with a slew limit on their
 input pins (commit c8a7584) up to global routing, in a work folder of its
 own (``021_tile_pin_slew.rst``); its global row is the stage's report in
 the functional mode at the end of the stage. No detailed route was started.
+
+Run 022 is the release run at commit 002a67b (``022_release_run.rst``),
+still in progress; its rows follow when it ends.

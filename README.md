@@ -40,8 +40,12 @@ and 2 (run 018b) on it, with round 3 run again at that commit:
 
 The block is not released. Release 1.0 is a whole `make signoff` from a
 clean checkout of one commit; the release run, `make signoff THREADS=8
-SIGNOFF_THREADS=12` from a clean checkout of 002a67b, is under way, and
-no such run has finished: from
+SIGNOFF_THREADS=12` from a clean checkout of 002a67b (run 022), is under
+way: its first invocation repeated run 017 through the detailed route
+(the tile's databases bit for bit, the top's DEF to the tree stage, the
+same global-route figures and detailed-route violation counts) and
+stopped in round 1 of the post-route stage, from which it goes on. No
+such run has finished: from
 synthesis to the final database the top's flow takes about 9 hours on this
 machine (4 h 55 min to the detailed route, then about 2 h for round 1 and
 1 h 50 min for round 2 of the post-route stage, each mostly the detailed
