@@ -37,6 +37,11 @@ and 2 (run 018b) on it, with round 3 run again at that commit:
   +1.9 ps), and sign-off's slack, exceptions, constrained and sdc checks
   pass with run 019's setup and hold figures
   (`runs/020_scan_in_ports.rst`).
+- Run 021 found, timed flat, three pins over their slew limit in run 019's
+  layout, the first buffers behind `rst_n` in `u_tile_1` to `u_tile_3`
+  (up to 450.3 ps against 320 ps), which the tiles' limitless views hid
+  from the flow and from sign-off (see Open; `runs/021_tile_pin_slew.rst`).
+  With the check of commit f93b3d0, flat timing fails on run 019's files.
 
 The block is not released. Release 1.0 is a whole `make signoff` from a
 clean checkout of one commit; the release run, `make signoff THREADS=8
