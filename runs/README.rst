@@ -61,6 +61,8 @@ Run    Stage           WNS (ps)   TNS      Hold      Overflow  DRC    Area (um2)
 019    top routed      +5.1       0        +4.2      0         0      6,880.0 (53.6%)
 020    top routed      +5.1       0        +4.2      0         0      6,880.0 (53.6%)
 021    top global      0.0        0        -93.2     0         n/a    7,370 (53.7%)
+023    top tree        -8.1       -8.1     +19.8     n/a       n/a    6,857 (53.3%)
+023    top global      -33.8      -33.8    +18.4     0         n/a    6,990 (53.4%)
 =====  ==============  =========  =======  ========  ========  =====  ==============
 
 The synthesis slack is without wires. The routed row is signoff's timing on
@@ -124,3 +126,11 @@ the functional mode at the end of the stage. No detailed route was started.
 
 Run 022 is the release run at commit 002a67b (``022_release_run.rst``),
 still in progress; its rows follow when it ends.
+
+Run 023 is the top's flow with a clock trunk (three group buffers, a buffer
+beside each tile's clock pin, the trunk balanced by hand) on run 021's
+placement, to global routing, in a work folder of its own
+(``023_clock_trunk.rst``); its rows are the stages' reports in the
+functional mode, whose one setup endpoint is ``scan_in[4]`` into
+``u_tile_4``, timed by the flow at one cycle where sign-off gives it ten.
+No detailed route was started.

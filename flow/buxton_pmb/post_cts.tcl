@@ -43,6 +43,172 @@ proc pmb_ungated {net} {
   return [expr {$net ne "NULL"}]
 }
 
+# TILE CLOCK PINS
+# The top-row tiles' clock pins face the channel between the two rows, where
+# the tree was kept out, so their leaves stand beyond the array's edge: in
+# run 021 u_tile_4 and u_tile_5 took their clock from one leaf on the
+# array's north edge, with 262 ps of slew at the tree stage and 558 ps on
+# the router's parasitics. Every tile's clock pin gets a buffer of its own
+# just outside the tile beside the pin, at the end of the wire from its
+# leaf, so that the wire drives one small input and each tile's pin sees
+# the edge of one short net. All eight get one, so that they stay balanced.
+set tile_master [[ord::get_db] findMaster $::env(CTS_BUF_LIST)]
+set gap [expr {3 * $dbu}]
+set count 0
+foreach tile [$block getInsts] {
+  if {[[$tile getMaster] getName] ne "pmb_tile"} continue
+  set iterm [$tile findITerm core_clk]
+  set leaf_net [$iterm getNet]
+  set pin [$iterm getBBox]
+  set box [$tile getBBox]
+  set x [expr {([$pin xMin] + [$pin xMax]) / 2 - [$tile_master getWidth] / 2}]
+  if {[$pin yMin] - [$box yMin] < [$box yMax] - [$pin yMax]} {
+    set y [expr {[$box yMin] - $gap - [$tile_master getHeight]}]
+  } else {
+    set y [expr {[$box yMax] + $gap}]
+  }
+  set buffer [odb::dbInst_create $block $tile_master clkbuf_tile_[$tile getName]]
+  set net [odb::dbNet_create $block clknet_tile_[$tile getName]]
+  $net setSigType CLOCK
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  $iterm disconnect
+  [$buffer findITerm A] connect $leaf_net
+  [$buffer findITerm Y] connect $net
+  $iterm connect $net
+  incr count
+}
+if {$count != 8} {
+  utl::error FLW 796 "$count tile clock pins buffered, 8 expected"
+}
+estimate_parasitics -placement
+
+# TRUNK BALANCE
+# The tree builder balances the eleven sinks of core_clk (three group
+# buffers and eight tiles) with chains of delay buffers, and left the tiles'
+# clock pins spread from 548 to 695 ps at SS (run 023, second variant). Its
+# delay buffers above those sinks are taken out here, and each sink is
+# delayed by hand to the latest one: a group by the mean clock arrival of
+# its flops, a tile by the arrival at its clock pin plus the tile's own
+# clock latency from its view. Arrivals are read at the slow corner, rising
+# edge, with the clock wires estimated as M5. The pads are BUFx12 beside
+# the sink, added one at a time while the next one brings the sink nearer
+# the target; the detailed placement after repair legalizes them.
+proc pmb_view_latency {lib} {
+  set text [read [set file [open $lib]]]
+  close $file
+  if {![regexp {timing_type : max_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([0-9.]+)"\)} $text -> latency]} {
+    utl::error FLW 797 "no max_clock_tree_path in $lib"
+  }
+  return $latency
+}
+set tile_latency [pmb_view_latency $::env(PMB_TILE_SLOW_LIB)]
+utl::info FLW 798 [format "tile clock latency from the slow view: %.1f ps" $tile_latency]
+
+# Trunk sinks: input pins of the group buffers and of the tiles' buffers.
+set trunk_sinks {}
+foreach inst [$block getInsts] {
+  if {[string match clkbuf_trunk_* [$inst getName]] || [string match clkbuf_tile_* [$inst getName]]} {
+    lappend trunk_sinks $inst
+  }
+}
+if {[llength $trunk_sinks] != 11} {
+  utl::error FLW 799 "[llength $trunk_sinks] trunk sinks, 11 expected"
+}
+
+# Delay buffers of the tree builder on the way from each sink up to the port.
+set removed 0
+foreach inst $trunk_sinks {
+  set net [[$inst findITerm A] getNet]
+  while {$net ne "NULL" && ![llength [$net getBTerms]]} {
+    set driver [[$net getFirstOutput] getInst]
+    set input [[$driver findITerm A] getNet]
+    if {[string match delaybuf_* [$driver getName]]} {
+      foreach load [$net getITerms] {
+        if {[$load getInst] eq $driver} continue
+        $load disconnect
+        $load connect $input
+      }
+      odb::dbInst_destroy $driver
+      odb::dbNet_destroy $net
+      incr removed
+    }
+    set net $input
+  }
+}
+estimate_parasitics -placement
+
+proc pmb_sink_latency {inst tile_latency} {
+  set name [$inst getName]
+  if {[string match clkbuf_tile_* $name]} {
+    set tile [string range $name 12 end]
+    return [expr {[pmb_arrival $tile/core_clk] + $tile_latency}]
+  }
+  # Every flop below the group buffer.
+  set sum 0.0
+  set count 0
+  set nets [list [[$inst findITerm Y] getNet]]
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach load [$net getITerms] {
+      if {[$load isOutputSignal]} continue
+      set sink [$load getInst]
+      set master [[$sink getMaster] getName]
+      if {[string match *DF* $master]} {
+        set sum [expr {$sum + [pmb_arrival [$sink getName]/CLK]}]
+        incr count
+      } elseif {[string match BUF* $master] || [string match ICG* $master]} {
+        set out [$sink findITerm [expr {[string match ICG* $master] ? "GCLK" : "Y"}]]
+        if {[$out getNet] ne "NULL"} {
+          lappend nets [$out getNet]
+        }
+      }
+    }
+  }
+  return [expr {$sum / $count}]
+}
+
+set latencies {}
+foreach inst $trunk_sinks {
+  dict set latencies $inst [pmb_sink_latency $inst $tile_latency]
+}
+set target [tcl::mathfunc::max {*}[dict values $latencies]]
+utl::info FLW 800 [format "trunk: %d delay buffers taken out, latest sink %.1f ps" $removed $target]
+
+set pads 0
+foreach inst $trunk_sinks {
+  set latency [dict get $latencies $inst]
+  set start $latency
+  set step 30.0
+  set pads_here 0
+  while {$target - $latency > $step / 2} {
+    if {$pads_here == 12} {
+      utl::error FLW 803 "trunk sink [$inst getName]: 12 pad buffers and still [format %.1f [expr {$target - $latency}]] ps short"
+    }
+    incr pads_here
+    set input [$inst findITerm A]
+    set net [$input getNet]
+    set pad [odb::dbInst_create $block $tile_master clkbuf_pad_$pads]
+    set pad_net [odb::dbNet_create $block clknet_pad_$pads]
+    $pad_net setSigType CLOCK
+    $pad setLocation {*}[$inst getLocation]
+    $pad setPlacementStatus PLACED
+    $input disconnect
+    [$pad findITerm A] connect $net
+    [$pad findITerm Y] connect $pad_net
+    $input connect $pad_net
+    incr pads
+    estimate_parasitics -placement
+    set new [pmb_sink_latency $inst $tile_latency]
+    set step [expr {max(10.0, $new - $latency)}]
+    set latency $new
+  }
+  utl::info FLW 801 [format "trunk sink %s: %.1f ps, padded to %.1f ps (target %.1f ps)" \
+    [$inst getName] $start $latency $target]
+}
+utl::info FLW 802 "trunk: $pads pad buffers"
+
 # REGISTER LEAVES
 set leaves {}
 set arrivals {}
@@ -203,6 +369,35 @@ dict for {name tile} $pmb_lockups {
   [$far findITerm A] connect $wire_net
   [$far findITerm Y] connect $net
   [$latch findITerm CLK] connect $net
+  # Repeaters every 80 um or less along the L between the two buffers
+  # (first along x, then y), legalized with the rest below: in run 021 a
+  # single wire of 363 um gave 604 ps of slew at the latch's buffer.
+  lassign [$near getLocation] nx ny
+  lassign [$far getLocation] fx fy
+  set length [expr {abs($fx - $nx) + abs($fy - $ny)}]
+  set pieces [expr {int(ceil($length / (80.0 * $dbu)))}]
+  set from $wire_net
+  for {set piece 1} {$piece < $pieces} {incr piece} {
+    set along [expr {$length * $piece / $pieces}]
+    set dx [expr {abs($fx - $nx)}]
+    if {$along <= $dx} {
+      set rx [expr {$nx + ($fx > $nx ? $along : -$along)}]
+      set ry $ny
+    } else {
+      set rx $fx
+      set ry [expr {$ny + ($fy > $ny ? 1 : -1) * ($along - $dx)}]
+    }
+    set repeater [odb::dbInst_create $block $master clkbuf_lockup_${count}_rep_$piece]
+    set repeater_net [odb::dbNet_create $block clknet_lockup_${count}_rep_$piece]
+    $repeater_net setSigType CLOCK
+    $repeater setLocation [expr {round($rx)}] [expr {round($ry)}]
+    $repeater setPlacementStatus PLACED
+    [$far findITerm A] disconnect
+    [$repeater findITerm A] connect $from
+    [$repeater findITerm Y] connect $repeater_net
+    [$far findITerm A] connect $repeater_net
+    set from $repeater_net
+  }
   incr count
 }
 

@@ -1,4 +1,5 @@
 source flow/common/pre_cts.tcl
+source flow/buxton_pmb/clock_trunk.tcl
 
 # SRAM CLOCK PINS
 # The tree builder would put the eleven SRAMs on a macro tree of their own,
@@ -62,6 +63,7 @@ proc clock_tree_synthesis {args} {
   if {$x0 eq {}} {
     utl::error FLW 780 "no pmb_tile instance to keep the tree out of"
   }
+  pmb_clock_trunk $x0 $y0 $x1 $y1
   set blockage [odb::dbBlockage_create $block $x0 $y0 $x1 $y1]
   utl::info FLW 781 [format "tree kept out of the tile array, %.3f %.3f to %.3f %.3f um" \
     [expr {$x0 / double($dbu)}] [expr {$y0 / double($dbu)}] [expr {$x1 / double($dbu)}] [expr {$y1 / double($dbu)}]]

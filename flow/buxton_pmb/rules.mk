@@ -36,7 +36,7 @@ TOP_FLOORPLAN_INPUTS = $(TOP_STAMPS)/synth.sha flow/common/scan_swap.tcl \
 TOP_PLACE_INPUTS = $(TOP_STAMPS)/floorplan.sha flow/buxton_pmb/place_repair.tcl flow/buxton_pmb/scan_stitch.tcl \
                    flow/buxton_pmb/output_place.tcl flow/buxton_pmb/output_release.tcl \
                    $(TOP_TILE_VIEWS)
-TOP_CTS_INPUTS = $(TOP_STAMPS)/place.sha flow/buxton_pmb/pre_cts.tcl flow/buxton_pmb/post_cts.tcl \
+TOP_CTS_INPUTS = $(TOP_STAMPS)/place.sha flow/buxton_pmb/pre_cts.tcl flow/buxton_pmb/clock_trunk.tcl flow/buxton_pmb/post_cts.tcl \
                  flow/common/pre_cts.tcl flow/common/post_cts.tcl
 TOP_ROUTE_INPUTS = $(TOP_STAMPS)/cts.sha $(addprefix flow/buxton_pmb/,grt_layers.tcl grt_post.tcl grt_balance.tcl grt_repair.tcl)
 TOP_ECO_INPUTS = $(TOP_STAMPS)/route.sha $(addprefix flow/buxton_pmb/,eco.tcl eco_apply.tcl eco_common.tcl \
