@@ -20,19 +20,22 @@ database and gives the flops' clock arrivals by group, the tiles' clock
 pins and the clock pins over 150 ps of slew. On run 021's tree stage
 (placement parasitics, clock wires as M5)::
 
-    GROUP all        3544  SS 378.6 664.2 868.8  FF 201.3 330.9 477.2
-    GROUP gated/all  3495  SS 625.2 654.6 713.4  FF 306.9 320.8 353.2
-    u_tile_4/core_clk      SS 382.9  slew 262.4
+    GROUP all             3528  SS 630.8 664.2 868.8  FF 314.8 330.9 477.2
+    GROUP gated/all       3495  SS 625.2 654.6 713.4  FF 306.9 320.8 353.2
+    GROUP lockup_latches    16  SS 378.6 448.3 694.5  FF 201.3 237.9 402.3
+    u_tile_4/core_clk           SS 382.9  slew 262.4
     CLKSLEW pins over 150 ps: 24
 
 and on its global route::
 
-    GROUP all        3544  SS 438.8 796.9 1084.7  FF 218.1 415.9 623.3
-    u_tile_4/core_clk      SS 546.7  slew 558.3
-    u_tile_5/core_clk      SS 530.2  slew 511.9
+    GROUP all             3528  SS 756.4 797.0 1084.7  FF 393.7 416.0 623.3
+    GROUP gated/all       3495  SS 807.5 841.8 986.3  FF 412.0 425.5 538.2
+    GROUP lockup_latches    16  SS 438.8 500.4 739.7  FF 218.1 259.5 431.3
+    u_tile_4/core_clk           SS 546.7  slew 558.3
+    u_tile_5/core_clk           SS 530.2  slew 511.9
     CLKSLEW pins over 150 ps: 70
 
-(min, median, max; the "all" group holds the lockup latches too). The
+(min, median, max). The
 register sinks of ``core_clk`` stand in three places: the hub west of the
 tile array (1,839 sinks with the clock gates), the strip north of the array
 below the SRAM row (1,133) and the output block at its south-east corner
@@ -114,14 +117,14 @@ Clock arrivals of variant 3 at the tree stage::
     GROUP north        1132  SS 833.2 845.4 861.3  FF 413.8 418.9 431.7
     GROUP south         576  SS 843.3 845.2 847.7  FF 399.2 400.6 402.0
     GROUP west         1820  SS 813.1 834.5 853.6  FF 406.0 414.5 425.3
-    GROUP tile_nets      16  SS 624.7 706.8 839.9  FF 294.3 340.6 414.0
+    GROUP lockup_latches 16  SS 624.7 706.8 839.9  FF 294.3 340.6 414.0
     u_tile_0..7/core_clk     SS 553.6 to 577.1, slew 21.5 to 22.2
     CLKSLEW pins over 150 ps: 6 (worst clkbuf_0_u_node_store.child_clk/A, 241.4 ps)
 
 Every flop of the top is clocked between 790.9 and 861.3 ps at SS and
-between 365.5 and 431.7 ps at FF, against 378.6 to 868.8 ps and 201.3 to
-477.2 ps in run 021 (lockup latches, ``tile_nets``, apart: they open on
-the falling edge after the tile's flops). The price is latency: the
+between 365.5 and 431.7 ps at FF, against 625.2 to 868.8 ps and 306.9 to
+477.2 ps in run 021. The lockup latches, which pass data on the falling
+edge, are clocked from the tiles' nets in both runs. The price is latency: the
 ungated flops' mean arrival rose from 681.1 to 833.6 ps at SS, set by the
 west group, whose tree under its buffer (the gated ``u_sched.u_addsub``
 tree of 1,303 sinks among it) takes about 440 ps; every other sink was
@@ -173,14 +176,14 @@ parasitics::
     GROUP north              1132  SS 900.5 916.0 930.6  FF 456.5 463.6 476.1
     GROUP south               576  SS 876.0 879.6 882.5  FF 411.8 414.3 416.5
     GROUP west               1820  SS 871.7 895.2 917.0  FF 442.5 452.2 466.6
-    GROUP tile_nets            16  SS 660.9 737.4 899.7  FF 310.2 366.3 450.9
+    GROUP lockup_latches       16  SS 660.9 737.4 899.7  FF 310.2 366.3 450.9
     u_tile_0..7/core_clk          SS 571.9 to 635.1, slew 22.2 to 23.7
     CLKSLEW pins over 150 ps: 10 (worst clkbuf_sram_3/A, 373.3 ps)
 
 (``above_groups``: one output-FIFO clock gate that the stage's hook moved
 to a tap above the south group's buffer.) Every flop of the top is clocked
 between 868.1 and 965.1 ps at SS and 411.8 and 476.1 ps at FF, against
-438.8 to 1,084.7 and 218.1 to 623.3 ps in run 021.
+756.4 to 1,084.7 and 393.7 to 623.3 ps in run 021.
 
 Verdict
 -------

@@ -7,9 +7,9 @@
 # PMB_PROBE_STAGE names the stage's database and SDC (4_cts or 5_1_grt);
 # 5_1_grt is read on the router's parasitics, 4_cts on placement parasitics
 # with the clock wires estimated as M5, as the tree stage reads them.
-# For each flop and lockup latch, the group is the trunk buffer above it
-# (clkbuf_trunk_*, or clkbuf_tile_* for a latch clocked from a tile's net),
-# prefixed "gated" when a clock gate stands between. On a tree built
+# For each flop, the group is the trunk buffer above it (clkbuf_trunk_*),
+# prefixed "gated" when a clock gate stands between; the lockup latches
+# are a group of their own. On a tree built
 # without the trunk every flop is in one group, "all"; one hung above the
 # group buffers is in "above_groups". Lines: GROUP (arrival statistics at
 # SS, latest, and FF, earliest), SINK (tile clock pins and clock gates),
@@ -79,6 +79,9 @@ foreach inst [$block getInsts] {
   }
   if {$gated} {
     set group gated/$group
+  }
+  if {[string match DLL* $master]} {
+    set group lockup_latches
   }
   set pin [get_pins [$inst getName]/CLK]
   lappend rows [list $group [get_property $pin arrival_max_rise] [get_property $pin arrival_min_rise]]

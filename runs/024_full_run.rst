@@ -1,0 +1,14 @@
+024 Full run at 56dc978 (in progress)
+=====================================
+
+``make signoff THREADS=8 SIGNOFF_THREADS=12 TILE_CPUS=0-7 TOP_CPUS=0-7``
+from a clean clone of commit 56dc978, in a folder of its own with an empty
+work folder and an empty HOME, started on 2026-12-28 at 05:16 UTC beside
+the release run at 002a67b (run 022, CPUs 7 to 14). The commit has the
+tiles' slew-limited views (c8a7584), flat timing's slew and capacitance
+check (f93b3d0) and the clock trunk of run 023. Like run 022 it goes on
+from its stages' content stamps: each later invocation is the same command
+in the same clone, and every invocation and stop is logged beside it.
+Nothing in the clone is changed between invocations.
+
+RUN024_PROGRESS

@@ -43,14 +43,35 @@ and 2 (run 018b) on it, with round 3 run again at that commit:
   from the flow and from sign-off (see Open; `runs/021_tile_pin_slew.rst`).
   With the check of commit f93b3d0, flat timing fails on run 019's files.
 
+- Run 023 gave the top's clock tree a trunk of its own (commit 56dc978):
+  a buffer for each of the three groups of register sinks round the tile
+  array, a buffer beside each tile's clock pin, and the eleven sinks above
+  them balanced by hand. On run 021's placement, on the slew-limited
+  views, hold at global routing went from -93.2 ps to +18.4 ps with 5,000
+  fewer clock and hold cells, setup met on every endpoint but one path
+  that only the flow times at one cycle, and every flop is clocked within
+  97 ps at SS (64 ps at FF) where run 021's tree spread them over 328 ps
+  (230 ps)
+  (`runs/023_clock_trunk.rst`). Its cost is about 150 ps more clock
+  latency. It was not routed in detail.
+
 The block is not released. Release 1.0 is a whole `make signoff` from a
-clean checkout of one commit; the release run, `make signoff THREADS=8
-SIGNOFF_THREADS=12` from a clean checkout of 002a67b (run 022), is under
-way: its first invocation repeated run 017 through the detailed route
-(the tile's databases bit for bit, the top's DEF to the tree stage, the
-same global-route figures and detailed-route violation counts) and
-stopped in round 1 of the post-route stage, from which it goes on. No
-such run has finished: from
+clean checkout of one commit. Two such runs are under way, each in a
+folder of its own, going on from their stages' content stamps:
+
+- run 022, `make signoff THREADS=8 SIGNOFF_THREADS=12` from a clean
+  checkout of 002a67b: it repeated run 017 through the detailed route
+  (the tile's databases bit for bit, the top's DEF to the tree stage, the
+  same global-route figures and detailed-route violation counts) and is in
+  the post-route stage. Its commit's views have no slew limit, so its
+  layout is expected to carry run 019's three `rst_n` slew violations
+  (see Open).
+- run 024, the same command from a clean checkout of 56dc978, which has
+  the slew-limited views (c8a7584), flat timing's slew check (f93b3d0)
+  and the clock trunk; started on 2026-12-28 at 05:16 UTC
+  (`runs/024_full_run.rst`).
+
+No such run has finished: from
 synthesis to the final database the top's flow takes about 9 hours on this
 machine (4 h 55 min to the detailed route, then about 2 h for round 1 and
 1 h 50 min for round 2 of the post-route stage, each mostly the detailed
@@ -134,9 +155,10 @@ Open, each with its figure in `signoff/pending` or the run records:
   cells' limit on every input pin of the views (the block's hand-off view
   too), and flat timing now checks slew and capacitance. The top's flow on
   those views (run 021, to global routing) has no `rst_n` pin over the
-  limit, but comes out with a different tree and hold at -93.2 ps at
-  global routing against run 017's -42.5 ps, so no detailed route was
-  started: the next full run needs the tree's structural fix below.
+  limit, but came out with a different tree and hold at -93.2 ps at
+  global routing against run 017's -42.5 ps; with the clock trunk of
+  commit 56dc978 on the same placement (run 023) hold there is +18.4 ps.
+  Run 024 is the first full run with both.
 - A weakness of the timing views, which only flat timing measures: the
   tile's view gives its input pins scalar setup and hold constraints
   written with no input slew, while the top drives them with up to
@@ -152,16 +174,16 @@ Open, each with its figure in `signoff/pending` or the run records:
   Making the flow fit a session means repairing before the detailed
   route what the post-route rounds now add, so that their two incremental
   detailed routes go.
-- The clock tree. With the tree kept out of the tile array, every branch
-  point of its first five levels lies on the array's north edge and the
-  hub's south-west leaves are fed round the array; two leaves 10 um apart
-  in the hub differ by 121 ps at FF (run 018's diagnosis). The post-route
-  rounds repair the hold that this costs; an own trunk from the clock pin
-  with a branch to the hub and one along the south strip (run 016's record)
-  is the structural fix. Run 021 shows how much rests on the tree's chance
-  shape: a small change to the tiles' views gave a new placement and a
-  tree whose hub leaves are skewed as before, with hold at -93.2 ps at
-  global routing.
+- The clock tree. Up to commit 002a67b the tree builder put the register
+  sinks round the tile array on one H-tree whose branch points fell over
+  the array, where the tree is kept out, so that hub leaves were fed from
+  the array's far edge and two neighbouring hub flops were clocked 139 ps
+  apart at FF (run 021). Commit 56dc978 gives the tree a trunk of its own
+  (run 023: every flop within 97 ps at SS on the router's parasitics, hold
+  +18.4 ps at global routing); it has been judged to global routing only,
+  and run 024 is its first full run. The trunk is balanced by hand at the
+  slow corner; its pads add about 150 ps of clock latency at SS, set by
+  the hub's group.
 - The grid's two defects that the post-route stage mends (the VSS rail on
   the tiles' south halo edge, fed only between the tiles, and M9 via
   enclosures outside their straps at the tiles' halos) stay in the grid
