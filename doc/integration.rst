@@ -16,8 +16,15 @@ post-route stage's rounds 1 and 2 of runs 018 and 018b, with round 3 run
 again): the tile with run 017's layout, the top with setup +5.1 ps at SS,
 hold +4.2 ps at FF, every port register within 50 ps of the mean, and
 slew, capacitance, clock slew, IR drop, DRC and LVS within their limits.
-The block is not released: no whole ``make signoff`` has run from a clean
-checkout. In run 019 flat timing, one of the project's own checks, missed
+Run 022, ``make signoff`` from a clean checkout of commit 002a67b, gave
+a final layout identical to run 019's (the same DEF, netlist and SPEF but
+for the SPEF's date line) and the same sign-off figures, and both levels
+pass ``signoff run --release`` at that commit (tile 28 checks, top 30);
+so every figure below that names run 019 is also the figure of commit
+002a67b from a clean checkout. The block is not released: in that
+``make signoff`` the top's sign-off step lost its routing check to the
+machine's out-of-memory killer while a second sign-off run stood beside
+it, and that step is to be repeated alone (``runs/022_release_run.rst``). In run 019 flat timing, one of the project's own checks, missed
 setup by 1.7 ps at SS on one scan-input path into ``u_tile_5``; since
 commit 002a67b the functional constraints give the ``scan_in`` ports the
 shift period (see Scan), and on run 019's files flat timing then passes at
@@ -53,6 +60,10 @@ Run    Level  What                                             Commit
 019    both   run 018b's round-2 database after round 3 run    7d710b6
               again, ``make signoff``: views written and read
               back, SIGNOFF PASS at both levels, own checks
+022    both   ``make signoff`` from a clean checkout: the      002a67b
+              same final layout as run 019, views written and
+              read back, release commands SIGNOFF PASS at
+              both levels
 =====  =====  ===============================================  ==================
 
 Runs 010 to 012 had the output stream on the south edge below the hub

@@ -1,5 +1,5 @@
-022 Release run at 002a67b (in progress)
-========================================
+022 Release run at 002a67b
+==========================
 
 ``make signoff THREADS=8 SIGNOFF_THREADS=12`` from a clean clone of
 commit 002a67b, in a folder of its own with an empty work folder and an
@@ -39,6 +39,78 @@ could end between stages; that stage starts again from
 ``5_4_eco_placed``. A ``make`` of ``5_4_eco_placed.odb`` in the clone
 afterwards did nothing, so no stage before it is out of date.
 
-What is left: round 1's detailed route, round 2, round 3, the final stage,
-``make handoff``, the two sign-off runs and the project's own checks, then
-``make release``.
+Second invocation (from 02:18 UTC on 2026-12-28)
+------------------------------------------------
+
+The same command in the same clone (logged as "start at 002a67b, status: 0
+changes"), beside run 023's work folder (CPUs 0 to 5) and, from 05:16,
+run 024 (CPUs 0 to 7).
+
+==========================  =======================  =============================================
+Stage                       Ended (UTC)              Compared with run 019's work folder
+==========================  =======================  =============================================
+round 1, detailed route     03:54                    1 h 36 min from the invocation's start
+round 2                     05:38                    the same report as run 019's round 2 but for
+                                                     its run time
+round 3                     05:42                    the same report but for its run time
+final stage, GDS            05:53                    ``6_final.def`` and ``6_final.v`` identical to
+                                                     run 019's, ``6_final.spef`` identical but for
+                                                     its date line, the final timing report
+                                                     identical
+``make handoff``            06:05                    every read-back passed
+tile sign-off (--record)    06:11
+top sign-off (--record)     07:34 (83 min, beside the
+                                                     release commands below)
+own checks                  07:58; ``make signoff`` exit 2, naming
+                                                     the top's ``--record`` step
+==========================  =======================  =============================================
+
+So the release run's layout is run 019's, and it carries run 019's three
+``rst_n`` slew violations at the tiles' pins (run 021), which the flat
+check of its commit does not look at.
+
+Verdicts
+--------
+
+``make signoff``'s steps:
+
+- ``signoff run signoff/pmb_tile.toml --record``: SIGNOFF PASS (27 checks
+  passed), setup +9.857 ps, hold +11.068 ps, as run 019.
+- ``signoff run signoff/buxton_pmb.toml --record``: SIGNOFF FAIL, 28
+  checks passed and ``routing`` in ERROR: one of its OpenROAD processes
+  (``routing/tile17``) was killed by the kernel's out-of-memory killer at
+  10 GB, while the release command for the top ran beside it on the same
+  files (see below) and run 024 held its memory, paused. That is a fault of
+  how the runs were placed on the machine, not a finding on the layout:
+  the release command's ``routing`` check passed 6 of 6 items on the same
+  files. Every other check passed with run 019's figures: setup +5.143 ps,
+  hold +4.218 ps, 42,444 synthesized cells, 198.33 mW, cell area 6,880 um2,
+  wire 1,102,600 um, exceptions 7 on 20 endpoints, 19 multicycles
+  (``runs/signoff.csv``, written by this run).
+- The project's own checks: Vt mix of the tile (RVT 76.8%, SLVT 0.3%) and
+  of the block (78.1%, 1.2%), both floorplan checks, the reserved M7
+  tracks, product latency, scan shift of both levels (8 chains of 2,430 to
+  2,431 flops through the tiles' 16 chains and lockup latches) and the
+  four-state check pass, and flat timing passes at SS (setup +4.9 ps,
+  hold +12.5 ps) and FF (hold +1.9 ps, ``u_tile_5`` to ``u_tile_6``
+  lanes), with every ``scan_in`` port proved to reach only SI pins held
+  out by ``scan_en``, as run 020 on run 019's files.
+
+``make release``'s two commands, run by hand in the same clone
+(``signoff run signoff/pmb_tile.toml --release -j 12 --out
+build/signoff/tile_release`` from 06:14 and the same for
+``buxton_pmb`` into ``top_release`` from 06:14, beside the top's
+``--record`` run; the Makefile runs them one after the other):
+
+- ``pmb_tile``: SIGNOFF PASS, 28 checks passed (exit 0 at 06:33).
+- ``buxton_pmb``: SIGNOFF PASS, 30 checks passed (exit 0 at 07:40), with
+  the same figures as the ``--record`` run (setup +5.143 ps, hold
+  +4.218 ps).
+
+So both levels pass the release bars at 002a67b, and ``make signoff``
+from the clean checkout did not pass as one run: its top step lost one
+check to memory, which a repeat of that step alone, with nothing beside
+it, is to show. The layout is run 019's and carries the three ``rst_n``
+slew violations of run 021's probe, which no check of this commit looks
+at.
+

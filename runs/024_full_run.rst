@@ -11,4 +11,12 @@ from its stages' content stamps: each later invocation is the same command
 in the same clone, and every invocation and stop is logged beside it.
 Nothing in the clone is changed between invocations.
 
-RUN024_PROGRESS
+First invocation (05:16 UTC to the end of the session)
+------------------------------------------------------
+
+The tile's databases came out with run 022's hashes through global
+routing (``3_place``, ``4_cts`` and ``5_1_grt`` checked). The run was
+paused with SIGSTOP from 06:14 to 07:49 while run 022's sign-off and
+release commands ran, and went on from there in the top's placement;
+where it stood when the session ended is in its invocation log. Nothing
+of the top has been judged yet.

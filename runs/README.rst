@@ -61,6 +61,8 @@ Run    Stage           WNS (ps)   TNS      Hold      Overflow  DRC    Area (um2)
 019    top routed      +5.1       0        +4.2      0         0      6,880.0 (53.6%)
 020    top routed      +5.1       0        +4.2      0         0      6,880.0 (53.6%)
 021    top global      0.0        0        -93.2     0         n/a    7,370 (53.7%)
+022    tile routed     +9.9       0        +11.1     0         0      2,920.2 (66.7%)
+022    top routed      +5.1       0        +4.2      0         0      6,880.0 (53.6%)
 023    top tree        -8.1       -8.1     +19.8     n/a       n/a    6,857 (53.3%)
 023    top global      -33.8      -33.8    +18.4     0         n/a    6,990 (53.4%)
 =====  ==============  =========  =======  ========  ========  =====  ==============
@@ -125,7 +127,10 @@ own (``021_tile_pin_slew.rst``); its global row is the stage's report in
 the functional mode at the end of the stage. No detailed route was started.
 
 Run 022 is the release run at commit 002a67b (``022_release_run.rst``),
-still in progress; its rows follow when it ends.
+``make signoff`` from a clean checkout; its rows are sign-off's in the
+release commands (SIGNOFF PASS on both levels). Its final layout is run
+019's, and the top's ``--record`` run in ``make signoff`` lost its routing
+check to the out-of-memory killer.
 
 Run 023 is the top's flow with a clock trunk (three group buffers, a buffer
 beside each tile's clock pin, the trunk balanced by hand) on run 021's

@@ -5,10 +5,11 @@ buxton_pmb,bench_window_start_ns,42551
 buxton_pmb,cell_area_um2,6880.01
 buxton_pmb,core_area_um2,131849
 buxton_pmb,die_area_um2,135105
-buxton_pmb,excepted_endpoints,4
-buxton_pmb,exceptions,5
+buxton_pmb,excepted_endpoints,20
+buxton_pmb,exceptions,7
 buxton_pmb,hold_slack_ns,0.004218
 buxton_pmb,max_delays_ns,4.4
+buxton_pmb,multicycles,19
 buxton_pmb,period_ns,1
 buxton_pmb,power_mw,198.326
 buxton_pmb,setup_slack_ns,0.005143

@@ -11,7 +11,28 @@ at 1.0 GHz with OpenROAD-flow-scripts and the project's own Tcl hooks.
 
 ![routed top, run 019](runs/buxton_pmb_final.png)
 
-**Status: both levels give SIGNOFF PASS in the work folder; not released.**
+**Status: release candidate 002a67b passes the release bars on both
+levels; its `make signoff` from a clean checkout lost one check to memory,
+so the block is not yet released.** Run 022 is `make signoff THREADS=8
+SIGNOFF_THREADS=12` from a clean checkout of 002a67b
+(`runs/022_release_run.rst`). Its final layout is run 019's (the same
+DEF, netlist and SPEF but for the SPEF's date line), and so are its
+figures:
+
+- `signoff run signoff/pmb_tile.toml --release` and `signoff run
+  signoff/buxton_pmb.toml --release` (`make release`'s two commands, run
+  by hand at 002a67b): SIGNOFF PASS on both, 28 and 30 checks passed.
+- In `make signoff`, the tile's `--record` run gave SIGNOFF PASS; the
+  top's gave SIGNOFF FAIL with 28 checks passed and `routing` in ERROR,
+  because the kernel's out-of-memory killer stopped that check's OpenROAD
+  (10 GB) while the top's release command ran beside it; the release
+  command's `routing` check passed on the same files. That step is to be
+  repeated alone. The project's own checks all
+  pass, flat timing among them (SS setup +4.9 ps, FF hold +1.9 ps).
+- The layout carries three pins over their slew limit behind the tiles'
+  `rst_n` (up to 450.3 ps against 320 ps, run 021), which neither sign-off
+  nor this commit's checks see (see Open).
+
 Run 019 is `make signoff` at commit 7d710b6 on the work folder that
 holds run 017's routed top and the post-route stage's rounds 1 (run 018)
 and 2 (run 018b) on it, with round 3 run again at that commit:
@@ -56,32 +77,24 @@ and 2 (run 018b) on it, with round 3 run again at that commit:
   latency. It was not routed in detail.
 
 The block is not released. Release 1.0 is a whole `make signoff` from a
-clean checkout of one commit. Two such runs are under way, each in a
-folder of its own, going on from their stages' content stamps:
+clean checkout of one commit that passes, with `signoff run --release` on
+both levels from it. Two such runs have been made, each in a folder of its
+own, going on from their stages' content stamps across sessions:
 
-- run 022, `make signoff THREADS=8 SIGNOFF_THREADS=12` from a clean
-  checkout of 002a67b: it repeated run 017 through the detailed route
-  (the tile's databases bit for bit, the top's DEF to the tree stage, the
-  same global-route figures and detailed-route violation counts) and is in
-  the post-route stage. Its commit's views have no slew limit, so its
-  layout is expected to carry run 019's three `rst_n` slew violations
-  (see Open).
-- run 024, the same command from a clean checkout of 56dc978, which has
-  the slew-limited views (c8a7584), flat timing's slew check (f93b3d0)
-  and the clock trunk; started on 2026-12-28 at 05:16 UTC
-  (`runs/024_full_run.rst`).
-
-No such run has finished: from
-synthesis to the final database the top's flow takes about 9 hours on this
-machine (4 h 55 min to the detailed route, then about 2 h for round 1 and
-1 h 50 min for round 2 of the post-route stage, each mostly the detailed
-router's pass over the whole die), longer than a working session. The
-rounds 1 and 2 that run 019's layout went through ran at commits c321fe5
-and 08c1d0c; at 7d710b6 their sessions run the same commands (the commit
-changes round 3 and the wording of one message), which was read from the
-diff, not shown by running them again. `signoff run --release` at
-7d710b6 on the same work folder gave SIGNOFF PASS on both levels (tile 28
-checks passed, top 30), recorded in `runs/019_port_reference.rst`.
+- run 022 at 002a67b (above): finished, both levels pass the release
+  bars, its top sign-off step to be repeated alone. Its flow repeated run
+  017 and the post-route rounds of runs 018, 018b and 019 exactly (the
+  tile's databases bit for bit, the top's DEF at every stage checked, the
+  same timing reports), and took 4 h 36 min to the detailed route's end,
+  3 h 32 min for the post-route stage (rounds 1 and 2 took 1 h 44 min
+  each, mostly their incremental detailed routes over the whole die;
+  round 3 4 min), 11 min for the final stage and 12 min for the views, on
+  8 threads. Its sign-off ran beside the release commands, so its time
+  (about 1 h 50 min with the own checks) is no guide.
+- run 024 at 56dc978, which has the slew-limited views (c8a7584), flat
+  timing's slew check (f93b3d0) and the clock trunk; started on
+  2026-12-28 at 05:16 UTC (`runs/024_full_run.rst`), at the top's
+  placement when this session ended.
 
 **RTL freeze** is declared at commit d327090. The block outline at freeze is
 449.085 x 300.845 um (135,105 um2), given in `doc/plan.rst` and held as
@@ -114,7 +127,10 @@ take most of it (see `doc/units.rst` and `doc/sched.rst`). Every figure of
 the table comes from run 019 (`make signoff` at commit 7d710b6 in the work
 folder, 12 threads) unless the row names another run; the tile's layout is
 run 017's, the top's is run 017's route after the three rounds of the
-post-route stage. The sustained power of the top is 198.3 mW at TT on the
+post-route stage. Run 022, `make signoff` from a clean checkout of
+002a67b, came out with the same layout and gave the same figures (its
+release commands pass on both levels; its top's `--record` run lost the
+routing check to memory, see Status). The sustained power of the top is 198.3 mW at TT on the
 bench's `workload` run (sign-off in run 019, an estimate), 179.1 mW of it
 in the tiles and SRAMs.
 
@@ -139,8 +155,11 @@ size estimate (`doc/plan.rst`), and CI.
 Open, each with its figure in `signoff/pending` or the run records:
 
 - Flat timing (`make flat-timing`, both final netlists flat with
-  sign-off's SPEFs) passes on run 019's files with commit 002a67b's
-  constraints (run 020) and stays open until the release run shows it.
+  sign-off's SPEFs): the release run's files pass with its commit's
+  check (run 022: SS setup +4.9 ps and hold +12.5 ps, FF hold +1.9 ps),
+  but the check of commit f93b3d0, which also looks at slew and
+  capacitance, fails on the same layout (run 019's) with the three
+  `rst_n` pins below; the row stays pending until a layout passes it.
 - Slew at the tiles' `rst_n` pins. Up to commit 002a67b the tile's timing
   views carry no `max_transition` (write_timing_model writes none, and
   OpenSTA applies a library's default limit to output pins only), so
@@ -167,13 +186,17 @@ Open, each with its figure in `signoff/pending` or the run records:
   against about 30 ps at a sharp edge); the block's own view carries the
   same optimism. Views written for a slew that the top guarantees, with
   that bound on the tile pins at the top, would remove it.
-- Release 1.0: no whole `make signoff` from a clean checkout has finished,
-  since the flow takes about 9 hours to the final database here (see
-  Status) and sign-off 1 h 41 min more, longer than a working session;
-  the release run at 002a67b goes on from its stage stamps until it ends.
-  Making the flow fit a session means repairing before the detailed
-  route what the post-route rounds now add, so that their two incremental
-  detailed routes go.
+- Release 1.0: the release run at 002a67b (run 022) finished `make
+  signoff` from a clean checkout, and both levels pass `signoff run
+  --release` there, but its top sign-off step lost the routing check to
+  the out-of-memory killer (a second top sign-off ran beside it), so no
+  `make signoff` has yet passed as one run; that step is to be repeated
+  alone. Its layout also carries the three `rst_n` slew violations above.
+  Run 024 at 56dc978, with the slew-limited views and the clock trunk, is
+  the next candidate. A whole run takes about 11 hours here, longer than a
+  working session; making the flow fit a session means repairing before
+  the detailed route what the post-route rounds now add, so that their two
+  incremental detailed routes go.
 - The clock tree. Up to commit 002a67b the tree builder put the register
   sinks round the tile array on one H-tree whose branch points fell over
   the array, where the tree is kept out, so that hub leaves were fed from
