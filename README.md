@@ -93,8 +93,9 @@ own, going on from their stages' content stamps across sessions:
   (about 1 h 50 min with the own checks) is no guide.
 - run 024 at 56dc978, which has the slew-limited views (c8a7584), flat
   timing's slew check (f93b3d0) and the clock trunk; started on
-  2026-12-28 at 05:16 UTC (`runs/024_full_run.rst`), at the top's
-  placement when this session ended.
+  2026-12-28 at 05:16 UTC (`runs/024_full_run.rst`), in the top's tree
+  stage when this session ended, whose trunk balance repeats run 023's
+  figures.
 
 **RTL freeze** is declared at commit d327090. The block outline at freeze is
 449.085 x 300.845 um (135,105 um2), given in `doc/plan.rst` and held as
