@@ -16,7 +16,7 @@ First invocation (05:16 UTC to the end of the session)
 
 The tile's databases came out with run 022's hashes through global
 routing (``3_place``, ``4_cts`` and ``5_1_grt`` checked). The run was
-paused with SIGSTOP from 06:14 to 07:49 while run 022's sign-off and
+paused with SIGSTOP from 06:14 to 07:47 while run 022's sign-off and
 release commands ran, and went on from there in the top's placement.
 In the tree stage its trunk balance logged run 023's figures (33 delay
 buffers taken out, latest sink 828.1 ps, ``u_tile_7`` padded from 576.6
