@@ -180,7 +180,10 @@ clock tree   ``SKIP_CTS_REPAIR_TIMING = 1`` with             the SDC is read aga
 The flow reads the functional SDC with ``PMB_SCAN_FREE`` set, which leaves
 ``scan_en`` free. Repair then sees both the functional paths and the shift
 paths, and fixes hold on the scan connections. Sign-off holds ``scan_en`` at 0
-in ``func`` and at 1 in ``shift``.
+in ``func`` and at 1 in ``shift``. The two multicycles that the flow's reading
+adds (ten cycles from ``scan_en`` and to every SI pin) are the shift mode's
+period; ``make flat-timing`` checks that the functional mode holds every SE pin
+at 0 (see ``doc/verification.rst``).
 
 Scan
 ~~~~

@@ -749,3 +749,21 @@ buffers behind ``rst_n`` (``u_tile_1``, ``u_tile_2``, ``u_tile_3``) see
 349.7, 432.2 and 450.3 ps against 320 ps, which the tiles' views of that
 layout, with no ``max_transition`` on their pins, hid from the top's
 repair and from sign-off.
+
+The flow reads the functional SDC with ``scan_en`` free (``PMB_SCAN_FREE``),
+where two multicycles give ten cycles to every path from ``scan_en`` and to
+every SI pin. Both are the shift mode's own timing (10,000 ps in
+``buxton_pmb.shift.sdc``) as long as the functional mode selects no scan
+input. Since the commit after 117bd19 the check shows that premise on the
+flat netlists: every SE pin of a Liberty cell (scan flops and clock gates)
+must be at logic 0 under the functional mode's case analysis, and every SI
+pin must belong to a cell with an SE pin ("scan selects" in
+``scripts/scan_cone.tcl``). ``make scan-cone-faults`` runs it on a third
+small netlist, whose second scan flop takes SE from a functional input, and
+sees it fail there (``u_func/SE is at 'X'``) and on the clean netlist with
+``scan_en`` free, while it passes the clean netlist with ``scan_en`` held.
+On run 022's final netlists, in an OpenSTA session that linked them and ran
+this check alone (no parasitics), all 19,475 SE pins (19,445 scan flops and
+30 clock gates) were at 0; with ``scan_en`` left free, all 19,475 were at
+'X' and the check failed. It has not yet run inside a whole ``make
+flat-timing``.

@@ -95,10 +95,12 @@ m7-faults:
 	  echo "m7-faults: PASS, the clean case passes and the patch on a reserved track fails"; \
 	else echo "m7-faults: FAIL, clean case exit $$clean, bad case exit $$bad"; exit 1; fi
 
-# SCAN-IN FAN-OUT
-# The check that make flat-timing makes on the scan_in ports, on two small
-# netlists: it must pass the clean one with scan_en held at 0, and fail the
-# bad one (scan_in also reaches a plain flop's D pin) and the clean one with
+# SCAN-IN FAN-OUT AND SCAN SELECTS
+# The checks that make flat-timing makes on the scan_in ports and on the SE
+# pins, on three small netlists: both must pass the clean one with scan_en
+# held at 0; the fan-out check must fail the bad one (scan_in also reaches a
+# plain flop's D pin); the select check must fail the one whose second scan
+# flop takes SE from a functional input; both must fail the clean one with
 # scan_en left free.
 SCAN_CONE = env FLOW_HOME=$(FLOW_HOME) sta -no_splash -exit scripts/scan_cone_case.tcl
 .PHONY: scan-cone-faults
@@ -106,12 +108,16 @@ scan-cone-faults:
 	@scratch=$$(mktemp -d /tmp/scan_cone_faults.XXXXXX); echo "scan-cone-faults: logs in $$scratch"; \
 	SCAN_CONE_NETLIST=tests/cases/scan_cone_clean.v SCAN_CONE_HOLD=1 $(SCAN_CONE) > $$scratch/clean.log 2>&1; clean=$$?; \
 	SCAN_CONE_NETLIST=tests/cases/scan_cone_bad.v SCAN_CONE_HOLD=1 $(SCAN_CONE) > $$scratch/bad.log 2>&1; bad=$$?; \
+	SCAN_CONE_NETLIST=tests/cases/scan_select_bad.v SCAN_CONE_HOLD=1 $(SCAN_CONE) > $$scratch/select.log 2>&1; select=$$?; \
 	SCAN_CONE_NETLIST=tests/cases/scan_cone_clean.v SCAN_CONE_HOLD=0 $(SCAN_CONE) > $$scratch/free.log 2>&1; free=$$?; \
-	grep -h 'scan-in fan-out' $$scratch/clean.log $$scratch/bad.log $$scratch/free.log; \
-	if [ $$clean -eq 0 ] && [ $$bad -ne 0 ] && [ $$free -ne 0 ] && grep -q '^FAIL.*u_plain/D' $$scratch/bad.log \
-	    && grep -q "^FAIL.*SE pin is at 'X'" $$scratch/free.log; then \
-	  echo "scan-cone-faults: PASS, the clean case passes, the plain flop and the free scan_en fail"; \
-	else echo "scan-cone-faults: FAIL, exits clean $$clean, bad $$bad, free $$free"; exit 1; fi
+	grep -h 'scan-in fan-out\|scan selects' $$scratch/clean.log $$scratch/bad.log $$scratch/select.log $$scratch/free.log; \
+	if [ $$clean -eq 0 ] && [ $$bad -ne 0 ] && [ $$select -ne 0 ] && [ $$free -ne 0 ] \
+	    && grep -q '^PASS scan selects' $$scratch/clean.log && grep -q '^PASS scan-in fan-out' $$scratch/clean.log \
+	    && grep -q '^FAIL scan-in fan-out.*u_plain/D' $$scratch/bad.log \
+	    && grep -q '^PASS scan-in fan-out' $$scratch/select.log && grep -q "^FAIL scan selects.*u_func/SE is at 'X'" $$scratch/select.log \
+	    && grep -q "^FAIL scan-in fan-out.*SE pin is at 'X'" $$scratch/free.log && grep -q '^FAIL scan selects.*u_flop/SE' $$scratch/free.log; then \
+	  echo "scan-cone-faults: PASS, the clean case passes both checks, the plain flop, the functional SE and the free scan_en fail"; \
+	else echo "scan-cone-faults: FAIL, exits clean $$clean, bad $$bad, select $$select, free $$free"; exit 1; fi
 
 # FLOORPLAN PINS
 # The two cases differ only in m_axis_tdata[0], which the bad one places on

@@ -152,6 +152,13 @@ source [file join [file dirname [info script]] scan_cone.tcl]
 lassign [scan_cone_check [get_ports -quiet {scan_in[*]}]] ok text
 verdict $ok "scan-in fan-out" $text
 
+# SCAN SELECTS
+# The flow's SDC gives every SI pin and every path from scan_en the shift
+# period; that is the shift mode's own timing while the functional mode
+# holds every SE pin at 0, which the flat netlist shows here.
+lassign [scan_select_check] ok text
+verdict $ok "scan selects" $text
+
 # ANNOTATION
 # Drivers with no load (tie cells' spare outputs, clock tree dummy loads)
 # have no net in the SPEF and are left out of the count.

@@ -89,3 +89,41 @@ proc scan_cone_check {ports} {
   }
   return [list 1 "[llength $ports] scan_in ports reach $endpoints endpoints, each the SI pin of a scan flop with SE held at 0"]
 }
+
+# Scan selects in the functional mode, for the multicycles that the flow's
+# SDC (PMB_SCAN_FREE) gives every SI pin and every path from scan_en. The
+# flow times the union of both modes, and those paths carry data only in
+# shift mode, which runs at 10 ns; so their ten cycles are the shift mode's
+# own timing only while no flop selects its scan input in the functional
+# mode. This holds when every SE pin of a Liberty cell (scan flops and clock
+# gates) is at logic 0 under the mode's case analysis. An SE pin at any
+# other value, a scan flop without an SE pin, or no SE pin at all fails.
+# scan_select_check returns {ok text}.
+proc scan_select_check {} {
+  set failures {}
+  set selects 0
+  set flops 0
+  set gates 0
+  foreach pin [get_pins -quiet -hierarchical */SE] {
+    set instance [$pin instance]
+    if {[$instance liberty_cell] eq "NULL"} continue
+    incr selects
+    if {[scan_cone_pin $instance SI] ne ""} { incr flops } else { incr gates }
+    set value [sta::pin_sim_logic_value $pin]
+    if {$value ne "0"} {
+      lappend failures "[get_full_name $pin] is at '$value', not 0"
+    }
+  }
+  foreach pin [get_pins -quiet -hierarchical */SI] {
+    set instance [$pin instance]
+    if {[$instance liberty_cell] eq "NULL"} continue
+    if {[scan_cone_pin $instance SE] eq ""} {
+      lappend failures "[get_full_name $pin] belongs to a cell without an SE pin"
+    }
+  }
+  if {!$selects} { return [list 0 "no SE pins found"] }
+  if {[llength $failures]} {
+    return [list 0 "[llength $failures] faults, such as [join [lrange $failures 0 4] {; }]"]
+  }
+  return [list 1 "$selects SE pins ($flops scan flops, $gates clock gates), each held at 0"]
+}

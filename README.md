@@ -217,10 +217,17 @@ Open, each with its figure in `signoff/pending` or the run records:
   draws; `--seed` draws others, and none has been run.
 - The flow reads the functional SDC with `scan_en` free (`PMB_SCAN_FREE`),
   where two multicycles give ten cycles to the paths from `scan_en` and to
-  every SI pin, so that repair does not time shift paths at 1 GHz. They
-  carry their reasons in the SDC but no proof or bench assertion of their
-  own; sign-off's functional mode holds `scan_en` at 0 instead, and only
-  the `scan_in` exception that it keeps is proved (by `make flat-timing`).
+  every SI pin, so that repair does not time shift paths at 1 GHz. Up to
+  commit 117bd19 they carried their reasons but no proof. `make
+  flat-timing` now checks their premise on the flat final netlists: every
+  SE pin of a scan flop or clock gate is at 0 under the functional mode's
+  case analysis ("scan selects"), so no SI pin carries captured data there,
+  and the shift mode, the only one in which they carry data, runs at the
+  ten cycles' 10 ns. `make scan-cone-faults` shows the check failing on an
+  SE pin driven by a functional input and on a free `scan_en`. On run
+  022's final netlists, in a session that ran this check alone (no
+  parasitics), 19,475 SE pins (19,445 scan flops, 30 clock gates) were at
+  0; the check has not yet run inside a whole `make flat-timing`.
 
 ## Layout of the repository
 
@@ -252,8 +259,8 @@ Python 3 and the ASAP7 kit in `$FLOW_HOME/platforms/asap7`.
 lock,design,bench,coverage,mutants` on both levels, the tile's flow through
 placement with its floorplan, scan and Vt checks, the reserved-M7 check on
 its two fault cases (`make m7-faults`), the top's pin-side check on its
-two cases (`make floorplan-faults`), the scan-in fan-out proof of flat
-timing on its three cases (`make scan-cone-faults`), the tile's abstract
+two cases (`make floorplan-faults`), the scan-in fan-out and scan select
+checks of flat timing on their four cases (`make scan-cone-faults`), the tile's abstract
 and the top's synthesis, and `signoff run --early` on both levels.
 `.ci/run` calls it. It took 21.7 minutes on a clean clone of commit
 002a67b, with an empty HOME and 6 threads while the release run's tile
