@@ -21,10 +21,11 @@ a final layout identical to run 019's (the same DEF, netlist and SPEF but
 for the SPEF's date line) and the same sign-off figures, and both levels
 pass ``signoff run --release`` at that commit (tile 28 checks, top 30);
 so every figure below that names run 019 is also the figure of commit
-002a67b from a clean checkout. The block is not released: in that
-``make signoff`` the top's sign-off step lost its routing check to the
-machine's out-of-memory killer while a second sign-off run stood beside
-it, and that step is to be repeated alone (``runs/022_release_run.rst``). In run 019 flat timing, one of the project's own checks, missed
+002a67b from a clean checkout. Release 1.0 is commit 002a67b: a second
+invocation of ``make signoff`` in run 022's clone passed every step, the
+top's ``--record`` sign-off run included (``runs/022_release_run.rst``).
+One miss is known since, in the open items: three slew violations behind
+the tiles' ``rst_n``. In run 019 flat timing, one of the project's own checks, missed
 setup by 1.7 ps at SS on one scan-input path into ``u_tile_5``; since
 commit 002a67b the functional constraints give the ``scan_in`` ports the
 shift period (see Scan), and on run 019's files flat timing then passes at
@@ -478,9 +479,12 @@ The top's figures are estimates (SRAM views typical only). They are run
   ``max_transition`` on their input pins either; the input buffers behind
   them are held to 320 ps. Commit c8a7584 writes that limit on every input
   pin of both levels' views (run 021).
-- Release. The block's sign-off runs passed in the work folder, not from
-  a clean checkout, and release 1.0 has not been cut; the release run at
-  commit 002a67b is under way.
+- Release. Release 1.0 is commit 002a67b (run 022): ``make signoff`` from
+  a clean checkout passed as one run in its second invocation, and both
+  levels give SIGNOFF PASS with ``signoff run --release`` (tile 28 checks,
+  top 30). It carries the ``rst_n`` slew violations above. The next
+  candidate, run 024 at 56dc978, stopped in the post-route stage
+  (``runs/024_full_run.rst``).
 - Static drop, DRC, slew and clock slew meet their limits through the
   post-route stage's rail jumpers, M9 patches and buffers; the grid
   defects that the jumpers and patches mend are still in the grid scripts.

@@ -754,7 +754,7 @@ The flow reads the functional SDC with ``scan_en`` free (``PMB_SCAN_FREE``),
 where two multicycles give ten cycles to every path from ``scan_en`` and to
 every SI pin. Both are the shift mode's own timing (10,000 ps in
 ``buxton_pmb.shift.sdc``) as long as the functional mode selects no scan
-input. Since the commit after 117bd19 the check shows that premise on the
+input. Since commit 7bc2760 the check shows that premise on the
 flat netlists: every SE pin of a Liberty cell (scan flops and clock gates)
 must be at logic 0 under the functional mode's case analysis, and every SI
 pin must belong to a cell with an SE pin ("scan selects" in

@@ -114,3 +114,40 @@ it, is to show. The layout is run 019's and carries the three ``rst_n``
 slew violations of run 021's probe, which no check of this commit looks
 at.
 
+
+Second invocation: make signoff passes as one run
+--------------------------------------------------
+
+``make signoff THREADS=8 SIGNOFF_THREADS=12`` was started again in the
+same clone at 08:51 UTC on 2026-12-28, with nothing else of its size beside
+it but run 024's tree stage, global route and detailed route on other CPUs.
+Every flow stage was up to date by its content stamp, so only the views,
+the two sign-off runs and the own checks ran. The clone's one change was
+``runs/signoff.csv``, which the first invocation's ``--record`` runs wrote.
+
+==========================  =======================  =============================================
+Step                        End (UTC)                Outcome
+==========================  =======================  =============================================
+``make handoff``            09:01                    every read-back passed
+tile sign-off (--record)    09:12                    SIGNOFF PASS, 27 checks passed
+top sign-off (--record)     10:33 (81 min)           SIGNOFF PASS, 29 checks passed (``routing``
+                                                     6 of 6), setup +5.143 ps, hold +4.218 ps
+own checks                  10:53                    every step passed; flat timing SS setup
+                                                     +4.9 ps, hold +12.5 ps, FF hold +1.9 ps
+==========================  =======================  =============================================
+
+``make signoff`` printed ``signoff: every step passed`` and exited 0 at
+10:53. The figures that it wrote to ``runs/signoff.csv`` equal those of the
+first invocation. The release commands' verdicts above (SIGNOFF PASS on
+both levels, 28 and 30 checks) were made on the same files, since no flow
+stage ran again in between; they were not run a second time after this
+invocation.
+
+The present flat check (commit 7bc2760, with the slew check of f93b3d0 and
+the scan select check) was run on this clone's sign-off files afterwards
+(``make flat-timing`` from a clone of 7bc2760 whose ``build`` is this
+run's): at SS it passes the scan-in fan-out (8 ports, 8 SI pins), the
+scan selects (19,475 SE pins at 0), annotation, clocks, and every setup and
+hold group with the figures above, and fails on slew: ``u_tile_3/hold4099/A``
+450.3 ps, ``u_tile_2/hold4099/A`` 432.2 ps and ``u_tile_1/hold4099/A``
+349.7 ps against 320 ps, as run 021 found.

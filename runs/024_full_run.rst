@@ -23,3 +23,22 @@ buffers taken out, latest sink 828.1 ps, ``u_tile_7`` padded from 576.6
 to 819.0 ps), so its placement is run 021's, on which run 023 was judged.
 It was in the tree stage when the session ended; the stage starts again
 from the placement in the next invocation.
+
+Third invocation: the post-route stage stops on a global-route error
+---------------------------------------------------------------------
+
+The run was started again at 08:51 UTC on 2026-12-28. The tree stage and
+global routing repeated run 023's figures (at global routing setup
+-32.6 ps on the flow-only ``scan_in[4]`` path, hold +18.4 ps). The
+detailed route took 2 h 31 min at a peak of 30.1 GB and ended with 0
+violations at 12:49. Round 1 of the post-route stage swapped 652 cells to
+another threshold, added 67 rail jumpers, made no clock edit, inserted 4
+buffers for slew and then stopped in its setup repair (5 endpoints, WNS
+-9.2 ps, worst at ``u_node_store.u_node_bank_3.u_macro/wd_in[212]``) with
+``[ERROR GRT-0703] No segment was found in the routing that connects to the
+pin position`` (``eco_insert.tcl`` line 371, ``repair_timing -setup``).
+``make signoff`` exited 2 at 12:56. The cause has not been found: the
+repair estimates wires from the global route of the routed database, and
+one of the pins that it moved or buffered has no global-route segment at
+its place. The routed database (``5_route.odb``) and the round's swap
+database are kept in the run's folder for the diagnosis.

@@ -65,6 +65,8 @@ Run    Stage           WNS (ps)   TNS      Hold      Overflow  DRC    Area (um2)
 022    top routed      +5.1       0        +4.2      0         0      6,880.0 (53.6%)
 023    top tree        -8.1       -8.1     +19.8     n/a       n/a    6,857 (53.3%)
 023    top global      -33.8      -33.8    +18.4     0         n/a    6,990 (53.4%)
+024    top global      -32.6      -32.6    +18.4     0         n/a    n/a
+024    top routed      n/a        n/a      n/a       n/a       0      n/a
 =====  ==============  =========  =======  ========  ========  =====  ==============
 
 The synthesis slack is without wires. The routed row is signoff's timing on
@@ -139,3 +141,11 @@ placement, to global routing, in a work folder of its own
 functional mode, whose one setup endpoint is ``scan_in[4]`` into
 ``u_tile_4``, timed by the flow at one cycle where sign-off gives it ten.
 No detailed route was started.
+
+Run 024 is ``make signoff`` from a clean clone of 56dc978
+(``024_full_run.rst``); its global row is the flow's on the router's
+parasitics after repair, its setup miss the flow-only ``scan_in[4]`` path
+of run 023. Its routed row is the detailed router's violation count; the
+post-route stage stopped in round 1 on GRT-0703, so no routed timing
+exists. Run 022's second invocation of ``make signoff`` (same layout)
+passed every step (``022_release_run.rst``).

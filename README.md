@@ -11,27 +11,36 @@ at 1.0 GHz with OpenROAD-flow-scripts and the project's own Tcl hooks.
 
 ![routed top, run 019](runs/buxton_pmb_final.png)
 
-**Status: release candidate 002a67b passes the release bars on both
-levels; its `make signoff` from a clean checkout lost one check to memory,
-so the block is not yet released.** Run 022 is `make signoff THREADS=8
-SIGNOFF_THREADS=12` from a clean checkout of 002a67b
-(`runs/022_release_run.rst`). Its final layout is run 019's (the same
-DEF, netlist and SPEF but for the SPEF's date line), and so are its
-figures:
+**Status: release 1.0 is commit 002a67b (run 022). Its `make signoff`
+from a clean checkout passed as one run, and `signoff run --release` gives
+SIGNOFF PASS on both levels there. One miss is known since: three pins
+over their slew limit behind the tiles' `rst_n`, which the flat check of
+a later commit finds on that layout (see Open), so closure is not
+complete.** Run 022 is `make signoff THREADS=8 SIGNOFF_THREADS=12` from a
+clean checkout of 002a67b (`runs/022_release_run.rst`). Its final layout
+is run 019's (the same DEF, netlist and SPEF but for the SPEF's date line),
+and so are its figures:
 
+- `make signoff`'s second invocation in that clone (flow stages up to date
+  by their content stamps, views, sign-off and own checks run again)
+  printed `signoff: every step passed`: `signoff run
+  signoff/pmb_tile.toml --record` SIGNOFF PASS (27 checks passed), `signoff
+  run signoff/buxton_pmb.toml --record` SIGNOFF PASS (29 checks passed,
+  setup +5.143 ps, hold +4.218 ps), and every own check passed, flat
+  timing among them (SS setup +4.9 ps, FF hold +1.9 ps). Its first
+  invocation had lost the top's routing check to the out-of-memory killer
+  while a second top sign-off run stood beside it.
 - `signoff run signoff/pmb_tile.toml --release` and `signoff run
   signoff/buxton_pmb.toml --release` (`make release`'s two commands, run
-  by hand at 002a67b): SIGNOFF PASS on both, 28 and 30 checks passed.
-- In `make signoff`, the tile's `--record` run gave SIGNOFF PASS; the
-  top's gave SIGNOFF FAIL with 28 checks passed and `routing` in ERROR,
-  because the kernel's out-of-memory killer stopped that check's OpenROAD
-  (10 GB) while the top's release command ran beside it; the release
-  command's `routing` check passed on the same files. That step is to be
-  repeated alone. The project's own checks all
-  pass, flat timing among them (SS setup +4.9 ps, FF hold +1.9 ps).
+  by hand at 002a67b on the same files): SIGNOFF PASS on both, 28 and 30
+  checks passed.
 - The layout carries three pins over their slew limit behind the tiles'
-  `rst_n` (up to 450.3 ps against 320 ps, run 021), which neither sign-off
-  nor this commit's checks see (see Open).
+  `rst_n` (up to 450.3 ps against 320 ps), which neither sign-off nor that
+  commit's checks see; the present `make flat-timing` (commit 7bc2760)
+  fails on them on run 022's own files (see Open).
+- Run 024, the full run at 56dc978 that was to remove them, stopped in the
+  post-route stage's round 1 on a global-route error (GRT-0703) after a
+  clean detailed route (`runs/024_full_run.rst`); its cause is open.
 
 Run 019 is `make signoff` at commit 7d710b6 on the work folder that
 holds run 017's routed top and the post-route stage's rounds 1 (run 018)
@@ -76,26 +85,12 @@ and 2 (run 018b) on it, with round 3 run again at that commit:
   (`runs/023_clock_trunk.rst`). Its cost is about 150 ps more clock
   latency. It was not routed in detail.
 
-The block is not released. Release 1.0 is a whole `make signoff` from a
-clean checkout of one commit that passes, with `signoff run --release` on
-both levels from it. Two such runs have been made, each in a folder of its
-own, going on from their stages' content stamps across sessions:
-
-- run 022 at 002a67b (above): finished, both levels pass the release
-  bars, its top sign-off step to be repeated alone. Its flow repeated run
-  017 and the post-route rounds of runs 018, 018b and 019 exactly (the
-  tile's databases bit for bit, the top's DEF at every stage checked, the
-  same timing reports), and took 4 h 36 min to the detailed route's end,
-  3 h 32 min for the post-route stage (rounds 1 and 2 took 1 h 44 min
-  each, mostly their incremental detailed routes over the whole die;
-  round 3 4 min), 11 min for the final stage and 12 min for the views, on
-  8 threads. Its sign-off ran beside the release commands, so its time
-  (about 1 h 50 min with the own checks) is no guide.
-- run 024 at 56dc978, which has the slew-limited views (c8a7584), flat
-  timing's slew check (f93b3d0) and the clock trunk; started on
-  2026-12-28 at 05:16 UTC (`runs/024_full_run.rst`), in the top's tree
-  stage when this session ended, whose trunk balance repeats run 023's
-  figures.
+Release 1.0 is the commit whose whole `make signoff` from a clean checkout
+produced the figures below, with `signoff run --release` on both levels
+from it: commit 002a67b, run 022. Run 024 at 56dc978 (the slew-limited
+views of c8a7584, the flat slew check of f93b3d0 and the clock trunk) is the
+next candidate; it reached a routed database with no violations and
+stopped in round 1 of the post-route stage (above).
 
 **RTL freeze** is declared at commit d327090. The block outline at freeze is
 449.085 x 300.845 um (135,105 um2), given in `doc/plan.rst` and held as
@@ -187,17 +182,14 @@ Open, each with its figure in `signoff/pending` or the run records:
   against about 30 ps at a sharp edge); the block's own view carries the
   same optimism. Views written for a slew that the top guarantees, with
   that bound on the tile pins at the top, would remove it.
-- Release 1.0: the release run at 002a67b (run 022) finished `make
-  signoff` from a clean checkout, and both levels pass `signoff run
-  --release` there, but its top sign-off step lost the routing check to
-  the out-of-memory killer (a second top sign-off ran beside it), so no
-  `make signoff` has yet passed as one run; that step is to be repeated
-  alone. Its layout also carries the three `rst_n` slew violations above.
-  Run 024 at 56dc978, with the slew-limited views and the clock trunk, is
-  the next candidate. A whole run takes about 11 hours here, longer than a
-  working session; making the flow fit a session means repairing before
-  the detailed route what the post-route rounds now add, so that their two
-  incremental detailed routes go.
+- Closure after release 1.0: the release's layout (run 019's, remade by
+  run 022) carries the three `rst_n` slew violations above, so the block
+  is not closed against the present checks. Run 024 at 56dc978 stopped in
+  round 1 of the post-route stage with `GRT-0703` in the setup repair
+  (`runs/024_full_run.rst`); its cause is not yet found. A whole run takes
+  about 11 hours here, longer than a working session; making the flow fit
+  a session means repairing before the detailed route what the post-route
+  rounds now add, so that their two incremental detailed routes go.
 - The clock tree. Up to commit 002a67b the tree builder put the register
   sinks round the tile array on one H-tree whose branch points fell over
   the array, where the tree is kept out, so that hub leaves were fed from
