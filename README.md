@@ -125,8 +125,8 @@ folder, 12 threads) unless the row names another run; the tile's layout is
 run 017's, the top's is run 017's route after the three rounds of the
 post-route stage. Run 022, `make signoff` from a clean checkout of
 002a67b, came out with the same layout and gave the same figures (its
-release commands pass on both levels; its top's `--record` run lost the
-routing check to memory, see Status). The sustained power of the top is 198.3 mW at TT on the
+release commands pass on both levels, and its second invocation passed
+every step, see Status). The sustained power of the top is 198.3 mW at TT on the
 bench's `workload` run (sign-off in run 019, an estimate), 179.1 mW of it
 in the tiles and SRAMs.
 
