@@ -254,9 +254,8 @@ its two fault cases (`make m7-faults`), the top's pin-side check on its
 two cases (`make floorplan-faults`), the scan-in fan-out and scan select
 checks of flat timing on their four cases (`make scan-cone-faults`), the tile's abstract
 and the top's synthesis, and `signoff run --early` on both levels.
-`.ci/run` calls it. It took 21.7 minutes on a clean clone of commit
-002a67b, with an empty HOME and 6 threads while the release run's tile
-flow ran beside it.
+`.ci/run` calls it. It took 19.6 minutes on a clean clone of commit
+138d804, with an empty HOME and 8 threads.
 
 `make signoff` rebuilds both levels to GDS (the top on the routed tile's
 views, which it writes first), writes the hand-off views
