@@ -50,12 +50,7 @@ set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]
 # With scan_en free in the flow, its fan-out to every scan flop and clock
 # gate would be timed at 1 GHz. scan_en changes only around shifting, which
 # runs at 10 ns, so its setup gets ten cycles and its hold check stays on
-# the launch edge. The ten cycles are the shift mode's period (10,000 ps in
-# buxton_pmb.shift.sdc), and this mode holds scan_en, and with it every SE
-# pin, at 0: make flat-timing shows on the flat final netlists that every
-# SE pin of a scan flop or clock gate is at 0 under this mode's case
-# analysis ("scan selects"), and scan-cone-faults shows that check failing
-# on an SE pin driven by a functional input.
+# the launch edge.
 if {[info exists ::env(PMB_SCAN_FREE)]} {
   set_multicycle_path -setup 10 -from [get_ports scan_en]
   set_multicycle_path -hold 9 -from [get_ports scan_en]
@@ -63,10 +58,8 @@ if {[info exists ::env(PMB_SCAN_FREE)]} {
 
 # The same holds for the scan inputs of the flops once they are stitched.
 # At 1 GHz their setup would cap the hold repair on them, though a scan
-# input is only selected while shifting, that is while scan_en is high and
-# the clock runs at 10 ns; with every SE pin at 0 in this mode (the same
-# "scan selects" check) no SI pin carries data that it captures. Their hold
-# check stays on the launch edge, as in shift mode.
+# input is only selected while shifting. Their hold check stays on the
+# launch edge, as in shift mode.
 if {[info exists ::env(PMB_SCAN_FREE)]} {
   set scan_inputs [get_pins -quiet -hierarchical */SI]
   if {[llength $scan_inputs]} {

@@ -368,7 +368,13 @@ pmb_summary $report after_design
 # The clock edits move arrivals: the tile clock buffer left one path at
 # -2.6 ps on this view in a trial. Setup is repaired before hold, with a
 # margin (5 ps in round 1, 15 ps in round 2; hold 8 and 20 ps).
-repair_timing -setup -setup_margin $pmb_eco_setup_margin -max_utilization 90
+# Buffer removal is left out: on this routed database the incremental
+# global router holds the nets' routes as read from the database's guides,
+# and removing a buffer merges the routes of its two nets at the buffer's
+# pin, where such a route need not end. In run 024 the first move of the
+# setup repair stopped there with GRT-0703 (no segment connects to the pin
+# position); without buffer removal the same database repaired to +5.3 ps.
+repair_timing -setup -setup_margin $pmb_eco_setup_margin -max_utilization 90 -skip_buffer_removal
 pmb_summary $report after_setup
 
 # 6. HOLD
