@@ -1,5 +1,5 @@
-024 Full run at 56dc978 (in progress)
-=====================================
+024 Full run at 56dc978
+======================
 
 ``make signoff THREADS=8 SIGNOFF_THREADS=12 TILE_CPUS=0-7 TOP_CPUS=0-7``
 from a clean clone of commit 56dc978, in a folder of its own with an empty
@@ -41,4 +41,27 @@ pin position`` (``eco_insert.tcl`` line 371, ``repair_timing -setup``).
 repair estimates wires from the global route of the routed database, and
 one of the pins that it moved or buffered has no global-route segment at
 its place. The routed database (``5_route.odb``) and the round's swap
-database are kept in the run's folder for the diagnosis.
+database were kept in the run's folder for the diagnosis.
+
+Diagnosis (2026-12-28, 15:30 to 15:40 UTC)
+------------------------------------------
+
+The insert stage had run unchanged in runs 018 and 022. The error comes
+from the incremental global router: ``global_route -start_incremental`` on
+a routed database takes each net's route from the guides stored in the
+database, and when the resizer removes a buffer the router merges the
+routes of the buffer's two nets at the buffer's pin. A route read from
+guides need not have a segment that ends at that pin, and the merge then
+stops with GRT-0703. The repair's move sequence in the log starts with
+``UnbufferMove``, and the error came at its first move.
+
+The stage was run again on the kept swap database (``5_4_eco_swap.odb``)
+with one change, ``-skip_buffer_removal`` on ``repair_timing -setup``: the
+setup repair went from -9.2 ps to +5.3 ps in 13 iterations (9 cells
+resized, 2 up and 7 to a faster threshold, one pin swap), hold repair
+added 26 buffers (hold +8.1 ps at FF on the flow's view), slew was met,
+and 38 cells and 81 nets went to the detailed router; the stage took
+226 s. Commit cb35c6e makes that change in ``eco_insert.tcl``. A removed
+buffer would have needed both of its nets routed again anyway, so the
+setup repair on a routed database loses little by it. Run 025 goes on
+from this run's detailed route with that commit.
