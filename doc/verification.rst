@@ -442,8 +442,8 @@ Five survivors are left, and no port-level test was found for any of them.
 The draw follows line numbers, so the four-state rewrites of the RTL moved
 the numbers below (CI on commit 52a246b):
 
-- 7, a presence bit of node slot 10 stuck at 0 in the slot-full AND
-  (``pmb_node_store.sv:242``). Slot 10 is a leaf slot, and leaf groups are
+- 7, presence bit 3 of node slot 10 (``presence[43]``) stuck at 0 in the
+  slot-full AND (``pmb_node_store.sv:242``). Slot 10 is a leaf slot, and leaf groups are
   counted, not looked up. The slot-full bit is read only for node write-backs,
   which are at levels 1 to 7, so no input reaches it.
 - 8, bit 1 of the head's word counter inverted (``pmb_mul_head.sv:32``). The

@@ -1,9 +1,23 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 
 # POST-ROUTE REPAIR WITH NEW CELLS (second of two sessions)
-# eco_insert.tcl placed the new and changed cells, routed their nets
-# globally and removed their old wires. The detailed router keeps every
-# other wire and routes those nets; the fillers go back after it.
+# eco_insert.tcl placed the new and changed cells and routed their nets
+# globally; the guides of every other net are the global route's. Every
+# signal net is then routed again in detail from those guides, as in the
+# flow's detailed route; the fillers go back after it.
+#
+# Up to run 024 the router kept every other wire and routed only the
+# repair's nets. In that mode its first pass stopped in run 025 with
+# DRT-1231 (u_mul_tail.product[236]$_DFF_P_/SE does not have access point).
+# The router raises it when a pin's shape lies in its routing window but
+# none of the pin's access points does. That pin's M2 shape runs from x
+# 103.729 to 104.747 um and its one access point is at 104.733 um; if the
+# first pass's windows are 7 gcells of 0.57 um from the origin, an edge
+# falls at 103.74 um, between the two. The cell had not moved since the
+# flow's detailed route, which had routed that pin; with the wires removed
+# the router works as it did there. It costs about as long: the router's first
+# passes covered the whole die in either mode (2 h 15 min for 85 nets in
+# run 022, 2 h 31 min for the whole route in run 024).
 source flow/buxton_pmb/eco_common.tcl
 load_design ${pmb_eco_stem}_placed.odb 5_route.sdc
 set block [ord::get_db_block]
@@ -21,6 +35,17 @@ foreach name [split [string trim [read $lst]] \n] {
 close $lst
 set unrouted [llength [lmap net $nets { if {[$net getWire] ne "NULL"} continue; set net }]]
 utl::info FLW 791 "[llength $nets] nets of the repair, $unrouted without wires"
+
+set removed 0
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} continue
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr removed
+  }
+}
+utl::info FLW 804 "wires of $removed signal nets removed; every signal net is routed again from its guides"
 
 # The same arguments as the flow's detailed route.
 set arguments {}
@@ -51,6 +76,8 @@ if {$violations} {
 if {![design_is_routed]} {
   utl::error FLW 793 "unrouted nets after the repair's detailed route"
 }
+# The flow's detailed route checks antennas after routing; so does this one.
+check_antennas -report_file $::env(REPORTS_DIR)/${pmb_eco_stem}_antennas.log
 
 filler_placement $::env(FILL_CELLS)
 global_connect
