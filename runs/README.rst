@@ -149,3 +149,10 @@ of run 023. Its routed row is the detailed router's violation count; the
 post-route stage stopped in round 1 on GRT-0703, so no routed timing
 exists. Run 022's second invocation of ``make signoff`` (same layout)
 passed every step (``022_release_run.rst``).
+
+Run 025 is ``make signoff`` in a clean clone of cb35c6e, then 9d2f290,
+on run 024's work folder, whose stages through the detailed route those
+commits leave current (``025_full_run.rst``). It has no row yet: its
+first invocation stopped in round 1's incremental detailed route
+(DRT-1231), and the second had not finished its first round when this
+table was written.

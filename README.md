@@ -40,7 +40,12 @@ and so are its figures:
   fails on them on run 022's own files (see Open).
 - Run 024, the full run at 56dc978 that was to remove them, stopped in the
   post-route stage's round 1 on a global-route error (GRT-0703) after a
-  clean detailed route (`runs/024_full_run.rst`); its cause is open.
+  clean detailed route (`runs/024_full_run.rst`): the setup repair's
+  buffer removal on a routed database. Run 025 goes on from its detailed
+  route without buffer removal (cb35c6e) and with the rounds' detailed
+  route made a whole one (9d2f290), after the incremental one stopped on
+  DRT-1231 (`runs/025_full_run.rst`); it had not reached sign-off when
+  these figures were written.
 
 Run 019 is `make signoff` at commit 7d710b6 on the work folder that
 holds run 017's routed top and the post-route stage's rounds 1 (run 018)
@@ -87,10 +92,11 @@ and 2 (run 018b) on it, with round 3 run again at that commit:
 
 Release 1.0 is the commit whose whole `make signoff` from a clean checkout
 produced the figures below, with `signoff run --release` on both levels
-from it: commit 002a67b, run 022. Run 024 at 56dc978 (the slew-limited
-views of c8a7584, the flat slew check of f93b3d0 and the clock trunk) is the
-next candidate; it reached a routed database with no violations and
-stopped in round 1 of the post-route stage (above).
+from it: commit 002a67b, run 022. The next candidate has the slew-limited
+views of c8a7584, the flat slew check of f93b3d0 and the clock trunk of
+56dc978: run 024 reached a routed database with no violations there and
+stopped in round 1 of the post-route stage, and run 025 carries it on
+(above).
 
 **RTL freeze** is declared at commit d327090. The block outline at freeze is
 449.085 x 300.845 um (135,105 um2), given in `doc/plan.rst` and held as
@@ -186,7 +192,14 @@ Open, each with its figure in `signoff/pending` or the run records:
   run 022) carries the three `rst_n` slew violations above, so the block
   is not closed against the present checks. Run 024 at 56dc978 stopped in
   round 1 of the post-route stage with `GRT-0703` in the setup repair
-  (`runs/024_full_run.rst`); its cause is not yet found. A whole run takes
+  (`runs/024_full_run.rst`): removing a buffer merges two routes that the
+  incremental global router read from the database's guides. Without
+  buffer removal (cb35c6e) the round repairs setup to +5.3 ps and hold to
+  +8.1 ps on the flow's view; its incremental detailed route then stopped
+  on `DRT-1231` at a pin whose shape crosses a routing window's edge, and
+  the rounds now route every signal net again from its guides (9d2f290).
+  Run 025 carries on from run 024's detailed route with both
+  (`runs/025_full_run.rst`). A whole run takes
   about 11 hours here, longer than a working session; making the flow fit
   a session means repairing before the detailed route what the post-route
   rounds now add, so that their two incremental detailed routes go.
