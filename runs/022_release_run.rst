@@ -151,3 +151,20 @@ scan selects (19,475 SE pins at 0), annotation, clocks, and every setup and
 hold group with the figures above, and fails on slew: ``u_tile_3/hold4099/A``
 450.3 ps, ``u_tile_2/hold4099/A`` 432.2 ps and ``u_tile_1/hold4099/A``
 349.7 ps against 320 ps, as run 021 found.
+
+A second DRC draw
+-----------------
+
+Sign-off's drc check draws 279 of the die's 1,395 windows of 10 um. On
+2026-12-28 from 16:01 to 17:37 UTC, ``signoff run signoff/buxton_pmb.toml
+--only drc --seed 2 -j 4 --out build/signoff/drc_seed2`` ran in this
+clone at 002a67b on the same files, beside run 025:
+
+::
+
+    PASS  drc          3 of 3 items passed, 5761 s
+            note: the deck ran on 279 of the die's 1395 windows; --seed draws others
+            note: 93783 markers lie in 16 rules that stock blocks break too, and are not judged
+
+Which windows the two draws share was not determined: the clipped window
+files carry the die's whole outline, so their boxes did not tell.

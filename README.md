@@ -219,7 +219,11 @@ Open, each with its figure in `signoff/pending` or the run records:
   scripts; fixing them there changes the floorplan and needs a whole new
   top run.
 - DRC ran on 279 of the die's 1,395 windows, the share that sign-off
-  draws; `--seed` draws others, and none has been run.
+  draws. A second draw on the release's files (`signoff run
+  signoff/buxton_pmb.toml --only drc --seed 2 -j 4` at 002a67b in run
+  022's clone, 96 min) passed too, 279 windows with no judged marker
+  (`runs/022_release_run.rst`); how far the two draws overlap was not
+  determined, and the die has not been checked whole.
 - The flow reads the functional SDC with `scan_en` free (`PMB_SCAN_FREE`),
   where two multicycles give ten cycles to the paths from `scan_en` and to
   every SI pin, so that repair does not time shift paths at 1 GHz. Up to
