@@ -166,5 +166,6 @@ clone at 002a67b on the same files, beside run 025:
             note: the deck ran on 279 of the die's 1395 windows; --seed draws others
             note: 93783 markers lie in 16 rules that stock blocks break too, and are not judged
 
-Which windows the two draws share was not determined: the clipped window
-files carry the die's whole outline, so their boxes did not tell.
+Which windows the two draws share was not determined: the top cell of
+every window file, in both draws, has the same box, so the boxes did not
+tell.
