@@ -359,6 +359,17 @@ foreach pin $late {
   dict set quickened [$driver getName] 1
 }
 utl::info FLW 789 "[dict size $quickened] clock drivers of late port registers swapped to a faster threshold"
+# A swap made here is an edit outside the repair commands too: in run 025's
+# round 2, two of them left the estimator in the state that refuses repair
+# (EST-0104). The placement estimate is made again and the SPEF read again,
+# as after the clock pin moves; a swap keeps the cell's pins, so the SPEF
+# still fits the nets on them.
+if {[dict size $quickened]} {
+  estimate_parasitics -placement
+  foreach corner {slow fast} {
+    read_spef -corner $corner $spef
+  }
+}
 
 # 4. SLEW AND CAPACITANCE
 repair_design -slew_margin 10 -cap_margin 10
