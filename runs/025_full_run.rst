@@ -1,5 +1,5 @@
-025 Full run at cb35c6e, then 9d2f290 (in progress)
-===================================================
+025 Full run at cb35c6e, 9d2f290, then 2e22ecd (in progress)
+============================================================
 
 ``make signoff THREADS=8 SIGNOFF_THREADS=12 TILE_CPUS=0-7 TOP_CPUS=0-7``
 in a clean clone of commit cb35c6e with an empty HOME, whose work folder
@@ -64,3 +64,69 @@ Second invocation (16:37 UTC, commit 9d2f290)
 The clone was moved to 9d2f290, which changes ``eco_route.tcl`` and a
 document only; the post-route stage starts again from
 ``5_3_fillcell.odb``.
+
+Round 1's swaps and insert repeated the first invocation's reports. Its
+detailed route removed the wires of 52,238 signal nets and routed them
+again from their guides: 22,149 violations after the first pass (the
+flow's route had 21,956), 3,844 after the second, 0 at the end, 2 h 14 min
+in the router at a peak of 29.0 GB, 8,374 s for the session, and no
+antenna violation. On its extracted wires (round 2's first report) setup
+is -41.6 ps at SS on 23 endpoints, all SRAM write data into
+``u_node_store.u_node_bank_3`` (worst ``wd_in[231]``), hold -1.4 ps at FF
+on 6 endpoints of ``u_stream_in.const_data`` and 4 pins are over their
+slew limit. The round's own view had +5.3 ps and +8.1 ps on the old
+wires: the new route moved those paths. The stage report of the same
+layout puts ``u_node_bank_3``'s clock pin 104.7 ps before its target
+(618.6 ps against 723.3 ps), where the other ten SRAMs are within 32 ps,
+which is where the write-data misses come from.
+
+Round 2 swapped 50 cells (setup still -41.6 ps), then its insert stage
+stopped: after two clock drivers of late port registers went to a faster
+threshold (``replace_cell``), the slew repair refused with ``[ERROR
+EST-0104] inconsistent parasitics state`` (``eco_insert.tcl`` line 364);
+``make signoff`` exited 2 at 19:10. The script already made the placement
+estimate again and read the SPEF again after its other edits outside the
+repair commands; commit 2e22ecd does the same after these swaps. Run on
+round 2's swap database with that commit, the stage went through: setup
+repair from -41.6 ps on 40 endpoints to +15.6 ps (31 cells resized, one
+buffer), hold repair to +9.7 ps at FF (one buffer; RSZ-0064 left some
+endpoints inside the 20 ps margin), setup +6.4 ps after it, 3 slew pins
+left, 462 cells and 933 nets for the detailed route.
+
+Round 1's layout timed on its own
+---------------------------------
+
+A copy of the clone and work folder (``run025r1``) finished round 1's
+layout alone (``make top-final PMB_ECO_ROUNDS=1``, 6 threads) and ran
+``make flat-timing`` on it, beside round 2. This layout is not the run's
+result; it shows where round 1 leaves the block. The stage report on the
+extracted SPEF: setup -41.6 ps at SS (23 endpoints), hold -1.4 ps at FF
+(6), hold +35.3 ps at SS, 249,842 cells. Flat timing (both levels' final
+netlists flat, the flow's SPEFs):
+
+::
+
+    PASS scan-in fan-out              8 scan_in ports reach 8 endpoints, each the SI pin of a scan flop with SE held at 0
+    PASS scan selects                 19475 SE pins (19445 scan flops, 30 clock gates), each held at 0
+    FAIL slew and capacitance         4 pins over their slew limit, 0 over their capacitance limit, such as _39858_/C 324.5 against 320.0, ...
+    FAIL setup all                    WNS -41.6 ps, TNS -310.9 ps, worst u_node_store.pending_valid$_SDFFE_PP0P_/QN -> u_node_store.u_node_bank_3.u_macro/wd_in[231]
+    FAIL setup tile start or end      WNS -28.7 ps, ... worst g_scan[7].u_lockup_mid.q$_DLATCH_N_/Q -> u_tile_7/a_stage[1][0]$_DFF_P_/SI
+    PASS hold all                     WNS 42.7 ps (SS)
+    flat timing slow: FAIL (3)
+    PASS slew and capacitance         0 pins over their slew limit (FF)
+    PASS hold all                     WNS 2.1 ps, TNS 0.0 ps, worst s_axis_tdata[193] -> u_stream_in.const_data[193]$_DFFE_PP_/D
+    flat timing fast: PASS
+
+No ``rst_n`` pin of a tile is over its limit any more: the four slew pins
+are top cells at 320.4 to 324.5 ps, which round 2's repair sees (3 left on
+its view). The setup miss into ``u_tile_7``'s scan chain is a path from a
+lockup latch to a flop's SI pin inside the tile, which the flat check
+times at one cycle; it is open until a layout of the whole stage is timed.
+
+Third invocation (19:21 UTC, commit 2e22ecd)
+--------------------------------------------
+
+The clone was moved to 2e22ecd. Since the post-route stage's stamp covers
+``eco_insert.tcl``, the whole stage starts again from
+``5_3_fillcell.odb``; round 1's code path is unchanged by the commit, so
+its route is expected to come out as in the second invocation.

@@ -67,6 +67,7 @@ Run    Stage           WNS (ps)   TNS      Hold      Overflow  DRC    Area (um2)
 023    top global      -33.8      -33.8    +18.4     0         n/a    6,990 (53.4%)
 024    top global      -32.6      -32.6    +18.4     0         n/a    n/a
 024    top routed      n/a        n/a      n/a       n/a       0      n/a
+025    top routed      -41.6      -282.2   -1.4      0         0      n/a
 =====  ==============  =========  =======  ========  ========  =====  ==============
 
 The synthesis slack is without wires. The routed row is signoff's timing on
@@ -152,7 +153,10 @@ passed every step (``022_release_run.rst``).
 
 Run 025 is ``make signoff`` in a clean clone of cb35c6e, then 9d2f290,
 on run 024's work folder, whose stages through the detailed route those
-commits leave current (``025_full_run.rst``). It has no row yet: its
-first invocation stopped in round 1's incremental detailed route
-(DRT-1231), and the second had not finished its first round when this
-table was written.
+commits leave current (``025_full_run.rst``). Its first invocation
+stopped in round 1's incremental detailed route (DRT-1231), its second in
+round 2's insert stage (EST-0104); the third, at 2e22ecd, had not finished
+round 1 when this table was written. Its routed row is round 1's layout,
+finished alone in a copy of the work folder (``PMB_ECO_ROUNDS=1``): the
+flow's stage report on the extracted SPEF, with the detailed router's
+count. It is not the run's result.

@@ -42,10 +42,17 @@ and so are its figures:
   post-route stage's round 1 on a global-route error (GRT-0703) after a
   clean detailed route (`runs/024_full_run.rst`): the setup repair's
   buffer removal on a routed database. Run 025 goes on from its detailed
-  route without buffer removal (cb35c6e) and with the rounds' detailed
-  route made a whole one (9d2f290), after the incremental one stopped on
-  DRT-1231 (`runs/025_full_run.rst`); it had not reached sign-off when
-  these figures were written.
+  route without buffer removal (cb35c6e), with the rounds' detailed
+  route made a whole one (9d2f290) after the incremental one stopped on
+  DRT-1231, and with round 2's insert stage mended (2e22ecd) after it
+  stopped on EST-0104 (`runs/025_full_run.rst`). It had not reached
+  sign-off when these figures were written. Round 1's layout, finished
+  alone in a copy, has no `rst_n` pin over its slew limit in flat timing
+  (four other pins at 320.4 to 324.5 ps against 320), flat hold passes at
+  both corners (+2.1 ps at FF), and setup misses by 41.6 ps at SS on SRAM
+  write data into `u_node_bank_3`, whose clock pin came out 104.7 ps
+  early, and by 28.7 ps on one scan path into `u_tile_7`; round 2's
+  repair is to mend them.
 
 Run 019 is `make signoff` at commit 7d710b6 on the work folder that
 holds run 017's routed top and the post-route stage's rounds 1 (run 018)
