@@ -130,3 +130,7 @@ The clone was moved to 2e22ecd. Since the post-route stage's stamp covers
 ``eco_insert.tcl``, the whole stage starts again from
 ``5_3_fillcell.odb``; round 1's code path is unchanged by the commit, so
 its route is expected to come out as in the second invocation.
+
+Picture of round 1's layout, finished alone (``flow/buxton_pmb/image.tcl``
+on that copy's ``6_final.odb``, reduced to 32 colours as ``make
+top-image`` does): ``025_round1_final.png``.
