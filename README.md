@@ -186,7 +186,9 @@ Open, each with its figure in `signoff/pending` or the run records:
   limit, but came out with a different tree and hold at -93.2 ps at
   global routing against run 017's -42.5 ps; with the clock trunk of
   commit 56dc978 on the same placement (run 023) hold there is +18.4 ps.
-  Run 024 is the first full run with both.
+  Run 024 is the first full run with both; round 1's layout of its
+  continuation, run 025, finished alone in a copy, has no `rst_n` pin over
+  the limit in flat timing (`runs/025_full_run.rst`).
 - A weakness of the timing views, which only flat timing measures: the
   tile's view gives its input pins scalar setup and hold constraints
   written with no input slew, while the top drives them with up to
@@ -205,19 +207,23 @@ Open, each with its figure in `signoff/pending` or the run records:
   +8.1 ps on the flow's view; its incremental detailed route then stopped
   on `DRT-1231` at a pin whose shape crosses a routing window's edge, and
   the rounds now route every signal net again from its guides (9d2f290).
-  Run 025 carries on from run 024's detailed route with both
-  (`runs/025_full_run.rst`). A whole run takes
-  about 11 hours here, longer than a working session; making the flow fit
-  a session means repairing before the detailed route what the post-route
-  rounds now add, so that their two incremental detailed routes go.
+  Run 025 carries on from run 024's detailed route with both, and with
+  round 2's insert stage mended after it stopped on `EST-0104` (2e22ecd;
+  `runs/025_full_run.rst`). A whole run takes about 13 hours here (each
+  round's detailed route about 2 h 20 min), far longer than a working
+  session; making the flow fit a session means repairing before the
+  detailed route what the post-route rounds now add, so that their two
+  detailed routes go.
 - The clock tree. Up to commit 002a67b the tree builder put the register
   sinks round the tile array on one H-tree whose branch points fell over
   the array, where the tree is kept out, so that hub leaves were fed from
   the array's far edge and two neighbouring hub flops were clocked 139 ps
   apart at FF (run 021). Commit 56dc978 gives the tree a trunk of its own
   (run 023: every flop within 97 ps at SS on the router's parasitics, hold
-  +18.4 ps at global routing); it has been judged to global routing only,
-  and run 024 is its first full run. The trunk is balanced by hand at the
+  +18.4 ps at global routing); it has been judged on a routed layout only
+  in round 1 of run 025, whose SRAM clock pin of `u_node_bank_3` came out
+  104.7 ps before its target (the other ten within 32 ps), which gave
+  that round's 41.6 ps setup miss on the SRAM's write data. The trunk is balanced by hand at the
   slow corner; its pads add about 150 ps of clock latency at SS, set by
   the hub's group.
 - The grid's two defects that the post-route stage mends (the VSS rail on
