@@ -78,7 +78,12 @@ slew limit. The round's own view had +5.3 ps and +8.1 ps on the old
 wires: the new route moved those paths. The stage report of the same
 layout puts ``u_node_bank_3``'s clock pin 104.7 ps before its target
 (618.6 ps against 723.3 ps), where the other ten SRAMs are within 32 ps,
-which is where the write-data misses come from.
+which is where the write-data misses come from. At global routing the
+stage had moved that SRAM's clock tap, the only one moved, from 56.5 ps
+after its target to 6.5 ps before it on the router's parasitics
+(``FLW-0763`` in ``5_1_grt.log``, run 024's stage); the router's clock
+delays came out about 113 ps above the extracted ones on the registers'
+mean (896.7 against 783.3 ps), and the moved tap lost more than the mean.
 
 Round 2 swapped 50 cells (setup still -41.6 ps), then its insert stage
 stopped: after two clock drivers of late port registers went to a faster
