@@ -285,7 +285,9 @@ two cases (`make floorplan-faults`), the scan-in fan-out and scan select
 checks of flat timing on their four cases (`make scan-cone-faults`), the tile's abstract
 and the top's synthesis, and `signoff run --early` on both levels.
 `.ci/run` calls it. It took 19.6 minutes on a clean clone of commit
-138d804, with an empty HOME and 8 threads.
+138d804, with an empty HOME and 8 threads, and 31.0 minutes on one of
+ea6ad39 with 7 threads on 7 cores beside a detailed route; every step
+passed in both.
 
 `make signoff` rebuilds both levels to GDS (the top on the routed tile's
 views, which it writes first), writes the hand-off views
