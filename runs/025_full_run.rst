@@ -136,6 +136,17 @@ The clone was moved to 2e22ecd. Since the post-route stage's stamp covers
 ``5_3_fillcell.odb``; round 1's code path is unchanged by the commit, so
 its route is expected to come out as in the second invocation.
 
+It did: round 1's swaps and insert gave the same reports, its detailed
+route the same violation counts pass by pass (22,149, 3,844, 3,025, ...,
+0) and no antenna violation in 8,573 s, and ``5_4_eco_routed.odb``
+(21:53 UTC) has the same SHA-256 as the second invocation's. The run was
+stopped with SIGTERM at 21:54 in round 2's first session, so that the
+session ends between runs; round 2's older files (the second invocation's
+and the insert trial's) were removed, and the next invocation starts
+round 2 from its swaps. Left to run: round 2 (about 2 h 40 min), round 3
+and the final stage (about 20 min), the hand-off, both sign-off runs and
+the own checks (about 2 h 15 min).
+
 Picture of round 1's layout, finished alone (``flow/buxton_pmb/image.tcl``
 on that copy's ``6_final.odb``, reduced to 32 colours as ``make
 top-image`` does): ``025_round1_final.png``.

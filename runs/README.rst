@@ -155,8 +155,8 @@ Run 025 is ``make signoff`` in a clean clone of cb35c6e, then 9d2f290,
 on run 024's work folder, whose stages through the detailed route those
 commits leave current (``025_full_run.rst``). Its first invocation
 stopped in round 1's incremental detailed route (DRT-1231), its second in
-round 2's insert stage (EST-0104); the third, at 2e22ecd, had not finished
-round 1 when this table was written. Its routed row is round 1's layout,
+round 2's insert stage (EST-0104); the third, at 2e22ecd, finished round
+1 again with the same database and was stopped in round 2. Its routed row is round 1's layout,
 finished alone in a copy of the work folder (``PMB_ECO_ROUNDS=1``): the
 flow's stage report on the extracted SPEF, with the detailed router's
 count. It is not the run's result.

@@ -45,8 +45,9 @@ and so are its figures:
   route without buffer removal (cb35c6e), with the rounds' detailed
   route made a whole one (9d2f290) after the incremental one stopped on
   DRT-1231, and with round 2's insert stage mended (2e22ecd) after it
-  stopped on EST-0104 (`runs/025_full_run.rst`). It had not reached
-  sign-off when these figures were written. Round 1's layout, finished
+  stopped on EST-0104 (`runs/025_full_run.rst`). It was stopped after
+  round 1 (its routed database the same bytes in two invocations) and has
+  not reached sign-off. Round 1's layout, finished
   alone in a copy, has no `rst_n` pin over its slew limit in flat timing
   (four other pins at 320.4 to 324.5 ps against 320), flat hold passes at
   both corners (+2.1 ps at FF), and setup misses by 41.6 ps at SS on SRAM
