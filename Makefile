@@ -42,7 +42,7 @@ ci-function: model
 	signoff run signoff/pmb_tile.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(SIGNOFF_OUT)/ci_tile_function
 	signoff run signoff/buxton_pmb.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(SIGNOFF_OUT)/ci_top_function
 
-ci-flow: tile-place tile-check m7-faults floorplan-faults scan-cone-faults
+ci-flow: tile-place tile-check m7-faults floorplan-faults scan-cone-faults view-constraint-faults
 	python3 scripts/vt_mix.py $(TILE_RESULTS)/3_place.odb
 
 # CI synthesizes the top on the placed tile's views, so it never routes the tile.

@@ -211,7 +211,31 @@ corner. With both corners in one session the fast view would get the slow
 clock-to-output. The views are written from the functional SDC without
 ``set_driving_cell``, since ``write_timing_model`` would count the clock
 port's driver into every arc, and with ``scan_en`` free so that the shift
-arcs are in the view. The top is built on the routed tile's views
+arcs are in the view.
+
+``write_timing_model`` gives each input pin one setup and one hold figure,
+timed with no OCV derate and a sharp edge at the pin and at the clock. The
+top applies its derates to the view's delay arcs but not to these checks,
+and drives the pins with a real slew, so those figures are optimistic: on
+run 025's round-1 tile at SS, ``scan_in[1]`` has a setup of -34.6 ps in
+such a view, -12.6 ps with the SDC's derates and +9.6 ps at the 63.7 ps of
+slew that the top gives it. ``flow/common/view_constraints.tcl`` therefore
+times every input pin again, in the same session after the view is
+written, with the SDC's derates, an input delay of 0 and no clock
+uncertainty, at clock slews of 10 and 60 ps and input slews of 5 to
+320 ps, and writes each setup and hold figure as a table over the two
+(``pmb_constraint_template``). It stops the session when the SDC holds a
+path exception, or when the same timing with the derates at 1 and sharp
+edges does not give back every figure that ``write_timing_model`` wrote
+(within 0.5 ps), or gives a figure that the view lacks. ``make
+view-constraint-faults`` (part of ``make ci``) runs it on the placed tile
+and is seen to fail on an SDC with a multicycle path and on a view with one
+figure changed. The clock-to-output arcs keep the model's tables over the
+output load, written at a sharp clock edge; the block's own view
+(``flow/buxton_pmb/views.tcl``) keeps the model's scalar figures, since
+the top's SDC holds path exceptions.
+
+The top is built on the routed tile's views
 (``PMB_TILE_VIEWS_SOURCE = 6_final``): its rules take the tile to GDS and
 write the views from ``6_final.odb`` when they are missing, older than that
 database, or from another stage. ``build/pmb_tile/views/SOURCE`` names the

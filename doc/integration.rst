@@ -466,10 +466,13 @@ The top's figures are estimates (SRAM views typical only). They are run
   files pass (run 020): setup +4.9 ps and hold +12.5 ps at SS, hold
   +1.9 ps at FF (``u_tile_5`` to ``u_tile_6``). A weakness stays in the
   views: the tile's timing view gives its input pins scalar setup and hold
-  constraints written with no input slew, and the top drives them with up
-  to 140.6 ps of slew at SS (``u_tile_5/scan_in[0]``, through 46 ps of
-  wire); the block's own view, written from the top with the tiles'
-  views, carries the same optimism. Only the flat check sees it.
+  constraints written with no OCV derate and no input slew, and the top
+  drives them with up to 140.6 ps of slew at SS (``u_tile_5/scan_in[0]``,
+  through 46 ps of wire); the block's own view, written from the top with
+  the tiles' views, carries the same optimism. Only the flat check sees
+  it. The tile's views after commit 2e22ecd carry derated tables over the
+  clock's and the pin's slew instead (``doc/flow.rst``); the block's own
+  view does not.
 - Slew at the tiles' ``rst_n`` pins. Up to commit 002a67b the tiles'
   timing views carry no ``max_transition``, so neither the top's repair
   nor sign-off bounds the slew at a tile's pins; timed flat on run 019's

@@ -119,6 +119,29 @@ scan-cone-faults:
 	  echo "scan-cone-faults: PASS, the clean case passes both checks, the plain flop, the functional SE and the free scan_en fail"; \
 	else echo "scan-cone-faults: FAIL, exits clean $$clean, bad $$bad, select $$select, free $$free"; exit 1; fi
 
+# VIEW CONSTRAINTS
+# pmb_view_constraints (flow/common/view_constraints.tcl) on the placed
+# tile: the clean case must pass; an SDC with a multicycle path must fail on
+# its exception check, and a view with one setup figure changed must fail on
+# the re-timing that should give it back.
+VIEW_CASE = env FLOW_HOME=$(FLOW_HOME) TILE_DB=$(TILE_RESULTS)/3_place.odb TILE_CORNER=slow \
+  taskset -c $(TILE_CPUS) openroad -no_splash -threads $(THREADS) -exit tests/cases/view_constraints_case.tcl
+.PHONY: view-constraint-faults
+view-constraint-faults: tile-place
+	@scratch=$$(mktemp -d /tmp/view_constraint_faults.XXXXXX); echo "view-constraint-faults: logs in $$scratch"; \
+	for case in clean exception tamper; do mkdir -p $$scratch/$$case; done; \
+	{ cat constraints/pmb_tile.func.sdc; echo 'set_multicycle_path -setup 2 -to [get_pins -hierarchical */SI]'; } > $$scratch/exception.sdc; \
+	CASE=clean CASE_SDC=constraints/pmb_tile.func.sdc CASE_DIR=$$scratch/clean $(VIEW_CASE) > $$scratch/clean.log 2>&1; clean=$$?; \
+	CASE=exception CASE_SDC=$$scratch/exception.sdc CASE_DIR=$$scratch/exception $(VIEW_CASE) > $$scratch/exception.log 2>&1; exception=$$?; \
+	CASE=tamper CASE_SDC=constraints/pmb_tile.func.sdc CASE_DIR=$$scratch/tamper $(VIEW_CASE) > $$scratch/tamper.log 2>&1; tamper=$$?; \
+	grep -h 'pmb_view_constraints' $$scratch/clean.log $$scratch/exception.log $$scratch/tamper.log; \
+	if [ $$clean -eq 0 ] && [ $$exception -ne 0 ] && [ $$tamper -ne 0 ] \
+	    && grep -q '^pmb_view_constraints: [0-9]* setup and hold figures' $$scratch/clean.log \
+	    && grep -q 'holds set_multicycle_path' $$scratch/exception.log \
+	    && grep -q 'is [-0-9.]* ps here and 999.0 ps in the view' $$scratch/tamper.log; then \
+	  echo "view-constraint-faults: PASS, the clean case passes, the multicycle and the changed figure fail"; \
+	else echo "view-constraint-faults: FAIL, exits clean $$clean, exception $$exception, tamper $$tamper"; exit 1; fi
+
 # FLOORPLAN PINS
 # The two cases differ only in m_axis_tdata[0], which the bad one places on
 # the south edge, so the check must pass the first and fail the second.

@@ -150,3 +150,42 @@ the own checks (about 2 h 15 min).
 Picture of round 1's layout, finished alone (``flow/buxton_pmb/image.tcl``
 on that copy's ``6_final.odb``, reduced to 32 colours as ``make
 top-image`` does): ``025_round1_final.png``.
+
+Fourth invocation (22:15 UTC on 2026-12-28)
+-------------------------------------------
+
+``make signoff`` in the same clone, unchanged at 2e22ecd, started round 2
+from its swaps. Its insert stage swapped the clock drivers of two late port
+registers, repaired setup (40 endpoints) and hold (433 endpoints, 1 hold
+buffer) and gave 462 cells added, resized or moved; its whole detailed
+route started at 22:24 UTC.
+
+Probe: the tile's input figures against flat timing
+----------------------------------------------------
+
+Round 1's flat miss into ``u_tile_7`` was traced on the copy of round 1's
+layout (``sta`` sessions beside the run, not part of it). The path runs
+from the lockup latch ``g_scan[7].u_lockup_mid`` (opened by the falling
+edge, 1238.3 ps at SS) through three top buffers to ``u_tile_7/scan_in[1]``
+(1498.5 ps, 63.7 ps of slew), then inside the tile through seven BUFx2,
+six of them hold buffers, to ``a_stage[1][0]/SI``:
+
+==========================================  ===========  ==================
+Timing of the same files at SS              Slack        scan_in[1] setup
+==========================================  ===========  ==================
+Flat (``make flat-timing``'s reading)       -28.7 ps     (inside the tile)
+Top on the tile's view of 2e22ecd           +9.0 ps      -34.6 ps (fall)
+Top on the re-timed view (next commit)      -27.8 ps     table, -1.2 ps at
+                                                         63.7 ps, 21 ps clock
+==========================================  ===========  ==================
+
+The tile alone, with its SDC, an input delay of 0 at ``scan_in[1]`` and no
+clock uncertainty, gives back the view's -34.6 ps only with the derates at
+1 and a sharp edge; with the SDC's derates (5% on 193.6 ps of data and
+246.3 ps of clock inside the tile) it is -12.6 ps, and at 63.7 ps of
+input slew +9.6 ps. ``write_timing_model`` writes the checks without the
+derates, and the top applies its derates to a view's delay arcs only. At
+FF, hold from ``u_tile_4`` into ``u_tile_5/up_n[9]`` is +44.2 ps on the old
+view, +34.8 ps on the re-timed one and +30.2 ps flat. The re-timing ran on
+the copy's routed tile at SS, TT and FF (540 figures each, every model
+figure given back within 0.5 ps) and on its placed tile at SS.

@@ -34,3 +34,10 @@ source flow/common/view_slew_limit.tcl
 pmb_view_slew_limit $::env(TILE_VIEWS)/pmb_tile_$::env(TILE_CORNER).lib \
   [pmb_cell_slew_limit $platform/lib/NLDM/asap7sc7p5t_INVBUF_RVT_${flavour}_nldm_220122.lib.gz]
 write_abstract_lef -bloat_occupied_layers $::env(TILE_VIEWS)/pmb_tile.lef
+# Each input pin's setup and hold figure, timed again with the SDC's derates
+# and written as a table over the clock's and the pin's slew
+# (flow/common/view_constraints.tcl). This changes the session's timing, so
+# it comes last.
+source flow/common/view_constraints.tcl
+pmb_view_constraints $::env(TILE_VIEWS)/pmb_tile_$::env(TILE_CORNER).lib $::env(TILE_SDC) core_clk \
+  {10 60} {5 20 40 80 160 320}

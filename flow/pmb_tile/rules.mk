@@ -87,7 +87,7 @@ TILE_CLOCK_BUILT = $(if $(filter 2_% 3_%,$(TILE_ABSTRACT_SOURCE)),0,1)
 # The views folder's SOURCE names the stage that the views came from and a
 # hash of the scripts and SDC that wrote them, so that new content in any
 # of them writes the views again.
-TILE_VIEW_SCRIPTS = flow/pmb_tile/abstract.tcl flow/pmb_tile/corner_libs.tcl flow/common/view_slew_limit.tcl \
+TILE_VIEW_SCRIPTS = flow/pmb_tile/abstract.tcl flow/pmb_tile/corner_libs.tcl flow/common/view_slew_limit.tcl flow/common/view_constraints.tcl \
                     constraints/pmb_tile.func.sdc
 tile_view_key = $(1) $(firstword $(shell cat $(TILE_VIEW_SCRIPTS) | sha256sum))
 

@@ -190,14 +190,23 @@ Open, each with its figure in `signoff/pending` or the run records:
   Run 024 is the first full run with both; round 1's layout of its
   continuation, run 025, finished alone in a copy, has no `rst_n` pin over
   the limit in flat timing (`runs/025_full_run.rst`).
-- A weakness of the timing views, which only flat timing measures: the
-  tile's view gives its input pins scalar setup and hold constraints
-  written with no input slew, while the top drives them with up to
-  140.6 ps of slew at SS (`u_tile_5/scan_in[0]`, through 46 ps of wire
-  from the west edge, where the tile's first buffer then takes 61.6 ps
-  against about 30 ps at a sharp edge); the block's own view carries the
-  same optimism. Views written for a slew that the top guarantees, with
-  that bound on the tile pins at the top, would remove it.
+- A weakness of the timing views, which only flat timing measures, up to
+  commit 2e22ecd (run 025's commit): the tile's view gives its input pins
+  scalar setup and hold figures timed with no OCV derate and a sharp edge,
+  while the top drives them with up to 140.6 ps of slew at SS
+  (`u_tile_5/scan_in[0]`, run 019) and applies no derate to a view's
+  checks. On run 025's round-1 layout at SS the top's timing on that view
+  gives the lockup latch `g_scan[7].u_lockup_mid` into
+  `u_tile_7/scan_in[1]` +9.0 ps, and flat timing -28.7 ps. The commit after
+  2e22ecd that adds `flow/common/view_constraints.tcl` writes each input
+  figure again with the SDC's derates, as a table over the clock's and the
+  pin's slew; on the same files the top's timing on that view gives the
+  same path -27.8 ps, and FF hold from `u_tile_4` into `u_tile_5/up_n[9]`
+  +34.8 ps against +44.2 ps on the old view and +30.2 ps flat (probes in
+  `runs/025_full_run.rst`). No flow run has used those views yet. The
+  views' clock-to-output arcs are still written at a sharp clock edge, and
+  the block's own view keeps the model's scalar figures (the top's SDC
+  holds path exceptions, which the re-timing refuses).
 - Closure after release 1.0: the release's layout (run 019's, remade by
   run 022) carries the three `rst_n` slew violations above, so the block
   is not closed against the present checks. Run 024 at 56dc978 stopped in
@@ -283,8 +292,9 @@ lock,design,bench,coverage,mutants` on both levels, the tile's flow through
 placement with its floorplan, scan and Vt checks, the reserved-M7 check on
 its two fault cases (`make m7-faults`), the top's pin-side check on its
 two cases (`make floorplan-faults`), the scan-in fan-out and scan select
-checks of flat timing on their four cases (`make scan-cone-faults`), the tile's abstract
-and the top's synthesis, and `signoff run --early` on both levels.
+checks of flat timing on their four cases (`make scan-cone-faults`), the
+tile views' re-timed input constraints on their three cases (`make
+view-constraint-faults`), the tile's abstract and the top's synthesis, and `signoff run --early` on both levels.
 `.ci/run` calls it. It took 19.6 minutes on a clean clone of commit
 138d804, with an empty HOME and 8 threads, and 31.0 minutes on one of
 ea6ad39 with 7 threads on 7 cores beside a detailed route; every step
