@@ -77,15 +77,13 @@ if {$pmb_eco_round == 3} {
     utl::error FLW 780 "no tile input pins found"
   }
 }
-for {set pass 1} {$pass <= 20} {incr pass} {
-  set ends [find_timing_paths -path_delay max -sort_by_slack -group_path_count 2000 -endpoint_path_count 1 -slack_max 0]
-  if {[llength $tile_inputs]} {
-    lappend ends {*}[find_timing_paths -path_delay max -to $tile_inputs -sort_by_slack -group_path_count 2000 \
-                       -endpoint_path_count 1 -slack_max 10]
-  }
-  if {![llength $ends]} break
-  # The paths go stale with the first swap, so their pins are read first.
-  set outputs {}
+# The output pins of the data cells on the given paths. The timer owns the
+# paths of one find_timing_paths and frees them at the next call, so each
+# call's pins are read before the next call is made (run 025's round 3
+# aborted in get_property on a freed path when the two calls below were
+# made first and read after).
+proc pmb_path_outputs {ends outputs_name} {
+  upvar 1 $outputs_name outputs
   foreach end $ends {
     foreach point [get_property $end points] {
       set pin [get_property $point pin]
@@ -95,6 +93,18 @@ for {set pass 1} {$pass <= 20} {incr pass} {
       dict set outputs [get_full_name $pin] [$iterm getInst]
     }
   }
+  return [llength $ends]
+}
+for {set pass 1} {$pass <= 20} {incr pass} {
+  # The paths go stale with the first swap, so their pins are read first.
+  set outputs {}
+  set ends [pmb_path_outputs [find_timing_paths -path_delay max -sort_by_slack -group_path_count 2000 \
+                                -endpoint_path_count 1 -slack_max 0] outputs]
+  if {[llength $tile_inputs]} {
+    incr ends [pmb_path_outputs [find_timing_paths -path_delay max -to $tile_inputs -sort_by_slack \
+                                   -group_path_count 2000 -endpoint_path_count 1 -slack_max 10] outputs]
+  }
+  if {!$ends} break
   set swapped 0
   dict for {name inst} $outputs {
     set faster [pmb_faster [$inst getMaster]]
