@@ -197,8 +197,8 @@ Open, each with its figure in `signoff/pending` or the run records:
   (`u_tile_5/scan_in[0]`, run 019) and applies no derate to a view's
   checks. On run 025's round-1 layout at SS the top's timing on that view
   gives the lockup latch `g_scan[7].u_lockup_mid` into
-  `u_tile_7/scan_in[1]` +9.0 ps, and flat timing -28.7 ps. The commit after
-  2e22ecd that adds `flow/common/view_constraints.tcl` writes each input
+  `u_tile_7/scan_in[1]` +9.0 ps, and flat timing -28.7 ps. Commit acfc944
+  adds `flow/common/view_constraints.tcl`, which writes each input
   figure again with the SDC's derates, as a table over the clock's and the
   pin's slew; on the same files the top's timing on that view gives the
   same path -27.8 ps, and FF hold from `u_tile_4` into `u_tile_5/up_n[9]`
@@ -296,8 +296,8 @@ checks of flat timing on their four cases (`make scan-cone-faults`), the
 tile views' re-timed input constraints on their three cases (`make
 view-constraint-faults`), the tile's abstract and the top's synthesis, and `signoff run --early` on both levels.
 `.ci/run` calls it. It took 19.6 minutes on a clean clone of commit
-138d804, with an empty HOME and 8 threads, and 31.0 minutes on one of
-ea6ad39 with 7 threads on 7 cores beside a detailed route; every step
+138d804, with an empty HOME and 8 threads, and 21.3 minutes on one of
+acfc944 with 7 threads on 7 cores beside a detailed route; every step
 passed in both.
 
 `make signoff` rebuilds both levels to GDS (the top on the routed tile's
