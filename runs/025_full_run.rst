@@ -1,5 +1,5 @@
-025 Full run at cb35c6e, 9d2f290, then 2e22ecd (in progress)
-============================================================
+025 Full run at cb35c6e, 9d2f290, then 2e22ecd
+==============================================
 
 ``make signoff THREADS=8 SIGNOFF_THREADS=12 TILE_CPUS=0-7 TOP_CPUS=0-7``
 in a clean clone of commit cb35c6e with an empty HOME, whose work folder
@@ -158,7 +158,58 @@ Fourth invocation (22:15 UTC on 2026-12-28)
 from its swaps. Its insert stage swapped the clock drivers of two late port
 registers, repaired setup (40 endpoints) and hold (433 endpoints, 1 hold
 buffer) and gave 462 cells added, resized or moved; its whole detailed
-route started at 22:24 UTC.
+route started at 22:24 UTC. It routed with 0 violations in 9,528 s (the
+counts 22,111, 3,857, 2,887, 120, 5, 1, 1, 0), and the insert stage's own
+report read setup +6.4 ps at SS and hold +9.7 ps at FF on the flow's
+view before it.
+
+Round 3's swap session then aborted after 3 minutes (01:06 UTC, make
+exit 2): an assertion in the timer's vertex table
+(``std::vector::operator[]``, ``__n < this->size()``) inside
+``sta::Properties::getProperty(sta::Path*, ...)``, just after
+``FLW-0779 3998 tile input pins held at 10 ps of setup``. Round 3 is the
+first to run that code (added in 7d710b6, after run 019's round 3). Its
+setup loop called ``find_timing_paths`` twice, once for the failing
+endpoints and once for the tile input pins, and only then read the
+first call's paths. The timer owns the paths of one call and deletes
+them at the next (OpenSTA's ``Search::findPathEnds`` starts by deleting
+the previous call's path groups), so the first call's paths were read
+after they had been freed. Commit b92f222 reads each call's pins before
+the next call; rounds 1 and 2 make a single call and choose the same
+cells with it. Since the post-route stage's stamp covers ``eco.tcl``, a
+``make signoff`` at b92f222 starts the post-route stage again from round
+1, two whole detailed routes (about 5 h) before round 3.
+
+Probe: round 3 with the mended session
+--------------------------------------
+
+To learn what round 3 and sign-off make of round 2's layout, the same
+clone ran ``make signoff`` with b92f222's ``eco.tcl`` in its working tree
+(THREADS=7, SIGNOFF_THREADS=7, CPUs 8 to 14, beside run 026). This is a
+probe, not a run of one commit. A first try held the post-route stamp
+with ``make -o``; round 3 ran (02:31 UTC), but the hand-off's sub-make,
+which does not inherit ``-o``, stamped the stage again and began round 1,
+and was stopped by hand at 02:51. Round 1's swap database and its reports
+were restored from a copy of the folder taken at 02:27, ``eco.tcl`` and
+the stamp went back to 2e22ecd, the overwritten ``5_route.odb`` was
+removed, and round 3's database (made by b92f222's session) was kept;
+``make signoff`` then went on from the M9 patches (02:53 UTC).
+
+Round 3's session on round 2's extracted layout (``5_6_eco.rpt``):
+
+==========================  =========  =========  ========  ==========
+Point (flow's view)         Setup WNS  Setup TNS  Hold WNS  Slew pins
+==========================  =========  =========  ========  ==========
+before round 3              -19.2      -30.4      +8.5      0
+after round 3 (16 swaps)    -1.5       -1.5       +8.5      0
+==========================  =========  =========  ========  ==========
+
+Its reference pin for the port budgets is
+``u_sched.u_addsub.b_q[68]$_DFF_P_/CLK``; three port registers' clock
+drivers went to the next faster variant (up to +46.3 ps from the mean,
+``u_stream_out.gen_entry[1].stored[2]``). The one setup miss left is
+``u_node_store.u_node_bank_3.u_macro/wd_in[231]`` (-1.5 ps), write data
+into the SRAM whose clock pin round 1 found 104.7 ps early.
 
 Probe: the tile's input figures against flat timing
 ----------------------------------------------------
