@@ -9,8 +9,24 @@
 # is more than 25 ps off its target tries the two nearest-estimated other
 # taps, each routed incrementally and timed, and keeps the best. Repair
 # follows on the same route (grt_repair.tcl, from grt_post.tcl).
+#
+# The incremental routes of this step allow congestion. In run 026 the
+# initial route came out clean after 20 extra rounds, u_const_0's clock wire
+# was routed as a staircase of 83 M4 and M5 pieces (+191.6 ps), and after
+# its tap moved, the next incremental route (with nothing left to change)
+# stopped with GRT-0116, before the chains that were to correct the move.
+# The initial route's last overflow had been one gcell at the read-data
+# pins of u_const_1 and u_const_2. What overflow the taps,
+# gates and chains leave is written to the congestion reports below
+# (congestion_balance_*.rpt). The incremental routes of grt_repair.tcl stay
+# strict: the stage still stops with GRT-0116 on any overflow that is left
+# after them, so that detailed routing starts from a clean global route.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
+proc pmb_balance_route {name} {
+  global_route -end_incremental -allow_congestion \
+    -congestion_report_file $::env(REPORTS_DIR)/congestion_balance_$name.rpt
+}
 
 set_propagated_clock [all_clocks]
 estimate_parasitics -global_routing
@@ -72,7 +88,7 @@ proc pmb_connect_tap {near net x y} {
   $input disconnect
   $input connect $net
   $near setLocation $x $y
-  global_route -end_incremental
+  pmb_balance_route tap
   estimate_parasitics -global_routing
 }
 
@@ -254,7 +270,7 @@ foreach move $moves {
     [$inst findITerm CLK] connect $net
   }
 }
-global_route -end_incremental
+pmb_balance_route gates
 estimate_parasitics -global_routing
 set register_arrival [pmb_mean $ungated_flops]
 foreach move $moves {
@@ -277,7 +293,7 @@ if {[llength $early]} {
   foreach k {1 2} {
     global_route -start_incremental
     pmb_chain $inst $pin 1 $chain_master
-    global_route -end_incremental
+    pmb_balance_route chain_trial
     estimate_parasitics -global_routing
     lappend delays [expr {[pmb_mean $pins] - [pmb_mean $ungated_flops] - $now}]
   }
@@ -300,7 +316,7 @@ if {[llength $early]} {
       pmb_chain $inst $pin $count $chain_master
     }
   }
-  global_route -end_incremental
+  pmb_balance_route chains
   estimate_parasitics -global_routing
   set register_arrival [pmb_mean $ungated_flops]
   foreach entry $early {
@@ -313,5 +329,5 @@ if {[llength $early]} {
 # The moved tap buffers stand on their new tap's buffer until legalized.
 global_route -start_incremental
 detailed_placement
-global_route -end_incremental
+pmb_balance_route legalize
 estimate_parasitics -global_routing
