@@ -211,6 +211,34 @@ drivers went to the next faster variant (up to +46.3 ps from the mean,
 ``u_node_store.u_node_bank_3.u_macro/wd_in[231]`` (-1.5 ps), write data
 into the SRAM whose clock pin round 1 found 104.7 ps early.
 
+The rest of ``make signoff`` (M9 patches, final stage, hand-off, both
+sign-off runs with 7 jobs, own checks) ended at 05:13 UTC with two failed
+steps:
+
+- ``signoff run signoff/pmb_tile.toml``: SIGNOFF PASS (27 checks passed),
+  on the tile's run 025 layout.
+- ``signoff run signoff/buxton_pmb.toml``: SIGNOFF FAIL, 28 checks passed
+  and ``slack`` failed: setup at SS in the functional mode -1.483 ps,
+  ``u_node_store.pending_valid`` to
+  ``u_node_store.u_node_bank_3.u_macro/wd_in[231]``, 1 of 18,039
+  endpoints, the figure that round 3 left on the flow's view. Hold +8.5 ps
+  at FF, +44.7 ps at SS; DRC (3 of 3), LVS, routing, IR drop (1.84%),
+  clocks, electrical and every other check passed. Paths through the
+  SRAMs are estimates (typical-only models).
+- Own checks: Vt mix, floorplan, reserved M7 tracks, latency, scan shift
+  of both levels and the four-state check passed. ``make flat-timing``
+  passed at FF (hold +8.5 ps, no slew pin over its limit) and failed at
+  SS on three items: setup -19.3 ps on ``g_scan[7].u_lockup_mid`` to
+  ``u_tile_7/a_stage[1][0]/SI`` (the path of the views probe below,
+  -28.7 ps on round 1's layout), and one pin over its slew limit,
+  ``u_tile_4/hold4071/A`` at 343.0 ps against 320 ps, a hold buffer inside
+  the tile behind one of its input pins; hold at SS +44.5 ps.
+
+So on round 3's layout the top misses sign-off by one SRAM write-data
+endpoint, and flat timing by the lockup path into ``u_tile_7``, which the
+tile's view of 2e22ecd hides from the flow, and by one slew pin inside a
+tile. Run 026 carries the re-timed views (acfc944) and b92f222.
+
 Probe: the tile's input figures against flat timing
 ----------------------------------------------------
 

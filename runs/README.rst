@@ -68,6 +68,8 @@ Run    Stage           WNS (ps)   TNS      Hold      Overflow  DRC    Area (um2)
 024    top global      -32.6      -32.6    +18.4     0         n/a    n/a
 024    top routed      n/a        n/a      n/a       n/a       0      n/a
 025    top routed      -41.6      -282.2   -1.4      0         0      n/a
+025    top signoff     -1.5       -1.5     +8.5      0         0      6,617.1
+026    top global      -382.2     n/a      -38.9     0         n/a    n/a
 =====  ==============  =========  =======  ========  ========  =====  ==============
 
 The synthesis slack is without wires. The routed row is signoff's timing on
@@ -159,4 +161,13 @@ round 2's insert stage (EST-0104); the third, at 2e22ecd, finished round
 1 again with the same database and was stopped in round 2. Its routed row is round 1's layout,
 finished alone in a copy of the work folder (``PMB_ECO_ROUNDS=1``): the
 flow's stage report on the extracted SPEF, with the detailed router's
-count. It is not the run's result.
+count. It is not the run's result. Its signoff row is a probe: round 3 on
+round 2's layout with the round-3 session of b92f222 (round 3 at 2e22ecd
+aborted on a freed timing path), then the rest of ``make signoff`` at
+2e22ecd; the figures are sign-off's (``--record``, not committed), and
+``make flat-timing`` failed at SS (``025_full_run.rst``).
+
+Run 026 is ``make signoff`` in a clean clone of b92f222, then 0df058d,
+on a copy of run 025's work folder (``026_full_run.rst``). Its global row
+is the stage's report before repair on the router's parasitics, in the
+invocation that went on past the clock balance.

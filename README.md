@@ -52,8 +52,20 @@ and so are its figures:
   (four other pins at 320.4 to 324.5 ps against 320), flat hold passes at
   both corners (+2.1 ps at FF), and setup misses by 41.6 ps at SS on SRAM
   write data into `u_node_bank_3`, whose clock pin came out 104.7 ps
-  early, and by 28.7 ps on one scan path into `u_tile_7`; round 2's
-  repair is to mend them.
+  early, and by 28.7 ps on one scan path into `u_tile_7`. Round 2 routed
+  clean; round 3 aborted in its first session on a freed timing path
+  (mended in b92f222). A probe that ran round 3 with b92f222's session and
+  the rest of `make signoff` at 2e22ecd gave SIGNOFF PASS on the tile and
+  SIGNOFF FAIL on the top on one item, setup -1.5 ps on SRAM write data
+  into `u_node_bank_3` (28 other checks passed: DRC, LVS, IR drop 1.84%,
+  hold +8.5 ps among them); flat timing passed at FF and failed at SS on
+  the lockup path into `u_tile_7` (-19.3 ps) and one slew pin inside
+  `u_tile_4` (343.0 ps against 320). Every other own check passed.
+- Run 026 (b92f222, then 0df058d) builds the top again from placement on
+  the re-timed tile views of acfc944, which show the flow the lockup
+  path; its first invocation stopped in the global-route stage's clock
+  balance on GRT-0116, which 0df058d addresses, and it is running
+  (`runs/026_full_run.rst`).
 
 Run 019 is `make signoff` at commit 7d710b6 on the work folder that
 holds run 017's routed top and the post-route stage's rounds 1 (run 018)
