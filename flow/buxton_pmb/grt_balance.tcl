@@ -17,10 +17,10 @@
 # stopped with GRT-0116, before the chains that were to correct the move.
 # The initial route's last overflow had been one gcell at the read-data
 # pins of u_const_1 and u_const_2. What overflow the taps,
-# gates and chains leave is written to the congestion reports below
-# (congestion_balance_*.rpt). The incremental routes of grt_repair.tcl stay
-# strict: the stage still stops with GRT-0116 on any overflow that is left
-# after them, so that detailed routing starts from a clean global route.
+# gates and chains leave is cleared at the end of the step (CLEAN ROUTE).
+# The incremental routes of grt_repair.tcl stay strict: the stage still
+# stops with GRT-0116 on any overflow that is left after them, so that
+# detailed routing starts from a clean global route.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 proc pmb_balance_route {name} {
@@ -331,3 +331,30 @@ global_route -start_incremental
 detailed_placement
 pmb_balance_route legalize
 estimate_parasitics -global_routing
+
+# CLEAN ROUTE
+# An incremental route reroutes only the nets that changed, and in run 026
+# (0df058d) the overflow that the balance left stopped the repair's first
+# strict incremental route (GRT-0116). A strict incremental route with
+# nothing to change tells whether any overflow is left; if so, the whole
+# design is routed again as the stage's first route was (the same
+# arguments), on the taps, gates and chains chosen above, and the SRAM
+# clock pins are reported on that route. A failure of that route stops the
+# stage.
+global_route -start_incremental
+if {[catch {global_route -end_incremental} message]} {
+  utl::warn FLW 766 "overflow left after the clock balance ($message); the design is routed again"
+  global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_balance.rpt {*}$::env(GLOBAL_ROUTE_ARGS)
+  estimate_parasitics -global_routing
+  set register_arrival [pmb_mean $ungated_flops]
+  for {set count 0} {[$block findInst clkbuf_sram_$count] ne "NULL"} {incr count} {
+    set far [$block findInst clkbuf_sram_$count]
+    set sink [lindex [lmap it [[[$far findITerm Y] getNet] getITerms] {
+      if {[$it getInst] eq $far} continue
+      set it
+    }] 0]
+    set pin "[[$sink getInst] getName]/[[$sink getMTerm] getName]"
+    utl::info FLW 767 [format "after the second route: SRAM %s %+.1f ps from the ungated mean (-60 wanted)" \
+      $pin [expr {[pmb_arrival $pin] - $register_arrival}]]
+  }
+}
