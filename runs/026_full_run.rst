@@ -1,5 +1,5 @@
-026 Full run at b92f222, then 0df058d (in progress)
-==================================================
+026 Full run at b92f222, 0df058d, then 12df379 (in progress)
+===========================================================
 
 ``make signoff THREADS=8 SIGNOFF_THREADS=12 TILE_CPUS=0-7 TOP_CPUS=0-7``
 in a clean clone of commit b92f222 with an empty HOME, started on
@@ -59,3 +59,19 @@ clone moved to 0df058d at 04:50 UTC and the stage started again from the
 tree's database. There the chain in front of ``clkbuf_sram_tap_4`` (one
 BUFx4f adds 17.8 ps, two 40.5 ps) brought ``u_const_0`` to -61.0 ps from
 the ungated mean (-60.0 wanted).
+
+Second invocation: the repair's first incremental route stops
+-------------------------------------------------------------
+
+With 0df058d the balance's routes finished with congestion (GRT-0115, five
+times) and the chain was placed, but the repair's first strict
+incremental route, after ``repair_design`` (284 slew violations, 491
+buffers), stopped with GRT-0116 at 05:25 UTC. The incremental router
+reroutes only what changed and did not clear the overflow that the
+balance left; no congestion report was written by those routes. Commit
+12df379 ends the balance with a strict incremental route that changes
+nothing, and if that one fails, routes the whole design again with the
+stage's own arguments (as the stage's first route, which came out clean)
+and reports every SRAM clock pin on that route, so that a tap moved on
+one route and judged on another shows. The clone moved to 12df379 at
+05:38 UTC.
