@@ -303,7 +303,11 @@ global       ``grt_balance.tcl``                             on the router's par
 route        (``POST_GLOBAL_ROUTE_TCL``), with               spread by over 300 ps, from nets routed round
              ``SKIP_INCREMENTAL_REPAIR = 1``                 the tiles: SRAM taps chosen again on them (run
                                                              015), clock gates moved and chains added (from
-                                                             commit 6eab74d)
+                                                             commit 6eab74d); its incremental routes allow
+                                                             congestion and, with overflow left at its end,
+                                                             the design is routed again and the SRAM clock
+                                                             pins reported (run 026: GRT-0116 after a tap
+                                                             moved)
 global       ``grt_repair.tcl``, in the hook's session       a second session's new route gave the clock nets
 route        (``grt_post.tcl`` sources it after             other routes and undid the hook's SRAM taps
              ``grt_balance.tcl``)                            (run 015); a placement estimate and then the
