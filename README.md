@@ -308,9 +308,10 @@ checks of flat timing on their four cases (`make scan-cone-faults`), the
 tile views' re-timed input constraints on their three cases (`make
 view-constraint-faults`), the tile's abstract and the top's synthesis, and `signoff run --early` on both levels.
 `.ci/run` calls it. It took 19.6 minutes on a clean clone of commit
-138d804, with an empty HOME and 8 threads, and 21.3 minutes on one of
-acfc944 with 7 threads on 7 cores beside a detailed route; every step
-passed in both.
+138d804, with an empty HOME and 8 threads, 21.3 minutes on one of
+acfc944 with 7 threads on 7 cores beside a detailed route, and 25.4
+minutes on one of 1c53b7f the same way beside a global route; every step
+passed in each.
 
 `make signoff` rebuilds both levels to GDS (the top on the routed tile's
 views, which it writes first), writes the hand-off views
