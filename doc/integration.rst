@@ -320,17 +320,10 @@ Reset
 pass two flops of ``u_reset_sync`` on the free-running clock, so the block
 acts on it two or three cycles after the first clock edge that sees it low.
 
-- ``rst_n`` must stay low for at least 8 ``core_clk`` cycles with the clock
-  running. That is the length at which the block is verified.
-- From the fourth cycle after ``rst_n`` falls until reset ends,
-  ``s_axis_tready`` and ``m_axis_tvalid`` are low. An output beat that was
-  offered but not taken is withdrawn.
-- ``s_axis_tready`` rises no later than the fourth cycle after ``rst_n``
-  rises. The input then drops beats until one with ``s_axis_tuser[1]`` set.
-- Reset clears the constants-valid bit, the counters and the tree numbering,
-  and sets the depth to 4. A constants load (opcode 0x01, 691 beats) must
-  follow before leaves are accepted, and its conversion takes about 5,600
-  cycles.
+The reset's length, the cycles at which the ports go quiet and come back,
+what reset clears, and the constants load that must follow it before leaves
+are accepted, with the bound on its conversion, are stated once in the
+interface description (``doc/interface.rst``, Reset and Constants load).
 
 The two synchronizer flops are off the scan chains. The four-state reset
 check passes on both levels' RTL (commit 80030d2).

@@ -156,13 +156,13 @@ exactly.
 
 Accepting the header clears the constants-valid bit. The load is taken when its
 690th constant carries ``tlast``. The block then converts the constants into
-Montgomery form, which takes about 5,600 cycles, and sets the constants-valid
-bit after the last conversion. A load whose ``tlast`` comes early, whose 690th
-constant lacks ``tlast``, or that is cut by a beat with ``tuser[1]`` set is
-rejected: constants-valid stays clear and ``load_errors`` counts it. Beats of
-a rejected load up to its ``tlast`` are consumed and dropped, unless a beat
-with ``tuser[1]`` set cuts it, which starts the next packet. A constant may be any 256-bit value
-and is taken modulo r.
+Montgomery form and sets the constants-valid bit after the last conversion, at
+most 5,600 cycles after the handshake of the last constant. A load whose
+``tlast`` comes early, whose 690th constant lacks ``tlast``, or that is cut by
+a beat with ``tuser[1]`` set is rejected: constants-valid stays clear and
+``load_errors`` counts it. Beats of a rejected load up to its ``tlast`` are
+consumed and dropped, unless a beat with ``tuser[1]`` set cuts it, which starts
+the next packet. A constant may be any 256-bit value and is taken modulo r.
 
 Leaves and the constants-valid bit:
 
@@ -225,36 +225,37 @@ Every counter is 16 bits wide, cleared by reset, and stops at 0xffff.
 ``load_errors`` and ``framing_errors`` count exactly the beats accepted before
 the request. ``constants_valid``, ``converting``, ``trees_in_flight`` and
 ``trees_done`` are sampled when the reply is formed, at most 16 cycles after
-the request is accepted, so they may already include later events.
+the request's handshake, so they may already include later events.
 
 Reset
 -----
 
-``rst_n`` may fall at any time. It is synchronized on both edges by two flops
-on the free-running clock, so the block acts on it two or three cycles after
-the first clock edge that sees it low. It must stay low for at least 8
-``core_clk`` cycles with the clock running. Four cycles would be enough. The
-ports go quiet from the fourth cycle after ``rst_n`` falls (see below), and a
-shorter reset can end before that, so a beat offered as ``rst_n`` rises is
-taken by the state that the reset clears. Inside, the units take the
-synchronized reset at staggered edges, the tiles one edge after the rest, and
-a tile needs two edges of its own reset because its input registers are not
+Cycle n after an edge of ``rst_n`` begins with the n-th rising edge of
+``core_clk`` after it. ``rst_n`` may fall at any time. It is synchronized on
+both edges by two flops on the free-running clock, so the block acts on it two
+or three cycles after the first clock edge that sees it low. It must stay low
+for at least 8 ``core_clk`` cycles with the clock running. Four cycles would be
+enough. The ports go quiet from the fourth cycle after ``rst_n`` falls (see
+below), and a shorter reset can end before that, so a beat offered as ``rst_n``
+rises is taken by the state that the reset clears. Inside, the units take the
+synchronized reset at staggered edges, the tiles one edge after the rest, and a
+tile needs two edges of its own reset because its input registers are not
 reset, which the same four cycles cover. The 8 cycles leave margin over that
 and are the length at which the block is verified.
 
 A reset ends every tree in flight and every packet in progress, empties the
 output stream, clears the constants-valid bit, the counters and the tree
 numbering, and sets D to 4. The constant store keeps its contents but they are
-no longer valid, so a new load is needed before leaves are accepted again.
-From the fourth cycle after ``rst_n`` falls until reset ends,
-``s_axis_tready`` and ``m_axis_tvalid`` are low. Beats taken before that
-belong to the state that the reset clears, and an output beat that is offered
-but not yet taken is withdrawn, the one case in which ``m_axis_tvalid`` falls
-without a handshake. After reset the input
-consumes and drops beats until one with ``tuser[1]`` set, which it processes
-normally, because the sender is not reset with the block and may be in the
-middle of a packet. Dropped beats are not counted. ``s_axis_tready`` rises no
-later than the fourth cycle after ``rst_n`` rises.
+no longer valid, so a new load is needed before leaves are accepted again. From
+the fourth cycle after ``rst_n`` falls until ``s_axis_tready`` rises again,
+``s_axis_tready`` and ``m_axis_tvalid`` are low. Beats taken before that belong
+to the state that the reset clears, and an output beat that is offered but not
+yet taken is withdrawn, the one case in which ``m_axis_tvalid`` falls without a
+handshake. After reset the input consumes and drops beats until one with
+``tuser[1]`` set, which it processes normally, because the sender is not reset
+with the block and may be in the middle of a packet. Dropped beats are not
+counted. ``s_axis_tready`` rises no later than the fourth cycle after ``rst_n``
+rises, if ``rst_n`` stays high until then.
 
 Scan
 ----

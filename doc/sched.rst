@@ -265,10 +265,10 @@ Issue rate
 ~~~~~~~~~~
 
 One compression needs 1,025 product slots, 8,200 cycles. With eight contexts
-busy the measured rate is 8,233 cycles a compression (99.6% of the slots
-used), against the target of 9,500. A single compression alone takes about
-24,700 cycles, because each partial round waits for a dependent chain of four
-products and two additions.
+busy the measured rate is 8,233 cycles a compression (99.6% of the slots used),
+against the target of 9,500. A single compression alone takes about 24,700
+cycles (a typical figure, not a limit), because each partial round waits for a
+dependent chain of four products and two additions.
 
 Add/subtract unit
 ~~~~~~~~~~~~~~~~~

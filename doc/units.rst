@@ -16,15 +16,15 @@ Input register and dispatch
 The input takes one beat at a time. ``s_axis_tready`` is a flop that is set
 only when the input register is empty and will stay empty, and it drops for the
 cycle after every accepted beat. The register is therefore never loaded while
-it holds a beat and needs no skid entry. It loads through an enable rather
-than a clock gate, because ``s_axis_tvalid`` arrives 450 ps into the cycle,
-too late for a gate's setup behind the early clock of a gate. The input runs at one beat every two
-cycles, so a 691-beat load takes about 1,400 cycles, well inside the
-conversion that follows it.
+it holds a beat and needs no skid entry. It loads through an enable rather than
+a clock gate, because ``s_axis_tvalid`` arrives 450 ps into the cycle, too late
+for a gate's setup behind the early clock of a gate. The input runs at one beat
+every two cycles, so a 691-beat load takes about 1,400 cycles (a typical
+figure, not a limit), well inside the conversion that follows it.
 
 Because nothing is accepted behind a beat that is held, an accepted status
 request never waits behind a held leaf or header, and its reply is formed a
-few cycles after it is accepted.
+few cycles after its handshake.
 
 The beat in the register is decoded in one cycle and either consumed or held.
 
@@ -49,7 +49,6 @@ other opcode                        packet dropped through ``tlast``,
                                     ``packets_dropped``
 body beat in ``LOAD``               ``const_write`` with the next index
 body beat in ``DISCARD``            dropped, ``tlast`` returns to ``IDLE``
-body beat in ``IDLE``               dropped, not counted
 ==================================  ================================================
 
 Mid-tree means that some but not all leaves of the current tree have been
@@ -63,16 +62,17 @@ rejects the load (``load_errors``) and is then decoded normally. The load is tak
 or a 690th constant without one, rejects the load. In the second case the
 packet is dropped through its ``tlast`` in ``DISCARD``.
 
-``tuser[0]`` is decoded per beat, so a leaf beat inside a configuration packet
-is handled as a leaf. A depth or status header without ``tlast`` has its
-remaining beats dropped through ``tlast`` without a count.
+``tuser[0]`` is decoded only on the first beat of a packet. A depth or status
+header without ``tlast`` has its remaining beats dropped through ``tlast``
+without a count.
 
 =================  ==========================================================
 Framing state      Entered on
 =================  ==========================================================
 ``WAIT_FIRST``     reset
-``IDLE``           a header with ``tlast``, a leaf with ``tuser[1]``, the
+``IDLE``           a header with ``tlast``, a leaf with ``tlast``, the
                    ``tlast`` of a load or of a dropped packet
+``LEAF``           a leaf without ``tlast``, whose later beats are leaves
 ``LOAD``           an accepted load header without ``tlast``
 ``DISCARD``        a dropped header without ``tlast``, a depth or status
                    header without ``tlast``, a 690th constant without ``tlast``
@@ -199,7 +199,7 @@ Registers
 ``s_axis_tready``      1      0           port flop
 ``in_valid``           1      0           input register occupied
 ``in_data`` and flags  259    none        beat, ``tlast`` and ``tuser[1:0]``
-``frame_state``        2      WAIT_FIRST  framing state
+``frame_state``        3      WAIT_FIRST  framing state
 ``constant_count``     10     0           index of the next constant
 ``leaf_count``         16     0           position of the next leaf
 ``tree_odd``           1      0           tree parity for the slot address
