@@ -42,12 +42,16 @@ ci-function: model
 	signoff run signoff/pmb_tile.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(SIGNOFF_OUT)/ci_tile_function
 	signoff run signoff/buxton_pmb.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(SIGNOFF_OUT)/ci_top_function
 
-ci-flow: tile-place tile-check m7-faults floorplan-faults scan-cone-faults view-constraint-faults
+ci-flow: tile-place tile-check m7-faults scan-cone-faults view-constraint-faults
 	python3 scripts/vt_mix.py $(TILE_RESULTS)/3_place.odb
 
-# CI synthesizes the top on the placed tile's views, so it never routes the tile.
+# CI synthesizes the top and builds its floorplan on the placed tile's views,
+# so it never routes the tile. The top's floorplan check and its fault cases
+# run on that floorplan.
 ci-early: tile-place tile-abstract
 	$(MAKE) --no-print-directory top-synth PMB_TILE_VIEWS_SOURCE=3_place
+	$(MAKE) --no-print-directory top-floorplan PMB_TILE_VIEWS_SOURCE=3_place
+	$(MAKE) --no-print-directory floorplan-faults
 	signoff run signoff/pmb_tile.toml --early $(TILE_RESULTS)/3_place.odb -j $(THREADS) --out $(SIGNOFF_OUT)/ci_tile_early
 	signoff run signoff/buxton_pmb.toml --early $(TOP_RESULTS)/1_2_yosys.v -j $(THREADS) --out $(SIGNOFF_OUT)/ci_top_early
 

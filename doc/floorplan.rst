@@ -132,6 +132,54 @@ name, computes its place from the core and the masters' sizes
 put on the 0.048 um grid of the M4 and M5 tracks, and ``place_macro`` moves
 the mirrored tiles by 0.024 um so that their M5 pins are on track.
 
+Floorplan check
+---------------
+
+``scripts/check_floorplan.py`` holds the top's database and its config to
+this plan:
+
+- Die and core as ``DIE_AREA`` and ``CORE_AREA`` give, and the core's width
+  over its height between 1.48 and 1.52 (1.5, with the core rounded to whole
+  rows and sites).
+- Utilization: the top's cells (taps included, fill and decap cells not),
+  the SRAMs and the tile outlines over the core, between 51% and 56%. The
+  macros alone fill 48.1% of the core (63,401 um2). The band holds the top's
+  cells between about three quarters of and twice the 4,951 um2 for which
+  the outline was sized at 52%: the floorplan of commit a45f146 fills 52.8%
+  (6,157 um2 of cells, with the taps and the scan swap), and the routed top of
+  run 019 holds 6,880 um2 of standard cells (``runs/README.rst``), both
+  inside it. A core sized at 60% is outside it.
+- Tiles: eight ``u_tile_k`` of ``pmb_tile`` in a 4 x 2 array in chain order,
+  the lower row R0 and the upper row MY, rows and columns aligned within the
+  0.048 um snap of the macro placement. Each of the 12 plain channels (three
+  between the tiles of each row, four between the rows, and the east channel
+  beside each row) is 12 um within that snap, the width that the plan gives
+  every channel and the most that the requirements allow.
+- SRAMs: four ``u_work_k`` (MY, on the west core edge), three ``u_const_k``
+  (MY) and four ``u_node_bank_k`` (R0), the last seven on the north core
+  edge, each edge within 0.048 um. Every macro lies inside the core and none
+  overlaps another.
+- Keep-outs: no placement row within the 2 um halo of a macro, and
+  ``MACRO_PLACE_HALO`` (2 2), ``MACRO_ROWS_HALO_X`` and ``MACRO_ROWS_HALO_Y``
+  (2) as planned.
+- Layers: ``MAX_ROUTING_LAYER`` M7, ``MIN_ROUTING_LAYER`` M2 or lower, and no
+  signal net with a wire above M7.
+- Pins: every port of the pin table on its edge and layer, none above M6,
+  and ``core_clk``, ``rst_n`` and ``scan_en`` within 10 um of the middle of
+  the south edge.
+
+The top's scan chains are stitched after the first global placement and are
+not part of this check; ``make scan-shift-top`` shifts them on the final
+netlist. ``make signoff`` runs the check on ``6_final.odb``. CI builds the
+top's floorplan on the placed tile's views and runs ``make
+floorplan-faults`` on it: ``tests/floorplan_faults.py`` writes the floorplan
+as built and 14 copies with one fault each (a pin on the wrong edge, 14 um
+channels between the tiles or east of the array, a tile and an SRAM turned,
+an SRAM 1 um off its edge, a row in a halo, cells added to 60%, a core cut
+to 2.1 times as wide as high, an M8 signal wire, and the halo and layer
+settings changed), and the target passes only when the first passes and
+each copy fails on the line of its target.
+
 Pins
 ----
 

@@ -239,9 +239,11 @@ The top is built on the routed tile's views
 (``PMB_TILE_VIEWS_SOURCE = 6_final``): its rules take the tile to GDS and
 write the views from ``6_final.odb`` when they are missing, older than that
 database, or from another stage. ``build/pmb_tile/views/SOURCE`` names the
-stage that the views came from. CI synthesizes the top on the placed tile's
-views (``3_place``, with an ideal clock), since synthesis reads only the
-tile's pins.
+stage that the views came from. CI synthesizes the top and builds its
+floorplan on the placed tile's views (``3_place``, with an ideal clock),
+since synthesis and the floorplan read only the tile's pins and outline, and
+runs the top's floorplan check and its fault cases on that floorplan
+(``make floorplan-faults``, see ``floorplan.rst``).
 
 Top
 ---

@@ -521,7 +521,7 @@ Two checks run outside sign-off: a four-state reset simulation
 (``make fourstate``) and a scan shift of the tile's and the top's final
 netlists (``make scan-shift-tile``, ``make scan-shift-top``). Both print PASS
 and FAIL lines and exit non-zero on any failure. The layout checks (flat
-timing, reserved M7 tracks, Vt mix, tile floorplan) follow below and in
+timing, reserved M7 tracks, Vt mix, the floorplans of both levels) follow below and in
 ``floorplan.rst``.
 
 Reserved M7 tracks

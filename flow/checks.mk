@@ -142,15 +142,33 @@ view-constraint-faults: tile-place
 	  echo "view-constraint-faults: PASS, the clean case passes, the multicycle and the changed figure fail"; \
 	else echo "view-constraint-faults: FAIL, exits clean $$clean, exception $$exception, tamper $$tamper"; exit 1; fi
 
-# FLOORPLAN PINS
-# The two cases differ only in m_axis_tdata[0], which the bad one places on
-# the south edge, so the check must pass the first and fail the second.
+# TOP FLOORPLAN
+# tests/floorplan_faults.py writes, from the top's floorplan database and
+# config, the clean case and one case for each target of the top's floorplan
+# check (pins, tile channels, orientations, SRAM edges, keep-outs,
+# utilization, aspect ratio, wire layers, halo and layer settings). The
+# clean case must pass, and every other case must fail with its own FAIL
+# line. A missing database, a case that cannot be built or an unparsed
+# case line fails the target.
+FLOORPLAN_FAULTS_DB ?= $(TOP_RESULTS)/2_floorplan.odb
 .PHONY: floorplan-faults
 floorplan-faults:
-	@scratch=$$(mktemp -d /tmp/floorplan_faults.XXXXXX); echo "floorplan-faults: logs in $$scratch"; \
-	python3 scripts/check_floorplan.py flow/buxton_pmb/config.mk tests/cases/top_pins_clean.def $(M7_TECH_LEF) > $$scratch/clean.log 2>&1; clean=$$?; \
-	python3 scripts/check_floorplan.py flow/buxton_pmb/config.mk tests/cases/top_pins_bad.def $(M7_TECH_LEF) > $$scratch/bad.log 2>&1; bad=$$?; \
-	grep -h '^FAIL\|check_floorplan:' $$scratch/clean.log $$scratch/bad.log; \
-	if [ $$clean -eq 0 ] && [ $$bad -ne 0 ] && grep -q '^FAIL.*m_axis_tdata\[0\]' $$scratch/bad.log; then \
-	  echo "floorplan-faults: PASS, the clean case passes and the pin moved to the south edge fails"; \
-	else echo "floorplan-faults: FAIL, clean case exit $$clean, bad case exit $$bad"; exit 1; fi
+	@test -f $(FLOORPLAN_FAULTS_DB) || { echo "floorplan-faults: FAIL, no top floorplan database $(FLOORPLAN_FAULTS_DB)"; exit 1; }
+	@scratch=$$(mktemp -d /tmp/floorplan_faults.XXXXXX); echo "floorplan-faults: cases and logs in $$scratch"; \
+	openroad -python -no_splash tests/floorplan_faults.py $(FLOORPLAN_FAULTS_DB) $(TOP_CONFIG) $$scratch \
+	  > $$scratch/cases.log 2>&1 || { cat $$scratch/cases.log; echo "floorplan-faults: FAIL, the cases could not be built"; exit 1; }; \
+	status=0; count=0; \
+	while IFS="$$(printf '\t')" read -r name db config expected what; do \
+	  count=$$((count + 1)); \
+	  if [ -z "$$what" ]; then echo "FAIL case line $$count not parsed"; status=1; continue; fi; \
+	  python3 scripts/check_floorplan.py $$config $$db > $$scratch/$$name.log 2>&1; code=$$?; \
+	  if [ "$$expected" = PASS ]; then \
+	    if [ $$code -eq 0 ] && grep -q '^check_floorplan: 0 failed' $$scratch/$$name.log; then echo "PASS $$name: $$what passes"; \
+	    else grep -h '^FAIL' $$scratch/$$name.log; echo "FAIL $$name: $$what, exit $$code"; status=1; fi; \
+	  elif [ $$code -ne 0 ] && grep -Eq "^FAIL $$expected" $$scratch/$$name.log; then \
+	    echo "PASS $$name: $$what fails: $$(grep -Eh "^FAIL $$expected" $$scratch/$$name.log | head -1 | cut -c1-160)"; \
+	  else grep -h '^FAIL' $$scratch/$$name.log; echo "FAIL $$name: $$what, exit $$code, no FAIL line matching '$$expected'"; status=1; fi; \
+	done < $$scratch/cases.txt; \
+	if [ $$status -eq 0 ] && [ $$count -eq 15 ]; then \
+	  echo "floorplan-faults: PASS, the clean case passes and each of the $$((count - 1)) faults fails on its target"; \
+	else echo "floorplan-faults: FAIL, $$count cases read (15 expected)"; exit 1; fi

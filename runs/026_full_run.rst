@@ -1,5 +1,5 @@
-026 Full run at b92f222, 0df058d, then 12df379 (in progress)
-===========================================================
+026 Full run at b92f222, 0df058d, then 12df379 (work folder lost)
+=================================================================
 
 ``make signoff THREADS=8 SIGNOFF_THREADS=12 TILE_CPUS=0-7 TOP_CPUS=0-7``
 in a clean clone of commit b92f222 with an empty HOME, started on
@@ -75,3 +75,13 @@ stage's own arguments (as the stage's first route, which came out clean)
 and reports every SRAM clock pin on that route, so that a tap moved on
 one route and judged on another shows. The clone moved to 12df379 at
 05:38 UTC.
+
+Third invocation: the whole route again, then the work folder lost
+------------------------------------------------------------------
+
+At 06:19 UTC the balance's closing strict incremental route had failed
+(``FLW-0766``) and the stage was routing the whole design again with its
+own arguments. The run's work folder did not survive the end of that
+working session, so the outcome of that route, of the SRAM pin report and
+of the repair after it is not known. Run 027 starts again from a clean
+checkout with the same flow.

@@ -33,6 +33,28 @@ TOP_SIDE_OF = [
 MIDDLE_PORTS = ("core_clk", "rst_n", "scan_en")
 MIDDLE_SPAN = 10.0                  # um either side of the die's middle x
 TOP_SIGNAL_LAYER = "M6"
+# Outline, utilization and macros of the top, from the floorplan notes
+# (doc/floorplan.rst): a core 1.5 times as wide as high, sized at 52% for
+# the top's cells, the SRAMs and the tile outlines, and held in a band that
+# allows for the cells that repair and the clock tree add.
+TOP_ASPECT_BAND = (1.48, 1.52)      # core width over height
+TOP_UTILIZATION_BAND = (51.0, 56.0) # top's cells, SRAMs and tiles over the core, %
+TOP_MAX_ROUTING_LAYER = "M7"
+TOP_LOWEST_ROUTING_LAYER = "M2"     # highest layer that MIN_ROUTING_LAYER may name
+TOP_HALO = {"MACRO_PLACE_HALO": (2.0, 2.0), "MACRO_ROWS_HALO_X": (2.0,), "MACRO_ROWS_HALO_Y": (2.0,)}
+TILE_CHANNEL = 12.0                 # um between neighbouring tiles and east of the array
+CHANNEL_TOLERANCE = 0.048           # um, the macro placement's snap to the M4 and M5 tracks
+TILE_MASTER = "pmb_tile"
+# Tiles, each row listed west to east: the chain runs east along row 0 (R0)
+# and back west along row 1 (MY).
+TILE_ROWS = ((0, 1, 2, 3), (7, 6, 5, 4))
+TILE_TURN = ("R0", "MY")
+# SRAMs: name, instance pattern, master, count, orientation, core edge abutted.
+SRAM_PLAN = (
+    ("u_work_k", re.compile(r"(^|\.)u_work_\d+(\.u_macro)?$"), "fakeram7_64x256", 4, "MY", "west"),
+    ("u_const_k", re.compile(r"(^|\.)u_const_\d+(\.u_macro)?$"), "fakeram7_256x256", 3, "MY", "north"),
+    ("u_node_bank_k", re.compile(r"(^|\.)u_node_bank_\d+(\.u_macro)?$"), "fakeram7_256x256", 4, "R0", "north"),
+)
 
 failures = 0
 
@@ -210,6 +232,199 @@ def check_top_pins(block, dbu):
     placed = ", ".join(f"{name} {offset:+.2f}" for name, offset in offsets.items()) or "none placed"
     report(not far, f"clock and reset: {placed} um from the middle x {middle / dbu:.3f}, "
                     f"within {MIDDLE_SPAN} um {far[:3]}")
+
+
+def box_um(box, dbu):
+    return (box.xMin() / dbu, box.yMin() / dbu, box.xMax() / dbu, box.yMax() / dbu)
+
+
+def numbers(text):
+    try:
+        return tuple(float(value) for value in text.split())
+    except ValueError:
+        return None
+
+
+def check_top_settings(settings, block, dbu):
+    highest = settings.get("MAX_ROUTING_LAYER")
+    report(highest == TOP_MAX_ROUTING_LAYER,
+           f"config: MAX_ROUTING_LAYER is {highest}, plan {TOP_MAX_ROUTING_LAYER}")
+    lowest = settings.get("MIN_ROUTING_LAYER", "")
+    report(lowest in LAYER_ORDER and layer_rank(lowest) <= layer_rank(TOP_LOWEST_ROUTING_LAYER),
+           f"config: MIN_ROUTING_LAYER is {lowest or 'unset'}, at most {TOP_LOWEST_ROUTING_LAYER}")
+    for name, planned in TOP_HALO.items():
+        given = numbers(settings.get(name, ""))
+        report(given == planned, f"config: {name} is {settings.get(name, 'unset')}, plan "
+                                 f"{' '.join(f'{value:g}' for value in planned)}")
+
+    core = numbers(settings.get("CORE_AREA", "")) or ()
+    built_core = box_um(block.getCoreArea(), dbu)
+    report(len(core) == 4 and all(abs(a - b) < 0.3 for a, b in zip(core, built_core)),
+           f"core: database {list(built_core)} against config {list(core)}")
+
+
+def check_top_outline(block, dbu):
+    core = block.getCoreArea()
+    width = core.dx() / dbu
+    height = core.dy() / dbu
+    aspect = width / height if height else 0.0
+    report(TOP_ASPECT_BAND[0] <= aspect <= TOP_ASPECT_BAND[1],
+           f"outline: core {width:.3f} x {height:.3f} um, aspect {aspect:.3f} in {TOP_ASPECT_BAND}")
+
+    cells = macros = 0.0
+    for inst in block.getInsts():
+        master = inst.getMaster()
+        if master.getName().startswith(("FILLER", "DECAP")):
+            continue
+        area = master.getWidth() * master.getHeight() / (dbu * dbu)
+        if master.isBlock():
+            macros += area
+        else:
+            cells += area
+    percent = 100.0 * (cells + macros) / (width * height) if width * height else 0.0
+    report(TOP_UTILIZATION_BAND[0] <= percent <= TOP_UTILIZATION_BAND[1],
+           f"utilization: {percent:.1f}% of the core in {TOP_UTILIZATION_BAND} "
+           f"(macros {macros:,.0f} um2, cells {cells:,.0f} um2)")
+
+
+def check_top_macros(block, dbu):
+    core = box_um(block.getCoreArea(), dbu)
+    tiles = {}
+    others = []
+    for inst in block.getInsts():
+        if inst.getMaster().getName() == TILE_MASTER:
+            match = re.search(r"u_tile_(\d+)$", inst.getName())
+            if match:
+                tiles[int(match.group(1))] = inst
+            else:
+                others.append(inst.getName())
+    expected = sorted(index for row in TILE_ROWS for index in row)
+    report(sorted(tiles) == expected and not others,
+           f"tiles: {len(tiles)} u_tile_k instances of {TILE_MASTER}, plan {len(expected)} {others[:3]}")
+    unplaced = [name for name, inst in tiles.items() if not inst.isPlaced()]
+    report(not unplaced, f"tiles: {len(unplaced)} not placed {unplaced[:3]}")
+    if sorted(tiles) != expected or unplaced:
+        report(False, "tile array: not checked, the tiles above do not match the plan")
+    else:
+        boxes = {index: box_um(inst.getBBox(), dbu) for index, inst in tiles.items()}
+        wrong_turn = [f"u_tile_{index} {tiles[index].getOrient()}, plan {TILE_TURN[row]}"
+                      for row, indices in enumerate(TILE_ROWS) for index in indices
+                      if tiles[index].getOrient() != TILE_TURN[row]]
+        report(not wrong_turn, f"tile orientation: {len(wrong_turn)} off the plan {wrong_turn[:3]}")
+
+        # The chain order along each row, rows and columns aligned to the
+        # placement's snap.
+        def spread(values):
+            return max(values) - min(values) > CHANNEL_TOLERANCE + 1e-6
+
+        order = []
+        for row, indices in enumerate(TILE_ROWS):
+            xs = [boxes[index][0] for index in indices]
+            ys = [boxes[index][1] for index in indices]
+            if xs != sorted(xs) or len(set(xs)) != len(xs) or spread(ys):
+                order.append(f"row {row} {list(indices)} at x {xs}, y {ys}")
+        for column in range(len(TILE_ROWS[0])):
+            xs = [boxes[row[column]][0] for row in TILE_ROWS]
+            if spread(xs):
+                order.append(f"column {column} at x {xs}")
+        if not order and boxes[TILE_ROWS[1][0]][1] <= boxes[TILE_ROWS[0][0]][1]:
+            order.append("row 1 is not above row 0")
+        report(not order, f"tile array: 4 x 2 in chain order, west to east below and east to west above "
+                          f"{order[:2]}")
+
+        # Plain channels: every gap between neighbouring tiles, and east of the array.
+        channels = []
+        for row, indices in enumerate(TILE_ROWS):
+            for west, east in zip(indices, indices[1:]):
+                channels.append((f"u_tile_{west}|u_tile_{east}", boxes[east][0] - boxes[west][2]))
+        for column in range(len(TILE_ROWS[0])):
+            low, high = boxes[TILE_ROWS[0][column]], boxes[TILE_ROWS[1][column]]
+            channels.append((f"u_tile_{TILE_ROWS[0][column]}/u_tile_{TILE_ROWS[1][column]}", high[1] - low[3]))
+        for index in (row[-1] for row in TILE_ROWS):
+            channels.append((f"u_tile_{index}|core east", core[2] - boxes[index][2]))
+        off = [f"{name} {width:.3f}" for name, width in channels
+               if abs(width - TILE_CHANNEL) > CHANNEL_TOLERANCE + 1e-6]
+        widths = sorted(width for _, width in channels)
+        report(not off, f"tile channels: {len(channels)} channels {widths[0]:.3f} to {widths[-1]:.3f} um, "
+                        f"plan {TILE_CHANNEL} um within {CHANNEL_TOLERANCE} {off[:3]}")
+
+    for label, pattern, master_name, count, turn, edge in SRAM_PLAN:
+        found = [inst for inst in block.getInsts()
+                 if inst.getMaster().getName() == master_name and pattern.search(inst.getName())]
+        report(len(found) == count, f"SRAMs: {len(found)} {label} instances of {master_name}, plan {count}")
+        wrong = []
+        for inst in found:
+            box = box_um(inst.getBBox(), dbu)
+            gap = core[0] - box[0] if edge == "west" else core[3] - box[3]
+            if not inst.isPlaced():
+                wrong.append(f"{inst.getName()} not placed")
+            elif inst.getOrient() != turn:
+                wrong.append(f"{inst.getName()} {inst.getOrient()}, plan {turn}")
+            elif abs(gap) > CHANNEL_TOLERANCE + 1e-6:
+                wrong.append(f"{inst.getName()} {abs(gap):.3f} um off the {edge} core edge")
+        report(found and not wrong,
+               f"SRAM orientation: {label} {turn}, on the {edge} core edge, {len(wrong)} off {wrong[:3]}")
+
+    # No macro overlaps another or leaves the core.
+    macros = [inst for inst in block.getInsts() if inst.getMaster().isBlock() and inst.isPlaced()]
+    outside = [inst.getName() for inst in macros
+               if not (lambda b: b[0] >= core[0] - 1e-6 and b[1] >= core[1] - 1e-6
+                       and b[2] <= core[2] + 1e-6 and b[3] <= core[3] + 1e-6)(box_um(inst.getBBox(), dbu))]
+    overlaps = []
+    boxes = sorted((box_um(inst.getBBox(), dbu), inst.getName()) for inst in macros)
+    for i, (a, name_a) in enumerate(boxes):
+        for b, name_b in boxes[i + 1:]:
+            if b[0] >= a[2]:
+                break
+            if b[1] < a[3] and a[1] < b[3]:
+                overlaps.append(f"{name_a}/{name_b}")
+    report(macros and not outside and not overlaps,
+           f"macros: {len(macros)} placed, {len(outside)} outside the core {outside[:3]}, "
+           f"{len(overlaps)} overlapping {overlaps[:3]}")
+
+
+def check_top_keepouts(settings, block, dbu):
+    """No placement row inside a macro's halo (MACRO_ROWS_HALO_X and _Y)."""
+    halo_x = (numbers(settings.get("MACRO_ROWS_HALO_X", "")) or (0.0,))[0]
+    halo_y = (numbers(settings.get("MACRO_ROWS_HALO_Y", "")) or (0.0,))[0]
+    halo_x = max(halo_x, TOP_HALO["MACRO_ROWS_HALO_X"][0])
+    halo_y = max(halo_y, TOP_HALO["MACRO_ROWS_HALO_Y"][0])
+    keepouts = []
+    for inst in block.getInsts():
+        if inst.getMaster().isBlock() and inst.isPlaced():
+            x0, y0, x1, y1 = box_um(inst.getBBox(), dbu)
+            keepouts.append((x0 - halo_x, y0 - halo_y, x1 + halo_x, y1 + halo_y, inst.getName()))
+    keepouts.sort()
+    rows = list(block.getRows())
+    inside = []
+    for row in rows:
+        x0, y0, x1, y1 = box_um(row.getBBox(), dbu)
+        for k0, l0, k1, l1, name in keepouts:
+            if k0 >= x1 - 1e-6:
+                break
+            if x0 < k1 - 1e-6 and l0 < y1 - 1e-6 and y0 < l1 - 1e-6:
+                inside.append(f"{row.getName()} in {name}'s halo")
+                break
+    report(rows and keepouts and not inside,
+           f"keep-outs: {len(rows)} rows, {len(inside)} inside a macro halo of {halo_x:g} x {halo_y:g} um "
+           f"{inside[:3]}")
+
+
+def check_top_wires(block):
+    top = layer_rank(TOP_MAX_ROUTING_LAYER)
+    high = []
+    routed = 0
+    for net in block.getNets():
+        if net.getSigType() in ("POWER", "GROUND"):
+            continue
+        wire = net.getWire()
+        if wire is None:
+            continue
+        routed += 1
+        if any(layer_rank(layer) > top for layer in wire_layers(wire)):
+            high.append(net.getName())
+    report(not high, f"layers: {routed} signal nets routed, {len(high)} with wires above "
+                     f"{TOP_MAX_ROUTING_LAYER} {high[:5]}")
 
 
 def check_layers(block, tech):
@@ -404,6 +619,11 @@ def main(argv):
         check_scan(block)
     elif block.getName() == "buxton_pmb":
         check_die(settings, block, dbu)
+        check_top_settings(settings, block, dbu)
+        check_top_outline(block, dbu)
+        check_top_macros(block, dbu)
+        check_top_keepouts(settings, block, dbu)
+        check_top_wires(block)
         check_top_pins(block, dbu)
     else:
         report(False, f"block {block.getName()} has no plan in this check")

@@ -61,11 +61,13 @@ and so are its figures:
   hold +8.5 ps among them); flat timing passed at FF and failed at SS on
   the lockup path into `u_tile_7` (-19.3 ps) and one slew pin inside
   `u_tile_4` (343.0 ps against 320). Every other own check passed.
-- Run 026 (b92f222, then 0df058d) builds the top again from placement on
-  the re-timed tile views of acfc944, which show the flow the lockup
-  path; its first invocation stopped in the global-route stage's clock
-  balance on GRT-0116, which 0df058d addresses, and it is running
-  (`runs/026_full_run.rst`).
+- Run 026 (b92f222, then 0df058d and 12df379) built the top again from
+  placement on the re-timed tile views of acfc944, which show the flow the
+  lockup path; its first two invocations stopped in the global-route
+  stage on GRT-0116, and its work folder was lost during the third,
+  before that stage ended (`runs/026_full_run.rst`). Run 027 is `make
+  signoff` from a clean checkout of a45f146 (the flow of 12df379) and has
+  not reached the final stage.
 
 Run 019 is `make signoff` at commit 7d710b6 on the work folder that
 holds run 017's routed top and the post-route stage's rounds 1 (run 018)
@@ -175,6 +177,13 @@ slew, DRC, LVS, the top's GDS, the hand-off views with their read-back
 size estimate (`doc/plan.rst`), and CI.
 
 Open, each with its figure in `signoff/pending` or the run records:
+
+- The top's floorplan check (`scripts/check_floorplan.py`: outline and
+  utilization band, tile channels, tile and SRAM orientation and edges,
+  keep-outs, halo and layer settings, wire layers and pins, see
+  `doc/floorplan.rst`) passes on the top's floorplan of a45f146 and on
+  nothing later: no final top layout of the present flow exists to run it
+  on, and `make signoff` runs it there.
 
 - Flat timing (`make flat-timing`, both final netlists flat with
   sign-off's SPEFs): the release run's files pass with its commit's
@@ -302,11 +311,13 @@ Python 3 and the ASAP7 kit in `$FLOW_HOME/platforms/asap7`.
 `make ci` runs the model's self-test, `signoff lock`, `signoff run --only
 lock,design,bench,coverage,mutants` on both levels, the tile's flow through
 placement with its floorplan, scan and Vt checks, the reserved-M7 check on
-its two fault cases (`make m7-faults`), the top's pin-side check on its
-two cases (`make floorplan-faults`), the scan-in fan-out and scan select
+its two fault cases (`make m7-faults`), the scan-in fan-out and scan select
 checks of flat timing on their four cases (`make scan-cone-faults`), the
 tile views' re-timed input constraints on their three cases (`make
-view-constraint-faults`), the tile's abstract and the top's synthesis, and `signoff run --early` on both levels.
+view-constraint-faults`), the tile's abstract, the top's synthesis and
+floorplan, the top's floorplan check on that floorplan and on 14 copies of
+it with one fault each (`make floorplan-faults`), and `signoff run --early`
+on both levels.
 `.ci/run` calls it. It took 19.6 minutes on a clean clone of commit
 138d804, with an empty HOME and 8 threads, 21.3 minutes on one of
 acfc944 with 7 threads on 7 cores beside a detailed route, and 25.4
