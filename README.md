@@ -318,11 +318,9 @@ view-constraint-faults`), the tile's abstract, the top's synthesis and
 floorplan, the top's floorplan check on that floorplan and on 14 copies of
 it with one fault each (`make floorplan-faults`), and `signoff run --early`
 on both levels.
-`.ci/run` calls it. It took 19.6 minutes on a clean clone of commit
-138d804, with an empty HOME and 8 threads, 21.3 minutes on one of
-acfc944 with 7 threads on 7 cores beside a detailed route, and 25.4
-minutes on one of 1c53b7f the same way beside a global route; every step
-passed in each.
+`.ci/run` calls it. It took 16.0 minutes on a clean clone of commit
+e4fbc07, with an empty HOME and 7 threads on 7 cores beside a flow run on
+the other eight, and every step passed.
 
 `make signoff` rebuilds both levels to GDS (the top on the routed tile's
 views, which it writes first), writes the hand-off views
