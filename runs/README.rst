@@ -70,6 +70,8 @@ Run    Stage           WNS (ps)   TNS      Hold      Overflow  DRC    Area (um2)
 025    top routed      -41.6      -282.2   -1.4      0         0      n/a
 025    top signoff     -1.5       -1.5     +8.5      0         0      6,617.1
 026    top global      -382.2     n/a      -38.9     0         n/a    n/a
+027    top tree        -34.7      -45.3    +20.0     n/a       n/a    n/a
+027    top global      -65.3      -65.3    +5.8      0         n/a    n/a
 =====  ==============  =========  =======  ========  ========  =====  ==============
 
 The synthesis slack is without wires. The routed row is signoff's timing on
@@ -171,3 +173,8 @@ Run 026 is ``make signoff`` in a clean clone of b92f222, then 0df058d,
 on a copy of run 025's work folder (``026_full_run.rst``). Its global row
 is the stage's report before repair on the router's parasitics, in the
 invocation that went on past the clock balance.
+
+Run 027 is ``make signoff`` from a clean checkout of a45f146 with an empty
+work folder (``027_full_run.rst``). Its tree row is the tree stage's repair
+log at its end; its global row is the global-route stage's repair log at its
+end, on the router's parasitics after the second whole route.

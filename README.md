@@ -66,8 +66,13 @@ and so are its figures:
   lockup path; its first two invocations stopped in the global-route
   stage on GRT-0116, and its work folder was lost during the third,
   before that stage ended (`runs/026_full_run.rst`). Run 027 is `make
-  signoff` from a clean checkout of a45f146 (the flow of 12df379) and has
-  not reached the final stage.
+  signoff` from a clean checkout of a45f146 (the flow of 12df379): on
+  the same first route as run 026, the global-route stage's whole second
+  route (12df379) came out clean, with every SRAM clock pin 42.4 to
+  91.5 ps before the flops' mean (60 ps wanted), and its repair left
+  setup -65.3 ps on `u_tile_4/scan_in[0]` alone and hold +5.8 ps; it is in
+  detailed routing and has not reached the final stage
+  (`runs/027_full_run.rst`).
 
 Run 019 is `make signoff` at commit 7d710b6 on the work folder that
 holds run 017's routed top and the post-route stage's rounds 1 (run 018)
