@@ -1,5 +1,5 @@
-027 Full run at a45f146 (in progress)
-=====================================
+027 Full run at a45f146
+=======================
 
 ``make signoff THREADS=8 SIGNOFF_THREADS=12 TILE_CPUS=0-7 TOP_CPUS=0-7``
 in a clean clone of commit a45f146 with an empty HOME and an empty work
@@ -44,3 +44,40 @@ setup -557.2 ps and hold -19.1 ps to setup -65.3 ps on one endpoint,
 which the flow times at one cycle and sign-off's modes at the shift period), hold
 +5.8 ps, and 2 slew violations, and every strict incremental route of the
 repair passed. The stage ended at 19:12 UTC and detailed routing started.
+
+Detailed route and round 1
+--------------------------
+
+The detailed route took 1 h 2 min (19:12 to 20:14 UTC, 29.4 GB at its
+peak): 3,747 violations after the first optimization pass, 2,829, 110 and
+0 after the fourth, with 1,168,205 um of wire and 662,549 vias. Round 1 of
+the post-route stage swapped 196 cells to another threshold variant (setup
++9.0 ps on its view after the first pass), added 67 rail jumpers and gave
+231 port registers a delay buffer on their clock pin, and with its repair
+added, resized or moved 278 cells; its whole detailed route started at
+20:19 UTC.
+Round 1's detailed route (every signal net again from its guides, the 350
+nets of its repair among them) took 68 minutes and ended with 0 violations
+and 0 antenna violations at 21:28 UTC, when round 2 started.
+
+Round 2, round 3, final stage and sign-off
+------------------------------------------
+
+Round 2's detailed route ended with 0 violations (8 after its third
+pass); the final stage wrote ``6_report`` at 23:04 UTC and the views at
+23:10. ``make signoff`` ended at 00:05 UTC with exit 2, naming two failed
+steps:
+
+- ``signoff run signoff/pmb_tile.toml --record``: SIGNOFF PASS (26 checks
+  passed; electrical 13 of 13 items, slack 30 of 30).
+- ``signoff run signoff/buxton_pmb.toml --record``: SIGNOFF FAIL on
+  electrical alone (7 of 13 items passed); 27 checks passed, slack 36 of
+  36 items among them.
+- ``check_floorplan`` on both final databases: 0 failed.
+- ``make flat-timing``: SS setup +5.2 ps (worst ``u_stream_out.ready_q``
+  to ``m_axis_tdata[51]``), fails on 18 pins over their slew limit (up to
+  345.6 ps at ``_63868_/B`` against 320 ps); FF hold +13.5 ps, fails on 2
+  pins over their slew limit (340.4 ps).
+
+The electrical items and the slew pins were not analysed before this
+record was written.

@@ -70,9 +70,14 @@ and so are its figures:
   the same first route as run 026, the global-route stage's whole second
   route (12df379) came out clean, with every SRAM clock pin 42.4 to
   91.5 ps before the flops' mean (60 ps wanted), and its repair left
-  setup -65.3 ps on `u_tile_4/scan_in[0]` alone and hold +5.8 ps; it is in
-  detailed routing and has not reached the final stage
-  (`runs/027_full_run.rst`).
+  setup -65.3 ps on `u_tile_4/scan_in[0]` alone and hold +5.8 ps; its `make
+  signoff` ended at 00:05 UTC, 6 h 45 min after it started: the tile
+  gives SIGNOFF PASS (26 checks), the top SIGNOFF FAIL on the electrical
+  check alone (7 of 13 items; 27 checks passed, slack 36 of 36 items),
+  the floorplan check of e4fbc07 passes on both final layouts, and flat
+  timing fails on slew (18 pins at SS up to 345.6 ps, 2 at FF, against
+  320 ps) with setup +5.2 ps at SS and hold +13.5 ps at FF
+  (`runs/027_full_run.rst`). It was not analysed further.
 
 Run 019 is `make signoff` at commit 7d710b6 on the work folder that
 holds run 017's routed top and the post-route stage's rounds 1 (run 018)
@@ -183,12 +188,6 @@ size estimate (`doc/plan.rst`), and CI.
 
 Open, each with its figure in `signoff/pending` or the run records:
 
-- The top's floorplan check (`scripts/check_floorplan.py`: outline and
-  utilization band, tile channels, tile and SRAM orientation and edges,
-  keep-outs, halo and layer settings, wire layers and pins, see
-  `doc/floorplan.rst`) passes on the top's floorplan of a45f146 and on
-  nothing later: no final top layout of the present flow exists to run it
-  on, and `make signoff` runs it there.
 
 - Flat timing (`make flat-timing`, both final netlists flat with
   sign-off's SPEFs): the release run's files pass with its commit's
