@@ -73,7 +73,11 @@ steps:
 - ``signoff run signoff/buxton_pmb.toml --record``: SIGNOFF FAIL on
   electrical alone (7 of 13 items passed); 27 checks passed, slack 36 of
   36 items among them.
-- ``check_floorplan`` on both final databases: 0 failed.
+- ``check_floorplan`` of a45f146 (the clone's) on both final databases: 0
+  failed. The present check of e4fbc07, run alone afterwards on the final
+  top database: 0 failed, utilization 53.6% (7,251 um2 of cells), channels
+  11.964 to 12.036 um, no row in a halo, 54,594 routed signal nets and none
+  with a wire above M7.
 - ``make flat-timing``: SS setup +5.2 ps (worst ``u_stream_out.ready_q``
   to ``m_axis_tdata[51]``), fails on 18 pins over their slew limit (up to
   345.6 ps at ``_63868_/B`` against 320 ps); FF hold +13.5 ps, fails on 2

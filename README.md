@@ -74,7 +74,9 @@ and so are its figures:
   signoff` ended at 00:05 UTC, 6 h 45 min after it started: the tile
   gives SIGNOFF PASS (26 checks), the top SIGNOFF FAIL on the electrical
   check alone (7 of 13 items; 27 checks passed, slack 36 of 36 items),
-  the floorplan check of e4fbc07 passes on both final layouts, and flat
+  the present floorplan check (e4fbc07), run alone on the final top
+  database, passes (utilization 53.6%, channels 11.964 to 12.036 um,
+  54,594 routed signal nets none above M7), and flat
   timing fails on slew (18 pins at SS up to 345.6 ps, 2 at FF, against
   320 ps) with setup +5.2 ps at SS and hold +13.5 ps at FF
   (`runs/027_full_run.rst`). It was not analysed further.
