@@ -31,23 +31,25 @@ set start [clock seconds]
 # routed database. This session does not extract: extraction drops the M9
 # patches from the wires in memory (eco.tcl), and this session writes the
 # database. The placement estimate comes first, so that the nets that the
-# repair creates or changes are estimated from their placement.
+# repair creates or changes are estimated from their placement. Both are
+# read after the fillers are removed: an edit outside the repair commands
+# between reading them and the repair leaves the estimator in the state that
+# refuses repair (EST-0104, as in eco_insert.tcl).
 set spef $::env(OBJECTS_DIR)/5_6_eco.spef
 if {![file exists $spef]} {
   utl::error FLW 810 "$spef is missing: round 3's eco.tcl writes it"
 }
-estimate_parasitics -placement
-foreach corner {slow fast} {
-  read_spef -corner $corner $spef
-}
-pmb_summary $report before
-
 set placed {}
 foreach inst [$block getInsts] {
   dict set placed [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
 }
 remove_fillers
 global_route -start_incremental
+estimate_parasitics -placement
+foreach corner {slow fast} {
+  read_spef -corner $corner $spef
+}
+pmb_summary $report before
 
 repair_design -slew_margin 20 -cap_margin 10
 pmb_summary $report after_design
