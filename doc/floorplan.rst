@@ -69,7 +69,7 @@ channel between tiles               12 um, plain
 east channel                        12 um, for the 133 wires of the T3 to T4 turn
 gap below the north strip           24 um, for node-bank and constant-store wiring
 south strip                         295.92 - 84 - 24 - 149.16 = 38.76 um
-array lower left                    (123.79, 40.90) um after snapping
+array lower left                    (124.704, 41.424) um as placed
 ==================================  ===============================================
 
 A 12 um channel holds 333 M3, 250 M5 and 125 free M7 tracks, against 133
@@ -130,7 +130,13 @@ there (run 010).
 name, computes its place from the core and the masters' sizes
 (``geometry.tcl``), and stops if a count differs from the plan. Corners are
 put on the 0.048 um grid of the M4 and M5 tracks, and ``place_macro`` moves
-the mirrored tiles by 0.024 um so that their M5 pins are on track.
+the mirrored tiles off that grid (by 0.036 um in the present floorplan) so
+that their M5 pins are on track. The tiles are placed from the east, each
+from the placed edge of its east neighbour or of the core, and moved east a
+grid step at a time until the channel east of it is at most 12 um; the
+upper row is placed from the lower row's placed top edge, rounded down. Every
+plain channel therefore comes out between 11.952 and 12 um (11.964 to
+12.000 um in the present floorplan).
 
 Floorplan check
 ---------------
@@ -153,8 +159,9 @@ this plan:
   the lower row R0 and the upper row MY, rows and columns aligned within the
   0.048 um snap of the macro placement. Each of the 12 plain channels (three
   between the tiles of each row, four between the rows, and the east channel
-  beside each row) is 12 um within that snap, the width that the plan gives
-  every channel and the most that the requirements allow.
+  beside each row) is at most 12 um, the width that the plan gives every
+  channel and the most that the requirements allow (half a database unit
+  above it for rounding), and at most one 0.048 um snap step narrower.
 - SRAMs: four ``u_work_k`` (MY, on the west core edge), three ``u_const_k``
   (MY) and four ``u_node_bank_k`` (R0), the last seven on the north core
   edge, each edge within 0.048 um. Every macro lies inside the core and none
@@ -173,8 +180,9 @@ not part of this check; ``make scan-shift-top`` shifts them on the final
 netlist. ``make signoff`` runs the check on ``6_final.odb``. CI builds the
 top's floorplan on the placed tile's views and runs ``make
 floorplan-faults`` on it: ``tests/floorplan_faults.py`` writes the floorplan
-as built and 14 copies with one fault each (a pin on the wrong edge, 14 um
-channels between the tiles or east of the array, a tile and an SRAM turned,
+as built and 15 copies with one fault each (a pin on the wrong edge, 14 um
+channels between the tiles or east of the array, one channel of 12.048 um,
+a tile and an SRAM turned,
 an SRAM 1 um off its edge, a row in a halo, cells added to 60%, a core cut
 to 2.1 times as wide as high, an M8 signal wire, and the halo and layer
 settings changed), and the target passes only when the first passes and

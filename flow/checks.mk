@@ -169,6 +169,6 @@ floorplan-faults:
 	    echo "PASS $$name: $$what fails: $$(grep -Eh "^FAIL $$expected" $$scratch/$$name.log | head -1 | cut -c1-160)"; \
 	  else grep -h '^FAIL' $$scratch/$$name.log; echo "FAIL $$name: $$what, exit $$code, no FAIL line matching '$$expected'"; status=1; fi; \
 	done < $$scratch/cases.txt; \
-	if [ $$status -eq 0 ] && [ $$count -eq 15 ]; then \
+	if [ $$status -eq 0 ] && [ $$count -eq 16 ]; then \
 	  echo "floorplan-faults: PASS, the clean case passes and each of the $$((count - 1)) faults fails on its target"; \
-	else echo "floorplan-faults: FAIL, $$count cases read (15 expected)"; exit 1; fi
+	else echo "floorplan-faults: FAIL, $$count cases read (16 expected)"; exit 1; fi

@@ -42,8 +42,8 @@ TOP_UTILIZATION_BAND = (51.0, 56.0) # top's cells, SRAMs and tiles over the core
 TOP_MAX_ROUTING_LAYER = "M7"
 TOP_LOWEST_ROUTING_LAYER = "M2"     # highest layer that MIN_ROUTING_LAYER may name
 TOP_HALO = {"MACRO_PLACE_HALO": (2.0, 2.0), "MACRO_ROWS_HALO_X": (2.0,), "MACRO_ROWS_HALO_Y": (2.0,)}
-TILE_CHANNEL = 12.0                 # um between neighbouring tiles and east of the array
-CHANNEL_TOLERANCE = 0.048           # um, the macro placement's snap to the M4 and M5 tracks
+TILE_CHANNEL = 12.0                 # um between neighbouring tiles and east of the array, at most
+CHANNEL_TOLERANCE = 0.048           # um below TILE_CHANNEL, the macro placement's snap to the M4 and M5 tracks
 TILE_MASTER = "pmb_tile"
 # Tiles, each row listed west to east: the chain runs east along row 0 (R0)
 # and back west along row 1 (MY).
@@ -342,11 +342,14 @@ def check_top_macros(block, dbu):
             channels.append((f"u_tile_{TILE_ROWS[0][column]}/u_tile_{TILE_ROWS[1][column]}", high[1] - low[3]))
         for index in (row[-1] for row in TILE_ROWS):
             channels.append((f"u_tile_{index}|core east", core[2] - boxes[index][2]))
+        # At most 12 um (half a database unit for rounding), and at most one
+        # snap step narrower.
+        rounding = 0.5 / dbu
         off = [f"{name} {width:.3f}" for name, width in channels
-               if abs(width - TILE_CHANNEL) > CHANNEL_TOLERANCE + 1e-6]
+               if width > TILE_CHANNEL + rounding or width < TILE_CHANNEL - CHANNEL_TOLERANCE - rounding]
         widths = sorted(width for _, width in channels)
         report(not off, f"tile channels: {len(channels)} channels {widths[0]:.3f} to {widths[-1]:.3f} um, "
-                        f"plan {TILE_CHANNEL} um within {CHANNEL_TOLERANCE} {off[:3]}")
+                        f"plan {TILE_CHANNEL - CHANNEL_TOLERANCE:.3f} to {TILE_CHANNEL:.3f} um {off[:3]}")
 
     for label, pattern, master_name, count, turn, edge in SRAM_PLAN:
         found = [inst for inst in block.getInsts()

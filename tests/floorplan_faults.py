@@ -73,6 +73,14 @@ def fault_tile_channel(db, block, dbu):
             shift(found[index], -(3 - column) * 2 * dbu, 0)
 
 
+def fault_channel_step(db, block, dbu):
+    # u_tile_0 moved west until its channel to u_tile_1 is 12.048 um, one
+    # step of the placement's 0.048 um snap over the 12 um bound.
+    found = tiles(block)
+    west, east = found[0].getBBox(), found[1].getBBox()
+    shift(found[0], east.xMin() - int(round(12.048 * dbu)) - west.xMax(), 0)
+
+
 def fault_east_channel(db, block, dbu):
     for inst in tiles(block).values():
         shift(inst, -2 * dbu, 0)
@@ -177,7 +185,8 @@ def config_set(name, value):
 CASES = [
     ("clean", None, None, "PASS", "the floorplan as built"),
     ("pin_south", fault_pin_south, None, r"pin sides: .*m_axis_tdata\[0\]", "m_axis_tdata[0] on the south edge"),
-    ("tile_channel", fault_tile_channel, None, r"tile channels: .*14\.0", "channels of 14 um between tiles"),
+    ("tile_channel", fault_tile_channel, None, r"tile channels: .*u_tile_0\|u_tile_1 1(3\.9[5-9]|4\.0)", "channels of about 14 um between tiles"),
+    ("channel_step", fault_channel_step, None, r"tile channels: .*u_tile_0\|u_tile_1 12\.048", "u_tile_0 to u_tile_1 12.048 um"),
     ("east_channel", fault_east_channel, None, r"tile channels: .*core east", "east channel of 14 um"),
     ("tile_turn", fault_tile_turn, None, r"tile orientation: .*u_tile_5 R0", "u_tile_5 R0 instead of MY"),
     ("sram_turn", fault_sram_turn, None, r"SRAM orientation: .*u_node_bank_0\.u_macro MY", "u_node_bank_0 MY instead of R0"),

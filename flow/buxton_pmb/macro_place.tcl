@@ -21,6 +21,8 @@ proc pmb_instances {master pattern count} {
 proc pmb_place {inst x y orientation} {
   set x [expr {floor($x / 0.048 + 1e-6) * 0.048}]
   set y [expr {floor($y / 0.048 + 1e-6) * 0.048}]
+  # place_macro refuses a placed macro (overlap with itself).
+  $inst setPlacementStatus NONE
   place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation
   $inst setPlacementStatus FIRM
 }
@@ -29,12 +31,42 @@ proc pmb_place {inst x y orientation} {
 # The chain runs east along the bottom row and west along the top row, so
 # head T0 and tail T7 both face the hub. The top row is mirrored to turn its
 # up ports east and its down ports west.
-dict for {index inst} [pmb_instances pmb_tile {u_tile_(\d+)} 8] {
-  set row [expr {$index / 4}]
-  set column [expr {$row == 0 ? $index : 7 - $index}]
-  set x [expr {$array_x0 + $column * ($tile_w + $tile_channel)}]
-  set y [expr {$array_y0 + $row * ($tile_h + $tile_channel)}]
-  pmb_place $inst $x $y [expr {$row == 0 ? "R0" : "MY"}]
+#
+# No plain channel may come out wider than the plan's 12 um: each tile is
+# placed from its east neighbour's placed west edge (the core's east edge for
+# the east column) and moved east a grid step at a time until the channel
+# east of it, after place_macro's own snap of the mirrored row, is at most
+# 12 um; the upper row is placed from the lower row's placed top edge and
+# rounded down, so the channel between the rows is at most 12 um too.
+proc pmb_place_within {inst x y orientation x_limit y_limit} {
+  set dbu [expr {double([[ord::get_db_block] getDbUnitsPerMicron])}]
+  for {set step 0} {$step < 4} {incr step} {
+    pmb_place $inst $x $y $orientation
+    set box [$inst getBBox]
+    set x_short [expr {[$box xMax] / $dbu < $x_limit - 0.5 / $dbu}]
+    set y_high [expr {[$box yMin] / $dbu > $y_limit + 0.5 / $dbu}]
+    if {!$x_short && !$y_high} {
+      return
+    }
+    if {$x_short} { set x [expr {$x + 0.048}] }
+    if {$y_high} { set y [expr {$y - 0.048}] }
+  }
+  error "[$inst getName]: no place on the 0.048 um grid keeps its channels within the plan"
+}
+
+set tiles [pmb_instances pmb_tile {u_tile_(\d+)} 8]
+set y_limit $array_y0
+foreach row {0 1} {
+  set x_limit [expr {$core_x1 - $east_channel}]
+  set top 0.0
+  foreach column {3 2 1 0} {
+    set inst [dict get $tiles [expr {$row == 0 ? $column : 7 - $column}]]
+    pmb_place_within $inst [expr {$x_limit - $tile_w}] $y_limit [expr {$row == 0 ? "R0" : "MY"}] $x_limit $y_limit
+    set box [$inst getBBox]
+    set x_limit [expr {[$box xMin] / $dbu - $tile_channel}]
+    set top [expr {max($top, [$box yMax] / $dbu)}]
+  }
+  set y_limit [expr {$top + $tile_channel}]
 }
 
 # WORKING STORE

@@ -74,9 +74,11 @@ and so are its figures:
   signoff` ended at 00:05 UTC, 6 h 45 min after it started: the tile
   gives SIGNOFF PASS (26 checks), the top SIGNOFF FAIL on the electrical
   check alone (7 of 13 items; 27 checks passed, slack 36 of 36 items),
-  the present floorplan check (e4fbc07), run alone on the final top
-  database, passes (utilization 53.6%, channels 11.964 to 12.036 um,
-  54,594 routed signal nets none above M7), and flat
+  the floorplan check of e4fbc07, run alone on the final top
+  database, passed (utilization 53.6%, 54,594 routed signal nets none
+  above M7), but it let channels up to 12.048 um pass: that layout's plain
+  channels are 11.964 to 12.036 um, nine of them over 12 um, and the
+  present check fails on them (see the target table), and flat
   timing fails on slew (18 pins at SS up to 345.6 ps, 2 at FF, against
   320 ps) with setup +5.2 ps at SS and hold +13.5 ps at FF
   (`runs/027_full_run.rst`). It was not analysed further.
@@ -155,6 +157,7 @@ typical-only models, so they are estimates.
 | Vt mix, RVT / SLVT | >= 35% / <= 35% | 76.8% / 0.3% | top's own cells 82.9% / 4.8% of 52,191; block 78.1% / 1.2% of 252,127 cells | `scripts/vt_mix.py` in run 019 |
 | Static IR drop | 1.0% tile, 2.0% top | 0.50% | 1.53% VDD (at `u_tile_7`), 1.84% VSS (at `u_sched.u_work_0`) | sign-off in run 019 |
 | Utilization at start | 60% tile, 52% top | 59.9% | 52.9% | runs 001, 010 |
+| Plain channels between tiles | at most 12 um | | missed by 0.036 um: 11.964 to 12.036 um, the widest between `u_tile_3` and the core's east edge, nine of 12 over 12 um (`signoff/pending`); the mended placement gives 11.964 to 12.000 um in its floorplan | present floorplan check on run 027's final top database; CI's top floorplan |
 | Cells | about 24,000 a tile, 18,000 top in the specification, the top corrected to about 42,000 in `doc/plan.rst` (the lock's 36,000 cells are the synthesis ceiling of sign-off's design check) | 23,762 | 42,444 | synthesis, sign-off in run 019 |
 
 The top's own logic is over its estimate: the node store's presence bits, the
@@ -321,7 +324,7 @@ its two fault cases (`make m7-faults`), the scan-in fan-out and scan select
 checks of flat timing on their four cases (`make scan-cone-faults`), the
 tile views' re-timed input constraints on their three cases (`make
 view-constraint-faults`), the tile's abstract, the top's synthesis and
-floorplan, the top's floorplan check on that floorplan and on 14 copies of
+floorplan, the top's floorplan check on that floorplan and on 15 copies of
 it with one fault each (`make floorplan-faults`), and `signoff run --early`
 on both levels.
 `.ci/run` calls it. It took 16.0 minutes on a clean clone of commit
