@@ -267,7 +267,7 @@ Target              Result
                     repair on the same route
 ``top-route``       detailed route, fill cells and the post-route stage
                     (threshold swaps, added cells with an incremental
-                    detailed route, M9 patches)
+                    detailed route, M9 patches, slew repair)
 ``top-final``       ``6_final.odb``, ``6_final.gds`` with the tile's GDS, the
                     final timing report and the reserved-M7 check
 ``top-views``       LEF and Liberty at the slow and fast corners
@@ -311,18 +311,18 @@ route        (``POST_GLOBAL_ROUTE_TCL``), with               spread by over 300 
                                                              pins reported (run 026: GRT-0116 after a tap
                                                              moved)
 global       ``grt_repair.tcl``, in the hook's session       a second session's new route gave the clock nets
-route        (``grt_post.tcl`` sources it after             other routes and undid the hook's SRAM taps
+route        (``grt_post.tcl`` sources it after              other routes and undid the hook's SRAM taps
              ``grt_balance.tcl``)                            (run 015); a placement estimate and then the
                                                              router's estimate clear EST-0104, so repair
                                                              runs on the hook's route (run 016)
 global       hold repair bounded to 800 iterations, then     run 015's unbounded hold repair took two hours
 route        slew and setup repaired again                   and left 2 ns of slew on a write-data net
 post-route   ``eco.tcl``, ``eco_apply.tcl``                  threshold swaps on failing setup paths
-post-route   ``eco_insert.tcl`` (with ``rail_jumpers.tcl``),  run 017's routed top missed hold by 33.7 ps,
-             ``eco_route.tcl``                               slew on 33 pins, clock slew on one pin, port
+post-route   ``eco_insert.tcl``, ``eco_route.tcl``           run 017's routed top missed hold by 33.7 ps,
+             (with ``rail_jumpers.tcl``)                     slew on 33 pins, clock slew on one pin, port
                                                              skew on two registers and VSS drop in the south
                                                              strip, none of which a swap can mend (run 018)
-post-route   rounds 2 and 3 (``PMB_ECO_ROUND``)               round 1's estimate of the nets that it changed
+post-route   rounds 2 and 3 (``PMB_ECO_ROUND``)              round 1's estimate of the nets that it changed
                                                              missed hold by up to 16.6 ps and setup by 20 ps
                                                              after routing; a scan-out register stayed late
 post-route   round 3 reads the SDC again and swaps to        run 018b: hold -1.7 ps at sign-off on an input
@@ -330,6 +330,9 @@ post-route   round 3 reads the SDC again and swaps to        run 018b: hold -1.7
                                                              at +9.8 ps
 post-route   ``m9_patch.tcl``                                run 017's 38 M9.L.1 faults: M9 via enclosures
                                                              standing 4 to 50 nm outside their strap
+post-route   ``eco_slew.tcl``                                run 027: 18 pins over the 320 ps slew limit at
+                                                             SS, on nets of round 2's buffers, a weak driver
+                                                             and an 84-load scan-enable net
 ===========  ==============================================  ================================================
 
 The post-route stage reads ``5_3_fillcell.odb``, the detailed router's
@@ -358,12 +361,16 @@ result, and writes ``5_route.odb``. Its first round takes four sessions:
    repair with an 8 ps margin. The cells that were routed stay locked while
    the new ones are legalised, the touched nets are routed globally and
    lose their wires, and the result is ``5_4_eco_placed.odb``.
-4. ``eco_route.tcl`` runs the detailed router with the flow's settings: it
-   keeps every other wire, routes the touched nets and moves signal wires
-   out of the jumpers' way, and stops on any violation that it leaves or
-   any unrouted net. Fill cells go back after it (``5_4_eco_routed.odb``).
-   On this design the router's first pass still visits the whole die,
-   about 50 minutes with 8 threads and 27 GB.
+4. ``eco_route.tcl`` removes every signal wire and runs the detailed
+   router with the flow's settings on the whole design from its guides
+   (the touched nets' guides are the incremental global route's), and
+   stops on any violation that it leaves or any unrouted net. Fill cells
+   go back after it (``5_4_eco_routed.odb``). Routing only the touched nets
+   stopped in run 025 on DRT-1231, a pin whose access point lay outside
+   the first pass's window; the router's first passes visit the whole die
+   in either mode. Round 1's route took 68 minutes with 8 threads in run
+   027.
+
 Round 2 (``PMB_ECO_ROUND=2``, set in ``eco_common.tcl``) runs the same
 four sessions on round 1's routed database (``5_5_eco_*``), on round 1's
 extracted wires and with wider margins (setup 15 ps, hold 20 ps): round 1
@@ -392,4 +399,16 @@ the last session. Then:
    stands outside it (pdngen puts via columns at a strap's edge where a
    tile's halo cuts the crossing short, and ``pdn_m7.tcl`` moves them up to
    64 nm), by at least 48 nm past the edge, so that no M9 edge is shorter
-   than 40 nm. M9 carries no signal wire.
+   than 40 nm. M9 carries no signal wire. After round 3 its database is
+   kept as ``5_6_m9.odb``; after round 1 alone it is ``5_route.odb``.
+6. After round 3, ``eco_slew.tcl`` repairs slew and capacitance on round
+   3's extraction (round 2's route; round 3's swaps and the M9 patches move
+   no signal pin) with a 20% slew margin, legalises the new and resized
+   cells with the rest locked, and routes the touched nets in detail
+   around every other wire; if the router stops on a pin without an
+   access point (DRT-1231), every signal net is routed again from its
+   guides, as ``eco_route.tcl`` does. It writes ``5_route.odb`` and stops on
+   any violation or unrouted net. Round 2's buffers are judged on their
+   placement estimate and came out up to 8% over the 320 ps limit once
+   routed: in run 027 sign-off found 18 pins over it, all of which round
+   3's extraction had shown.
