@@ -330,7 +330,7 @@ post-route   round 3 reads the SDC again and swaps to        run 018b: hold -1.7
                                                              at +9.8 ps
 post-route   ``m9_patch.tcl``                                run 017's 38 M9.L.1 faults: M9 via enclosures
                                                              standing 4 to 50 nm outside their strap
-post-route   ``eco_slew.tcl``                                run 027: 18 pins over the 320 ps slew limit at
+post-route   ``eco_slew.tcl``, ``eco_slew_route.tcl``        run 027: 18 pins over the 320 ps slew limit at
                                                              SS, on nets of round 2's buffers, a weak driver
                                                              and an 84-load scan-enable net
 ===========  ==============================================  ================================================
@@ -404,11 +404,13 @@ the last session. Then:
 6. After round 3, ``eco_slew.tcl`` repairs slew and capacitance on round
    3's extraction (round 2's route; round 3's swaps and the M9 patches move
    no signal pin) with a 20% slew margin, legalises the new and resized
-   cells with the rest locked, and routes the touched nets in detail
-   around every other wire; if the router stops on a pin without an
-   access point (DRT-1231), every signal net is routed again from its
-   guides, as ``eco_route.tcl`` does. It writes ``5_route.odb`` and stops on
-   any violation or unrouted net. Round 2's buffers are judged on their
+   cells with the rest locked and routes their nets globally
+   (``5_7_eco_placed.odb``). ``eco_slew_route.tcl`` then routes every
+   signal net again from its guides in a session of its own, as
+   ``eco_route.tcl`` does, and writes ``5_route.odb``; it stops on any
+   violation or unrouted net. Round 2's buffers are judged on their
    placement estimate and came out up to 8% over the 320 ps limit once
    routed: in run 027 sign-off found 18 pins over it, all of which round
-   3's extraction had shown.
+   3's extraction had shown. Routing only the repair's nets stopped on
+   DRT-1231 in run 028's first try, and a whole route in the same session
+   after it stalled at 394 violations.
