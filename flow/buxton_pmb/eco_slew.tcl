@@ -12,9 +12,9 @@ source $::env(SCRIPTS_DIR)/load.tcl
 # 84-load net at up to 322.2 ps. Round 3 only swaps thresholds and cannot
 # mend them. This session repairs slew and capacitance on round 3's
 # extraction, which still describes every signal wire (round 3's swaps and
-# the M9 patches move no signal pin), places the new cells, and routes their
-# nets in detail around the wires of every other net, so that the timing
-# that round 3 closed stays as it was routed.
+# the M9 patches move no signal pin), places the new cells and routes their
+# nets globally; eco_slew_route.tcl routes in detail, in a session of its
+# own.
 #
 # The slew margin is 20%, against round 2's 10%: round 2's buffers were
 # judged on their placement estimate and came out up to 8% over the limit
@@ -103,64 +103,10 @@ puts $report "nets_rerouted [dict size $nets]"
 pmb_summary $report after_legalisation
 flush $report
 
-# DETAILED ROUTE
-# Only the repair's nets are routed; every other wire stays. The same
-# arguments as the flow's detailed route. In that mode the router stopped
-# once (run 025, DRT-1231, a pin with no access point in its first pass's
-# window, on a net that the repair had not touched); then every signal
-# wire is removed and the whole design is routed again from its guides, as
-# eco_route.tcl does.
-set arguments {}
-append_env_var arguments dbProcessNode -db_process_node 1
-append_env_var arguments OR_SEED -or_seed 1
-append_env_var arguments OR_K -or_k 1
-append_env_var arguments VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
-append_env_var arguments VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
-append_env_var arguments DISABLE_VIA_GEN -disable_via_gen 0
-append_env_var arguments DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
-set drc $::env(REPORTS_DIR)/5_7_eco_slew_drc.rpt
-if {[catch {detailed_route -output_drc $drc -verbose 1 {*}$arguments} message]} {
-  utl::warn FLW 816 "detailed route of the repair's nets stopped ($message); routing every signal net again"
-  puts $report "partial_route_failed $message"
-  set removed 0
-  foreach net [$block getNets] {
-    if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} continue
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-      incr removed
-    }
-  }
-  puts $report "full_route_nets $removed"
-  flush $report
-  file delete -force $drc
-  detailed_route -output_drc $drc -verbose 1 {*}$arguments
-}
-
-set violations 0
-if {[file exists $drc]} {
-  set f [open $drc]
-  foreach line [split [read $f] \n] {
-    if {[string match "violation type:*" [string trim $line]]} {
-      incr violations
-    }
-  }
-  close $f
-}
-if {$violations} {
-  utl::error FLW 813 "$violations routing violations after the slew repair's detailed route ($drc)"
-}
-if {![design_is_routed]} {
-  utl::error FLW 814 "unrouted nets after the slew repair's detailed route"
-}
-check_antennas -report_file $::env(REPORTS_DIR)/5_7_eco_slew_antennas.log
-
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement -verbose
 puts $report "runtime_s [expr {[clock seconds] - $start}]"
 close $report
-utl::info FLW 815 "slew repair routed in [expr {[clock seconds] - $start}] s"
 
-write_db $::env(RESULTS_DIR)/5_route.odb
-write_sdc -no_timestamp $::env(RESULTS_DIR)/5_route.sdc
+set lst [open $::env(RESULTS_DIR)/5_7_eco_nets.txt w]
+puts $lst [join [dict keys $nets] \n]
+close $lst
+write_db $::env(RESULTS_DIR)/5_7_eco_placed.odb

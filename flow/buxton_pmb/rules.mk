@@ -194,12 +194,14 @@ $(TOP_STAMPS)/eco_rounds.sha: FORCE
 	@echo 'PMB_ECO_ROUNDS=$(PMB_ECO_ROUNDS)' > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
-# After three rounds, the M9 patch's database is kept as 5_6_m9 and the
-# slew repair (eco_slew.tcl) on round 3's extraction writes 5_route; it has
-# a stamp of its own, so that an edit to it reruns nothing before it. After
+# After three rounds, the M9 patch's database is kept as 5_6_m9, the slew
+# repair on round 3's extraction places its cells (eco_slew.tcl) and
+# eco_slew_route.tcl routes the design in detail and writes 5_route; the
+# two have a stamp of their own, so that an edit to them reruns nothing
+# before them. After
 # round 1 alone, the M9 patch writes 5_route.
 ifeq ($(PMB_ECO_ROUNDS),3)
-$(TOP_STAMPS)/slew.sha: $(TOP_STAMPS)/eco.sha flow/buxton_pmb/eco_slew.tcl FORCE
+$(TOP_STAMPS)/slew.sha: $(TOP_STAMPS)/eco.sha flow/buxton_pmb/eco_slew.tcl flow/buxton_pmb/eco_slew_route.tcl FORCE
 	$(top_stamp)
 
 $(TOP_RESULTS)/5_6_m9.odb: $(TOP_STAMPS)/eco_rounds.sha $(TOP_ECO_LAST)
@@ -207,8 +209,12 @@ $(TOP_RESULTS)/5_6_m9.odb: $(TOP_STAMPS)/eco_rounds.sha $(TOP_ECO_LAST)
 	  RUN_LOG_NAME_STEM=5_route_m9_patch run
 	mv $(TOP_RESULTS)/5_route.odb $@
 
-$(TOP_RESULTS)/5_route.odb: $(TOP_STAMPS)/slew.sha $(TOP_RESULTS)/5_6_m9.odb
+$(TOP_RESULTS)/5_7_eco_placed.odb: $(TOP_STAMPS)/slew.sha $(TOP_RESULTS)/5_6_m9.odb
 	$(TOP_FLOW) RUN_SCRIPT=flow/buxton_pmb/eco_slew.tcl RUN_LOG_NAME_STEM=5_7_eco_slew run
+	touch $@
+
+$(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_7_eco_placed.odb
+	$(TOP_FLOW) RUN_SCRIPT=flow/buxton_pmb/eco_slew_route.tcl RUN_LOG_NAME_STEM=5_7_eco_slew_route run
 	touch $@
 else
 $(TOP_RESULTS)/5_route.odb: $(TOP_STAMPS)/eco_rounds.sha $(TOP_ECO_LAST)
