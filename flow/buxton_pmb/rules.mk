@@ -223,8 +223,21 @@ $(TOP_RESULTS)/5_route.odb: $(TOP_STAMPS)/eco_rounds.sha $(TOP_ECO_LAST)
 	touch $@
 endif
 
+# After three rounds, round 3's chooser runs again on the slew repair's
+# route (eco_final_swap.tcl) and the final stage's hook makes its swaps.
+ifeq ($(PMB_ECO_ROUNDS),3)
+TOP_FINAL_SWAPS = $(TOP_RESULTS)/5_8_eco_swaps.tcl
+$(TOP_STAMPS)/final.sha: $(TOP_FINAL_SWAPS)
+$(TOP_STAMPS)/final_swap.sha: $(TOP_STAMPS)/slew.sha $(addprefix flow/buxton_pmb/,eco_final_swap.tcl eco.tcl eco_common.tcl) FORCE
+	$(top_stamp)
+
+$(TOP_FINAL_SWAPS): $(TOP_STAMPS)/final_swap.sha $(TOP_RESULTS)/5_route.odb
+	env PMB_ECO_ROUND=3 $(TOP_FLOW) RUN_SCRIPT=flow/buxton_pmb/eco_final_swap.tcl RUN_LOG_NAME_STEM=5_8_eco run
+	test -f $@
+endif
+
 $(TOP_RESULTS)/6_final.odb: $(TOP_STAMPS)/final.sha $(TOP_RESULTS)/5_route.odb
-	$(TOP_FLOW) ADDITIONAL_GDS=$(PMB_TILE_GDS) GDS_ALLOW_EMPTY='fakeram7_.*' do-finish do-gds
+	$(if $(TOP_FINAL_SWAPS),env PMB_FINAL_SWAPS=$(TOP_FINAL_SWAPS)) $(TOP_FLOW) ADDITIONAL_GDS=$(PMB_TILE_GDS) GDS_ALLOW_EMPTY='fakeram7_.*' do-finish do-gds
 	test -s $(TOP_RESULTS)/6_final.gds
 	touch $@
 
