@@ -333,6 +333,8 @@ post-route   ``m9_patch.tcl``                                run 017's 38 M9.L.1
 post-route   ``eco_slew.tcl``, ``eco_slew_route.tcl``        run 027: 18 pins over the 320 ps slew limit at
                                                              SS, on nets of round 2's buffers, a weak driver
                                                              and an 84-load scan-enable net
+post-route   ``eco_final_swap.tcl``, swaps in the final      run 028: setup -1.6 ps at SS on an input-port
+             stage's hook                                    path after the slew repair's whole route
 ===========  ==============================================  ================================================
 
 The post-route stage reads ``5_3_fillcell.odb``, the detailed router's
@@ -414,3 +416,12 @@ the last session. Then:
    3's extraction had shown. Routing only the repair's nets stopped on
    DRT-1231 in run 028's first try, and a whole route in the same session
    after it stalled at 394 violations.
+7. ``eco_final_swap.tcl`` then runs round 3's chooser (``eco.tcl`` with
+   ``PMB_ECO_ROUND=3``) on ``5_route.odb`` under the stem ``5_8_eco``: the
+   slew repair's whole route changes the wires a little, and in run 028
+   sign-off read setup -1.6 ps at SS on an input-port path whose capture
+   register's clock driver round 3 had made faster, where the chooser's
+   own view gave +0.5 ps; so here the setup swaps take every path under
+   5 ps instead of under 0 ps. The final stage's hook
+   (``final_rc.tcl``) makes the chosen swaps before ``6_final.odb`` is
+   written; a swap keeps every pin and wire.

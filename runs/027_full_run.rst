@@ -83,5 +83,8 @@ steps:
   345.6 ps at ``_63868_/B`` against 320 ps); FF hold +13.5 ps, fails on 2
   pins over their slew limit (340.4 ps).
 
-The electrical items and the slew pins were not analysed before this
-record was written.
+The electrical items and the slew pins are analysed in
+``028_slew_repair.rst``, which carries this layout on. The floorplan check
+of 2731ca5, which bounds every plain channel at 12 um, fails on this
+layout's top: nine of its 12 channels are over 12 um (12.012 um, and
+12.036 um between ``u_tile_3`` and the core's east edge).

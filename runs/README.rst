@@ -72,6 +72,10 @@ Run    Stage           WNS (ps)   TNS      Hold      Overflow  DRC    Area (um2)
 026    top global      -382.2     n/a      -38.9     0         n/a    n/a
 027    top tree        -34.7      -45.3    +20.0     n/a       n/a    n/a
 027    top global      -65.3      -65.3    +5.8      0         n/a    n/a
+027    top signoff     +5.7       0        +14.9     0         0      n/a
+028    top routed      +3.6       0        +5.4      0         0      n/a
+028    top signoff     +7.9       0        +5.4      0         0      n/a
+029    top global      n/a        n/a      n/a       839       n/a    n/a
 =====  ==============  =========  =======  ========  ========  =====  ==============
 
 The synthesis slack is without wires. The routed row is signoff's timing on
@@ -178,3 +182,13 @@ Run 027 is ``make signoff`` from a clean checkout of a45f146 with an empty
 work folder (``027_full_run.rst``). Its tree row is the tree stage's repair
 log at its end; its global row is the global-route stage's repair log at its
 end, on the router's parasitics after the second whole route.
+
+Run 028 carries run 027's layout on through the slew repair and the final
+swaps in run 027's work folder (``028_slew_repair.rst``). Its routed row
+is the final stage's report (``6_final_timing.rpt``), its signoff row the
+top's sign-off run; the layout keeps run 027's placement.
+
+Run 029 is ``make signoff`` from a clean clone of 2731ca5
+(``029_channel_placement.rst``). Its global row is the flow's first global
+route, which stopped on GRT-0116 with 839 overflow.
+
