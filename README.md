@@ -9,7 +9,7 @@ identical hardened tiles (`pmb_tile`), scheduled by eight permutation contexts
 in the top (`buxton_pmb`) with 11 SRAM macros. The block is hardened on ASAP7
 at 1.0 GHz with OpenROAD-flow-scripts and the project's own Tcl hooks.
 
-![routed top, run 019](runs/buxton_pmb_final.png)
+![routed top, run 028 (commit eb0d7d7)](runs/buxton_pmb_final.png)
 
 **Status: release 1.0 is commit 002a67b (run 022). The present layout is
 run 028's, made at commit eb0d7d7 (branch `layout-028`): run 027's
