@@ -92,7 +92,13 @@ strip, on M2, M4 and M6 there and on M6 over the SRAMs. With a 12 um gap,
 global routing of the placed trial still overflowed after 15 rounds, all of
 it within 50 um of the hub's north-east corner (run 004). The gap is now
 24 um, which doubles its horizontal tracks (about 1,490 on M2, M4 and M6),
-and the south strip keeps 38.76 um for the output path.
+and the south strip keeps 38.76 um for the output path. The gap's west mouth,
+where that wiring turns south into the hub, carries a partial placement
+blockage during global placement (cells on at most 10% of the sites from
+20 um west to 45 um east of the array's west edge and from 16 um below the
+array's top to the north strip, ``mouth_blockage.tcl``): run 029's
+placement, with about 10% more cell area there than run 027's, overflowed
+at that corner at its first global route (runs 029 and 031).
 
 SRAM macros
 -----------

@@ -170,6 +170,9 @@ floorplan    ``POST_FLOORPLAN_TCL = scan_swap.tcl``          every DFFHQN become
 floorplan    ``MAX_ROUTING_LAYER = M6``                      M7 and up belong to the top
 placement    ``PLACE_DENSITY = 0.66``                        just above the lowest density the placer accepts
 placement    ``POST_GLOBAL_PLACE_SKIP_IO_TCL``               stitches two chains by location
+placement    ``POST_GLOBAL_PLACE_TCL = port_buffers.tcl``    each port's buffer moved next to its pin, since
+                                                             the views' output arcs end at the buffer and
+                                                             leave out the wire behind it (run 030)
 repair       ``HOLD_SLACK_MARGIN = 15``                      hold inside a tile reads 4 to 6 ps worse when the
                                                              levels are timed flat
 clock tree   ``PRE_CTS_TCL = pre_cts.tcl``, BUFx12 tree      clock wires estimated as M5
@@ -284,7 +287,11 @@ floorplan    ``PDN_TCL``, ``POST_PDN_TCL``                   M9 and M8 mesh, M8 
 placement    ``POST_GLOBAL_PLACE_SKIP_IO_TCL``               the output unit's flops fixed beside the east
                                                              pins, then the top's flops stitched by domain
                                                              and location
-placement    ``POST_GLOBAL_PLACE_TCL``                       the output unit's flops released
+placement    ``POST_GLOBAL_PLACE_SKIP_IO_TCL``: cells        the array gap's mouth kept for wiring (run 029
+             on at most 10% of the sites at the array's      overflowed there at its first global route;
+             north-west corner during global placement       run 031)
+placement    ``POST_GLOBAL_PLACE_TCL``                       the output unit's flops released, the mouth's
+                                                             partial blockage removed
 placement    ``POST_RESIZE_TCL``                             no net over 150 um unbuffered (SRAM read data),
                                                              setup repair
 all repair   ``SLEW_MARGIN = 20``, ``CAP_MARGIN = 20``       routed wires left 259 pins over the slew limit

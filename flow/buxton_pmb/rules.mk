@@ -34,7 +34,7 @@ TOP_SYNTH_INPUTS = $(TOP_CONFIG) constraints/buxton_pmb.func.sdc \
 TOP_FLOORPLAN_INPUTS = $(TOP_STAMPS)/synth.sha flow/common/scan_swap.tcl \
                        $(addprefix flow/buxton_pmb/,geometry.tcl macro_place.tcl pins.tcl tracks.tcl pdn.tcl pdn_m7.tcl)
 TOP_PLACE_INPUTS = $(TOP_STAMPS)/floorplan.sha flow/buxton_pmb/place_repair.tcl flow/buxton_pmb/scan_stitch.tcl \
-                   flow/buxton_pmb/output_place.tcl flow/buxton_pmb/output_release.tcl \
+                   flow/buxton_pmb/output_place.tcl flow/buxton_pmb/output_release.tcl flow/buxton_pmb/mouth_blockage.tcl \
                    $(TOP_TILE_VIEWS)
 TOP_CTS_INPUTS = $(TOP_STAMPS)/place.sha flow/buxton_pmb/pre_cts.tcl flow/buxton_pmb/clock_trunk.tcl flow/buxton_pmb/post_cts.tcl \
                  flow/common/pre_cts.tcl flow/common/post_cts.tcl

@@ -8,6 +8,9 @@ set block [ord::get_db_block]
 set chain_count 8
 set exclude [expr {[info exists ::env(PMB_SCAN_EXCLUDE)] ? $::env(PMB_SCAN_EXCLUDE) : {}}]
 
+# The array gap's mouth keeps a low density through both placements.
+source flow/buxton_pmb/mouth_blockage.tcl
+
 # SEED PLACEMENT
 # With every pin fixed in the floorplan, ORFS skips its placement without pins.
 set unplaced 0

@@ -40,6 +40,7 @@ export MAX_ROUTING_LAYER = M6
 export PLACE_DENSITY = 0.66
 export PMB_SCAN_CHAINS = 2
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = flow/common/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = flow/pmb_tile/port_buffers.tcl
 
 # REPAIR
 # Hold inside the tile reads a few ps worse in flat timing than alone, so
