@@ -76,6 +76,9 @@ Run    Stage           WNS (ps)   TNS      Hold      Overflow  DRC    Area (um2)
 028    top routed      +3.6       0        +5.4      0         0      n/a
 028    top signoff     +7.9       0        +5.4      0         0      n/a
 029    top global      n/a        n/a      n/a       839       n/a    n/a
+030    tile signoff    +17.6      0        +12.4     0         0      2,921.4
+031    top global      n/a        n/a      n/a       0         n/a    n/a
+031    top global      n/a        n/a      n/a       0         n/a    n/a
 =====  ==============  =========  =======  ========  ========  =====  ==============
 
 The synthesis slack is without wires. The routed row is signoff's timing on
@@ -192,3 +195,9 @@ Run 029 is ``make signoff`` from a clean clone of 2731ca5
 (``029_channel_placement.rst``). Its global row is the flow's first global
 route, which stopped on GRT-0116 with 839 overflow.
 
+Run 030 is a trial of the tile with its port buffers next to their pins
+(``030_port_buffers.rst``, 4 threads); its row is the tile's sign-off run.
+
+Run 031's two rows are trials A and B of the partial blockage at the array
+gap's mouth (``031_gap_mouth.rst``): the flow's first global route, whose
+overflow cleared after 25 (A) and 9 (B) of its extra rounds.

@@ -1,0 +1,15 @@
+032 Full run at 137e5c1
+=======================
+
+``make signoff THREADS=8 SIGNOFF_THREADS=12 TILE_CPUS=0-7 TOP_CPUS=0-7``
+in a clone of 137e5c1, the first layout with the tile's port buffers at
+their pins (``030_port_buffers.rst``) and the partial blockage at the array
+gap's mouth (``031_gap_mouth.rst``), on the floorplan that keeps every tile
+channel at most 12 um. The work folder was seeded with run 029's top
+folder (synthesis and floorplan, up to date by their content stamps) and
+run 030's tile folder; the tile's stages from global placement on ran again
+at 8 threads, since the hook's message numbers changed after the trial.
+
+An invocation at 00a415e (15:17 UTC) was stopped at 15:27 UTC in the tile's
+detailed route, to change a comment in ``mouth_blockage.tcl`` whose figure
+was wrong; the run was started again at 137e5c1 at 15:27 UTC.

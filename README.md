@@ -16,9 +16,13 @@ run 028's, made at commit eb0d7d7 (branch `layout-028`): run 027's
 placement and routing with a slew repair and a last round of threshold
 swaps after the post-route stage. Its `make signoff` gives SIGNOFF PASS on both levels (the top: setup +7.9 ps at SS, hold +5.4 ps at FF), and flat timing fails on one slew pin inside `u_tile_4`. It misses one target
 of the requirements: nine of its 12 plain tile channels are over 12 um
-(up to 12.036 um). main places the tiles within 12 um since 2731ca5, but
-that placement has not been routed yet (run 029 overflowed at its first
-global route), so closure is not complete and no new release is made.**
+(up to 12.036 um). main places the tiles within 12 um since 2731ca5; run
+029's placement from it overflowed at its first global route, and since
+137e5c1 a partial placement blockage keeps that corner for wiring (run 031)
+and the tile's port buffers stand at their pins (run 030, the cause of
+flat timing's slew pin). Run 032, `make signoff` at 137e5c1, is the
+layout that is to replace run 028's; it has not finished, so closure is
+not complete and no new release is made.**
 
 - Release 1.0, commit 002a67b (run 022, `runs/022_release_run.rst`):
   `make signoff` from a clean checkout passed as one run and `signoff run
@@ -55,8 +59,15 @@ global route), so closure is not complete and no new release is made.**
 - Run 029 (`runs/029_channel_placement.rst`): `make signoff` from a clean
   clone of 2731ca5, whose placement keeps every tile channel at 11.964 to
   12.000 um, overflowed at the flow's first global route (839, GRT-0116)
-  at the tile array's north-west corner, at 7 and at 8 threads. No layout
-  of main's present placement exists.
+  at the tile array's north-west corner, at 7 and at 8 threads.
+- Run 030 (`runs/030_port_buffers.rst`): the cause of flat timing's slew
+  pin, and a trial tile run with every port buffer next to its pin (tile
+  SIGNOFF PASS, setup +17.6 ps, hold +12.4 ps, 4 threads).
+- Run 031 (`runs/031_gap_mouth.rst`): two placement trials with a partial
+  blockage at the array gap's mouth, judged at the first global route on
+  run 029's floorplan; the one committed routed with no overflow left.
+- Run 032 (`runs/032_full_run.rst`): `make signoff THREADS=8` in a clone
+  of 137e5c1, under way.
 
 **RTL freeze** is declared at commit d327090. The block outline at freeze is
 449.085 x 300.845 um (135,105 um2), given in `doc/plan.rst` and held as
@@ -121,23 +132,25 @@ Open, each with its figure in `signoff/pending` or the run records:
   over that (12.012 um, and 12.036 um between `u_tile_3` and the core's
   east edge; row `floorplan_channels` in `signoff/pending`), and the
   floorplan check of 2731ca5 fails on it. Since 2731ca5 the flow places
-  every channel at 11.964 to 12.000 um (CI's floorplan shows it), but the
-  placement that follows from it overflowed at the first global route in
-  run 029 (839, at the tile array's north-west corner, where the output
-  unit's input register had moved), so no layout of main's placement
-  exists yet; the corner is to be mended and judged at global route.
+  every channel at 11.964 to 12.000 um (CI's floorplan shows it); the
+  placement that followed overflowed at the first global route in run 029
+  at the tile array's north-west corner, and since 137e5c1 a partial
+  placement blockage keeps that corner for wiring during global placement
+  (run 031). Run 032 is the full run with it.
 - Flat timing (`make flat-timing`, both final netlists flat with
   sign-off's SPEFs) fails on run 028's files at SS on one pin inside a
   tile, `u_tile_4/hold4071/A` at 339.1 ps against its 320 ps limit, which
-  the tile's view, with the pin's limit at the view's input, does not show
-  the top (the same pin read 343.0 ps in run 025's probe); setup +10.3 ps
-  at SS and hold +5.4 ps at FF pass. With an ideal ramp at the tile's pins
-  OpenSTA adds about 1 ps between a pin and its first load, and the view's
-  pin capacitance covers the internal net, so the cause is not found
-  (row `flat_timing` in `signoff/pending`).
+  the top's sign-off does not show; setup +10.3 ps at SS and hold +5.4 ps
+  at FF pass. Its driver is `u_tile_3`'s `dn_valid` buffer, which stood
+  72 um from its pin, and the tile's view ends its clock-to-output arcs at
+  that buffer, so the wire behind the port was left out of the top's
+  timing (218.1 ps at the pin there). Since 137e5c1 every port buffer of
+  the tile stands next to its pin (run 030); run 032's layout is the first
+  with it (row `flat_timing` in `signoff/pending`).
 - A weakness of the timing views, which only flat timing measures: the
-  views' clock-to-output arcs are written at a sharp clock edge, and the
-  block's own hand-off view keeps the timing model's scalar input figures
+  views' clock-to-output arcs end at each port's buffer, not at the port
+  (the wire between them, a few femtofarads since 137e5c1, is left out);
+  they are written at a sharp clock edge; and the block's own hand-off view keeps the timing model's scalar input figures
   (the top's SDC holds path exceptions, which the re-timing of
   `flow/common/view_constraints.tcl` refuses). The tile's views have carried
   the SDC's derates as tables over the clock's and the pin's slew since
