@@ -307,7 +307,9 @@ clock tree   ``PRE_CTS_TCL``, ``POST_CTS_TCL``               SRAM and latch cloc
 clock tree   ``HOLD_SLACK_MARGIN = 20``                      detailed routing moved hold by up to 37 ps
                                                              (run 010)
 global       ``grt_layers.tcl``                              M5 and M7 derated 15% (run 013 overflowed on
-route        (``PRE_GLOBAL_ROUTE_TCL``)                      them)
+route        (``PRE_GLOBAL_ROUTE_TCL``)                      them); clock nets on M5 to M7, as the tree
+                                                             stage estimates them (run 031: a trunk net on
+                                                             M2 to M4 cost 165 ps)
 global       ``grt_balance.tcl``                             on the router's parasitics run 014's tree
 route        (``POST_GLOBAL_ROUTE_TCL``), with               spread by over 300 ps, from nets routed round
              ``SKIP_INCREMENTAL_REPAIR = 1``                 the tiles: SRAM taps chosen again on them (run

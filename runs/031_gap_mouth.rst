@@ -42,6 +42,44 @@ rest out). B's route needed a third of A's extra rounds and 23% less wire,
 so B's setting was committed (137e5c1). Trial A was stopped after its
 first route, in the clock balance.
 
-The full run at 137e5c1 places the top again on the new tile's views
-(``032_full_run.rst``), so its placement is not B's; its first global
-route is the test of the setting there.
+Trial B through the global-route stage
+--------------------------------------
+
+Trial B ran on through the project's global-route hook (clock balance and
+repair) and ended at 15:41 UTC with setup -43.4 ps at SS and hold
+-70.1 ps at FF (240 endpoints), against run 027's -65.3 ps and +5.8 ps.
+The hold repair began at -168.3 ps (run 027: -19.1 ps) and ended on RSZ-0064 with ``u_tile_7/dn_t[29]`` into
+``u_mul_tail.product[253]`` worst. The top's registers came 166.5 ps later than
+at the tree stage (mean clock arrival 888.2 ps there, 1,054.7 ps at the
+route; run 027: 850.6 and 900.0 ps). Read on the stage's database with the router's parasitics, the trunk net
+from ``max_length20936`` (in the channel between the tile rows, at x 159,
+y 120 um) to ``clkbuf_trunk_west`` (x 97, y 167 um), 44.7 fF, had its
+guides on M2 to M4 (run 027's equivalent net: on M5 and M6), and
+``clkbuf_trunk_west`` took 185.9 ps at FF with its input wire (run 027's
+trunk: 45.2 ps through the pad buffer before it).
+
+The tree stage estimates clock wires on M5. Trial B's tree-stage database
+was routed again in sessions of its own (``pin_access``, ``global_route``
+with the stage's settings, estimate on the route, no repair):
+
+=====================================  ==============  ==============  ==============
+Clock nets' layers                     M2 to M7        M4 to M7        M5 to M7
+=====================================  ==============  ==============  ==============
+overflow                               0               0               0
+wire                                   1,077,775 um    1,077,775 um    1,117,747 um
+mean register clock arrival (SS)       1,052.1 ps      1,052.1 ps      957.0 ps
+``clkbuf_trunk_west/A`` arrival        454.3 ps        454.3 ps        368.7 ps
+``u_tile_7/core_clk`` arrival          657.8 ps        657.8 ps        643.4 ps
+setup, before any repair               -231.3 ps       -231.3 ps       -395.0 ps
+hold, before any repair                -151.9 ps       -151.9 ps       -82.1 ps
+=====================================  ==============  ==============  ==============
+
+A range of M4 to M7 gave the same route as none. With M5 to M7 the
+registers' clock is 95 ps earlier and hold is 70 ps better; setup before
+any repair read worse, on paths that were not read here, before the
+hook's balance of the SRAM taps and clock gates. 478e5df routes clock nets
+on M5 to M7 (``grt_layers.tcl``).
+
+The full run (``032_full_run.rst``) places the top again on the new tile's
+views; its placement came within 0.1% of B's HPWL (864,581 um), so its
+global-route stage is the test of both settings there.

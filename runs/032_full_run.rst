@@ -13,3 +13,10 @@ at 8 threads, since the hook's message numbers changed after the trial.
 An invocation at 00a415e (15:17 UTC) was stopped at 15:27 UTC in the tile's
 detailed route, to change a comment in ``mouth_blockage.tcl`` whose figure
 was wrong; the run was started again at 137e5c1 at 15:27 UTC.
+
+The invocation at 137e5c1 placed the top (HPWL 864,581 um after detailed
+placement, within 0.1% of run 031's trial B) and built the tree; it was
+stopped at 16:15 UTC at the start of the global-route stage, since trial
+B's global-route stage had ended with hold -70.1 ps from a clock trunk
+net routed on M2 to M4 (``031_gap_mouth.rst``). The run went on at
+478e5df, which routes clock nets on M5 to M7, from the global-route stage.
