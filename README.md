@@ -20,9 +20,10 @@ of the requirements: nine of its 12 plain tile channels are over 12 um
 029's placement from it overflowed at its first global route, and since
 137e5c1 a partial placement blockage keeps that corner for wiring (run 031)
 and the tile's port buffers stand at their pins (run 030, the cause of
-flat timing's slew pin). Run 032, `make signoff` at 137e5c1, is the
-layout that is to replace run 028's; it has not finished, so closure is
-not complete and no new release is made.**
+flat timing's slew pin); since 478e5df clock nets are routed on M5 to
+M7. Run 032, `make signoff` at 478e5df, is the layout that is to replace
+run 028's; it has not finished, so closure is not complete and no new
+release is made.**
 
 - Release 1.0, commit 002a67b (run 022, `runs/022_release_run.rst`):
   `make signoff` from a clean checkout passed as one run and `signoff run
@@ -67,7 +68,7 @@ not complete and no new release is made.**
   blockage at the array gap's mouth, judged at the first global route on
   run 029's floorplan; the one committed routed with no overflow left.
 - Run 032 (`runs/032_full_run.rst`): `make signoff THREADS=8` in a clone
-  of 137e5c1, under way.
+  of 137e5c1, moved to 478e5df before its global-route stage, under way.
 
 **RTL freeze** is declared at commit d327090. The block outline at freeze is
 449.085 x 300.845 um (135,105 um2), given in `doc/plan.rst` and held as
@@ -136,7 +137,8 @@ Open, each with its figure in `signoff/pending` or the run records:
   placement that followed overflowed at the first global route in run 029
   at the tile array's north-west corner, and since 137e5c1 a partial
   placement blockage keeps that corner for wiring during global placement
-  (run 031). Run 032 is the full run with it.
+  (run 031), and since 478e5df the router keeps clock nets on M5 to M7.
+  Run 032 is the full run with both.
 - Flat timing (`make flat-timing`, both final netlists flat with
   sign-off's SPEFs) fails on run 028's files at SS on one pin inside a
   tile, `u_tile_4/hold4071/A` at 339.1 ps against its 320 ps limit, which
@@ -215,8 +217,8 @@ view-constraint-faults`), the tile's abstract, the top's synthesis and
 floorplan, the top's floorplan check on that floorplan and on 15 copies of
 it with one fault each (`make floorplan-faults`), and `signoff run --early`
 on both levels.
-`.ci/run` calls it. It took 16.0 minutes on a clean clone of commit
-e4fbc07, with an empty HOME and 7 threads on 7 cores beside a flow run on
+`.ci/run` calls it. It took 15.2 minutes on a clean clone of commit
+478e5df, with an empty HOME and 7 threads on 7 cores beside a flow run on
 the other eight, and every step passed.
 
 `make signoff` rebuilds both levels to GDS (the top on the routed tile's
