@@ -52,8 +52,9 @@ Run    Level  What                                             Commit
 012    top    run 010's routed database after the post-route   185180b
               repair, whole sign-off run (``--record``)
 017    both   rebuilt from an empty work folder to GDS, views  902d2e1
-              written and read back; tile: whole sign-off run,
-              SIGNOFF PASS; top: every check but drc and levels
+              written and read back; tile: whole sign-off
+              run, SIGNOFF PASS; top: every check but drc and
+              levels
 018    top    run 017's routed database after round 1 of the   c321fe5
               post-route stage with added cells, whole
               sign-off run (``--record``), views written and
@@ -488,6 +489,19 @@ The top's figures are estimates (SRAM views typical only). They are run
 - Size. The top synthesizes to 42,444 cells (run 019) against the
   specification's estimate of about 18,000; ``doc/plan.rst`` corrects the
   estimate to about 42,000.
+- Output arcs of the timing views. ``write_timing_model`` ends each
+  clock-to-output arc at the port's driver, not at the port, so the wire
+  between them is left out of the view's delay and slew. On the tile this
+  hid 72 um of wire behind ``dn_valid`` (``runs/030_port_buffers.rst``);
+  since commit 137e5c1 the tile's flow puts every port buffer next to its
+  pin (each port's first cell within 3.9 um). The block's own outputs are
+  not treated so: on run 028's files at SS with 10 fF on every output, 43
+  of the 299 outputs read timed show more than 20 ps of slew between
+  driver and port, up to 93.0 ps on ``scan_out[0]`` (27.7 ps at its
+  driver, a repair buffer, and 36.3 ps of wire delay), and the worst
+  ``m_axis_tdata`` bits 42.8 to 55.0 ps. The block's hand-off Liberty views
+  read those outputs low by as much; sign-off's port budgets are timed on
+  the layout, where the wire is in.
 - Abstract outline. Each hand-off LEF obstructs the whole outline on every
   routing layer of its level (M1 to M9 for the top, M1 to M6 for the tile),
   apart from a ring round each pin shape as wide as the layer's wide-metal

@@ -12,21 +12,21 @@ session a corner, and a whole sign-off run followed on commit f445485::
     PASS  drc          3 of 3 items passed, 300 s
     SIGNOFF PASS pmb_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
 
-=========================  ===========  ===========
-Figure                     Run 005      Run 006
-=========================  ===========  ===========
-setup slack, func, SS      +17.9 ps     +9.9 ps
-hold slack, func, FF       +3.7 ps      +11.1 ps
-hold slack, func, SS       +34.8 ps     +40.0 ps
-clock latency, SS          280 ps       280 ps
-clock skew, SS             26 ps        26 ps
-clock slew                 20.5 ps      21.8 ps
-placed cells               24,845       24,992
-cell area                  2,909.5 um2  2,920.2 um2
-power, workload, TT        11.9 mW      12.0 mW
-IR drop                    0.50%        0.50%
-Vt mix, RVT / SLVT         76.7% / 0.3% 76.8% / 0.3%
-=========================  ===========  ===========
+=========================  =============  =============
+Figure                     Run 005        Run 006
+=========================  =============  =============
+setup slack, func, SS      +17.9 ps       +9.9 ps
+hold slack, func, FF       +3.7 ps        +11.1 ps
+hold slack, func, SS       +34.8 ps       +40.0 ps
+clock latency, SS          280 ps         280 ps
+clock skew, SS             26 ps          26 ps
+clock slew                 20.5 ps        21.8 ps
+placed cells               24,845         24,992
+cell area                  2,909.5 um2    2,920.2 um2
+power, workload, TT        11.9 mW        12.0 mW
+IR drop                    0.50%          0.50%
+Vt mix, RVT / SLVT         76.7% / 0.3%   76.8% / 0.3%
+=========================  =============  =============
 
 The hold buffers cost 147 cells and 10.7 um2. Setup lost 8 ps on the same
 operand-select path as before, and the slow view's clock insertion delay

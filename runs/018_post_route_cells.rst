@@ -75,16 +75,16 @@ slow corner on this view); then ``repair_design`` (5 buffers on 5 nets),
 ``repair_timing -setup`` (5 cells resized) and ``repair_timing -hold``
 (19 hold buffers). On the flow's view:
 
-=======================  ==========  ===============  =============
-Flow's view               before      after the clock  after the
-(extracted wires)                     edits and        hold repair
-                                      repair_design
-=======================  ==========  ===============  =============
-setup WNS, slow           +3.3 ps     0.0 ps (latch)   0.0 ps (latch)
-hold WNS, fast            -33.7 ps    -31.5 ps         +8.3 ps
-hold failing endpoints    32          36               0
-slew violations           39          1                1
-=======================  ==========  ===============  =============
+=======================  ==========  ===============  ==============
+Flow's view              before      after the clock  after the
+(extracted wires)                    edits and        hold repair
+                                     repair_design
+=======================  ==========  ===============  ==============
+setup WNS, slow          +3.3 ps     0.0 ps (latch)   0.0 ps (latch)
+hold WNS, fast           -33.7 ps    -31.5 ps         +8.3 ps
+hold failing endpoints   32          36               0
+slew violations          39          1                1
+=======================  ==========  ===============  ==============
 
 The 0.0 ps setup figure is a lockup latch that borrows time. 48 cells were
 added, resized or moved, and 85 nets lost their wires for the detailed

@@ -59,10 +59,9 @@ final stage, GDS            05:53                    ``6_final.def`` and ``6_fin
                                                      identical
 ``make handoff``            06:05                    every read-back passed
 tile sign-off (--record)    06:11
-top sign-off (--record)     07:34 (83 min, beside the
-                                                     release commands below)
-own checks                  07:58; ``make signoff`` exit 2, naming
-                                                     the top's ``--record`` step
+top sign-off (--record)     07:34                    83 min, beside the release commands below
+own checks                  07:58                    ``make signoff`` exit 2, naming the top's
+                                                     ``--record`` step
 ==========================  =======================  =============================================
 
 So the release run's layout is run 019's, and it carries run 019's three

@@ -1,5 +1,5 @@
 023 A trunk for the top's clock tree
-===================================
+====================================
 
 Run 021 left the top's flow on the slew-limited tile views at global
 routing with hold at -93.2 ps and slow edges at two tiles' clock pins, from
@@ -80,26 +80,26 @@ Change
 
 Three variants were run at the tree stage:
 
-====================================  =========  =========  =========  =========
-Tree stage, SS unless named           Run 021    Variant 1  Variant 2  Variant 3
-====================================  =========  =========  =========  =========
-tile buffers placed                   none       before     after      after
-                                                 the tree   the tree   the tree
-trunk balance                         tree       tree       tree       by hand
-                                      builder    builder    builder
-delay buffers left above the sinks    41         54         59         0 (33
-                                                                       taken out,
-                                                                       66 pads)
-mean arrival, ungated flops           681.1 ps   810.8 ps   796.0 ps   833.6 ps
-tile clock pins                       348.1 to   488.2 to   547.9 to   549.7 to
-                                      377.9 ps   611.6 ps   695.2 ps   572.9 ps
-setup endpoints before repair         472        513        743        602
-setup after repair                    +0.39 ps   -40.34 ps  not run    -8.12 ps
-                                                            to end
-hold after repair                     -64.49 ps  +19.79 ps  not run    +19.78 ps
-                                      (RSZ-0064)            to end
-hold buffers                          374        2,141                 2,074
-====================================  =========  =========  =========  =========
+====================================  ==========  =========  =========  =========
+Tree stage, SS unless named           Run 021     Variant 1  Variant 2  Variant 3
+====================================  ==========  =========  =========  =========
+tile buffers placed                   none        before     after      after
+                                                  the tree   the tree   the tree
+trunk balance                         tree        tree       tree       by hand
+                                      builder     builder    builder
+delay buffers left above the sinks    41          54         59         0 (33
+                                                                        taken out,
+                                                                        66 pads)
+mean arrival, ungated flops           681.1 ps    810.8 ps   796.0 ps   833.6 ps
+tile clock pins                       348.1 to    488.2 to   547.9 to   549.7 to
+                                      377.9 ps    611.6 ps   695.2 ps   572.9 ps
+setup endpoints before repair         472         513        743        602
+setup after repair                    +0.39 ps    -40.34 ps  not run    -8.12 ps
+                                                             to end
+hold after repair                     -64.49 ps   +19.79 ps  not run    +19.78 ps
+                                      (RSZ-0064)             to end
+hold buffers                          374         2,141                 2,074
+====================================  ==========  =========  =========  =========
 
 In variant 1 the tree builder reported each tile buffer's net as having one
 sink and skipped it, and the tile pins spread over 123 ps; in variant 2,

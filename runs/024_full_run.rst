@@ -1,5 +1,5 @@
 024 Full run at 56dc978
-======================
+=======================
 
 ``make signoff THREADS=8 SIGNOFF_THREADS=12 TILE_CPUS=0-7 TOP_CPUS=0-7``
 from a clean clone of commit 56dc978, in a folder of its own with an empty

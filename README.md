@@ -150,8 +150,10 @@ Open, each with its figure in `signoff/pending` or the run records:
   the tile stands next to its pin (run 030); run 032's layout is the first
   with it (row `flat_timing` in `signoff/pending`).
 - A weakness of the timing views, which only flat timing measures: the
-  views' clock-to-output arcs end at each port's buffer, not at the port
-  (the wire between them, a few femtofarads since 137e5c1, is left out);
+  views' clock-to-output arcs end at each port's driver, not at the port
+  (on the tile a few femtofarads of wire since 137e5c1; on the block's
+  own outputs up to 93.0 ps of slew and 36.3 ps of delay on run 028's
+  files, `doc/integration.rst`);
   they are written at a sharp clock edge; and the block's own hand-off view keeps the timing model's scalar input figures
   (the top's SDC holds path exceptions, which the re-timing of
   `flow/common/view_constraints.tcl` refuses). The tile's views have carried
