@@ -20,3 +20,22 @@ stopped at 16:15 UTC at the start of the global-route stage, since trial
 B's global-route stage had ended with hold -70.1 ps from a clock trunk
 net routed on M2 to M4 (``031_gap_mouth.rst``). The run went on at
 478e5df, which routes clock nets on M5 to M7, from the global-route stage.
+
+Global route (478e5df)
+----------------------
+
+The flow's first global route ended with no overflow after 10 of its
+extra rounds (1,081,958 um of wire). The hook's balance read a mean
+register clock arrival of 940.1 ps on the route and moved SRAM taps as
+before; its repair began at setup -115.1 ps and hold -10.5 ps, inserted
+976 hold buffers and ended at setup -83.7 ps at SS, on
+``u_tile_4/scan_in[0]`` alone (the flow's one-cycle timing of the scan_in
+ports; sign-off's modes give it the shift period), hold +16.4 ps, one slew
+violation. Run 027's stage ended at -65.3 ps on the same endpoint and
++5.8 ps. The stage took about 23 minutes; detailed routing started at
+16:39 UTC.
+
+The tile of this run, signed off alone before the top went on
+(``signoff run signoff/pmb_tile.toml -j 4`` into a folder of its own):
+SIGNOFF PASS, 27 checks, setup +17.6 ps and hold +12.4 ps, the same
+figures as run 030's trial.
