@@ -79,6 +79,7 @@ Run    Stage           WNS (ps)   TNS      Hold      Overflow  DRC    Area (um2)
 030    tile signoff    +17.6      0        +12.4     0         0      2,921.4
 031    top global      n/a        n/a      n/a       0         n/a    n/a
 031    top global      n/a        n/a      n/a       0         n/a    n/a
+032    top global      -83.7      -83.7    +16.4     0         n/a    n/a
 =====  ==============  =========  =======  ========  ========  =====  ==============
 
 The synthesis slack is without wires. The routed row is signoff's timing on
@@ -201,3 +202,6 @@ Run 030 is a trial of the tile with its port buffers next to their pins
 Run 031's two rows are trials A and B of the partial blockage at the array
 gap's mouth (``031_gap_mouth.rst``): the flow's first global route, whose
 overflow cleared after 25 (A) and 9 (B) of its extra rounds.
+
+Run 032 is ``make signoff`` at 478e5df (``032_full_run.rst``); its global
+row is the global-route stage's repair log at its end.
