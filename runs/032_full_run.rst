@@ -39,3 +39,20 @@ The tile of this run, signed off alone before the top went on
 (``signoff run signoff/pmb_tile.toml -j 4`` into a folder of its own):
 SIGNOFF PASS, 27 checks, setup +17.6 ps and hold +12.4 ps, the same
 figures as run 030's trial.
+
+Detailed route and round 1
+--------------------------
+
+The flow's detailed route took 1 h 3 min (peak 28.1 GB) and ended with 0
+violations (988,810 um). Round 1 of the post-route stage, on its
+extraction: setup -100.3 ps at SS (116 endpoints), hold -17.0 ps at FF (7
+endpoints), no slew violation; its threshold swaps (562 cells) took setup
+to -20.7 ps; the insert stage added 67 rail jumpers, repaired design,
+setup and hold (163 cells added, resized or moved) and ended on the flow's
+view at setup +11.6 ps and hold +8.0 ps. Every signal net was routed again
+from its guides (0 violations, 0 antenna violations), ending at 18:44 UTC.
+
+Round 2, on that route's extraction: setup +2.6 ps, hold -20.5 ps (2
+endpoints), no slew violation; no swap; its insert stage ended on the
+flow's view at setup +16.1 ps and hold +16.2 ps, and its whole route was
+under way at 19:13 UTC.

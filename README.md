@@ -68,7 +68,13 @@ release is made.**
   blockage at the array gap's mouth, judged at the first global route on
   run 029's floorplan; the one committed routed with no overflow left.
 - Run 032 (`runs/032_full_run.rst`): `make signoff THREADS=8` in a clone
-  of 137e5c1, moved to 478e5df before its global-route stage, under way.
+  of 137e5c1, moved to 478e5df before its global-route stage: tile SIGNOFF
+  PASS (setup +17.6 ps, hold +12.4 ps); the top's first global route had
+  no overflow, the global-route stage ended at setup -83.7 ps on
+  `u_tile_4/scan_in[0]` alone and hold +16.4 ps, detailed routing ended
+  with 0 violations, and round 1 of the post-route stage ended with its
+  whole route clean; it was in round 2 when this commit was made, with no
+  top sign-off yet.
 
 **RTL freeze** is declared at commit d327090. The block outline at freeze is
 449.085 x 300.845 um (135,105 um2), given in `doc/plan.rst` and held as
