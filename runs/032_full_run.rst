@@ -54,5 +54,8 @@ from its guides (0 violations, 0 antenna violations), ending at 18:44 UTC.
 
 Round 2, on that route's extraction: setup +2.6 ps, hold -20.5 ps (2
 endpoints), no slew violation; no swap; its insert stage ended on the
-flow's view at setup +16.1 ps and hold +16.2 ps, and its whole route was
-under way at 19:13 UTC.
+flow's view at setup +16.1 ps and hold +16.2 ps. Its whole route ended at
+19:53 UTC with 0 violations and 0 antenna violations
+(``5_5_eco_routed.odb``). The invocation was stopped after it, at the end
+of the session; the next ``make signoff`` in the work folder goes on from
+round 3.

@@ -72,9 +72,9 @@ release is made.**
   PASS (setup +17.6 ps, hold +12.4 ps); the top's first global route had
   no overflow, the global-route stage ended at setup -83.7 ps on
   `u_tile_4/scan_in[0]` alone and hold +16.4 ps, detailed routing ended
-  with 0 violations, and round 1 of the post-route stage ended with its
-  whole route clean; it was in round 2 when this commit was made, with no
-  top sign-off yet.
+  with 0 violations, and rounds 1 and 2 of the post-route stage ended with
+  their whole routes clean; it was stopped before round 3, with no top
+  sign-off yet.
 
 **RTL freeze** is declared at commit d327090. The block outline at freeze is
 449.085 x 300.845 um (135,105 um2), given in `doc/plan.rst` and held as
