@@ -319,6 +319,10 @@ route        (``POST_GLOBAL_ROUTE_TCL``), with               spread by over 300 
                                                              the design is routed again and the SRAM clock
                                                              pins reported (run 026: GRT-0116 after a tap
                                                              moved)
+global       ``grt_balance.tcl``: pads in front of the       on the router's parasitics the west group's
+route        trunk's west or south group buffer until        port registers (input stream) stood 65 ps after
+             the two groups' port registers' means lie       the south group's (output unit), where the tree
+             within 10 ps                                    stage had them 7 ps apart (run 033)
 global       ``grt_repair.tcl``, in the hook's session       a second session's new route gave the clock nets
 route        (``grt_post.tcl`` sources it after              other routes and undid the hook's SRAM taps
              ``grt_balance.tcl``)                            (run 015); a placement estimate and then the
@@ -367,7 +371,10 @@ result, and writes ``5_route.odb``. Its first round takes four sessions:
    with more than 250 ps of slew at its end; a buffer beside each tile
    clock pin with more than 100 ps of slew at SS (and one midway when its
    driver is more than 100 um away); a BUFx2 on the clock pin of each port
-   register more than 40 ps before the port registers' mean arrival; then
+   register more than 35 ps before the port registers' mean arrival at the
+   slow or at the fast corner (late arrival at SS, early arrival at FF),
+   one more in front of each register still that early after the means
+   are read again, for up to five passes; then
    slew and capacitance repair, setup repair with a 5 ps margin and hold
    repair with an 8 ps margin. The cells that were routed stay locked while
    the new ones are legalised, the touched nets are routed globally and
@@ -397,7 +404,7 @@ from sign-off in run 018b). Then it swaps: the setup paths as in every
 round, with 10 ps kept on the paths that end at a tile's pins (flat timing
 read one of them 1.7 ps short where the tile's view gave slack); the
 buffer that drives the clock of each port register more than 35 ps after
-the port registers' mean (data ports and ``scan_out``); and, on paths
+the port registers' mean at either corner (data ports and ``scan_out``); and, on paths
 under +5 ps of hold at the fast corner, each data cell to its next slower
 threshold variant while the worst setup path through it keeps 40 ps, a
 swap that leaves it under 20 ps being taken back (run 019). By default

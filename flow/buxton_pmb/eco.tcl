@@ -125,13 +125,11 @@ for {set pass 1} {$pass <= 20} {incr pass} {
 }
 
 # LATE PORT REGISTERS (round 3)
-# Sign-off holds every port register within 50 ps of their mean clock
-# arrival. Round 2 left the scan-out register of chain 7
-# (u_stream_out.gen_entry[1].stored[2], behind a clock gate) 53.6 ps after
-# it at SS; the insertion rounds counted the data ports only, not scan_out,
-# which sign-off's functional mode times too. The buffer that drives the
-# clock pin of each port register more than 35 ps after the mean (late
-# arrival at the slow corner, data ports and scan_out) goes to the next
+# Sign-off holds every port register within 50 ps of the mean clock
+# arrival of all of them, at each corner against that corner's mean. The
+# buffer that drives the clock pin of each port register (data ports and
+# scan_out) more than 35 ps after the mean at either corner (late arrival
+# at the slow corner, early arrival at the fast one) goes to the next
 # faster threshold variant with the same pins.
 if {$pmb_eco_round == 3} {
   set port_pins {}
@@ -148,22 +146,26 @@ if {$pmb_eco_round == 3} {
     if {[$pin is_top_level_port]} continue
     set inst [sta::sta_to_db_inst [$pin instance]]
     if {$inst eq "NULL" || [[$inst getMaster] isBlock] || ![string match *DF* [[$inst getMaster] getName]]} continue
-    dict set registers [$inst getName]/CLK [get_property [get_pins [$inst getName]/CLK] arrival_max_rise]
+    set clock_pin [get_pins [$inst getName]/CLK]
+    dict set registers [$inst getName]/CLK [list [get_property $clock_pin arrival_max_rise] [get_property $clock_pin arrival_min_rise]]
   }
-  set mean [expr {[tcl::mathop::+ {*}[dict values $registers]] / [dict size $registers]}]
-  puts $report [format "port registers %d (data ports and scan_out), mean clock arrival at the slow corner %.1f ps" \
-    [dict size $registers] $mean]
+  set mean [expr {[tcl::mathop::+ {*}[lmap a [dict values $registers] {lindex $a 0}]] / [dict size $registers]}]
+  set fast_mean [expr {[tcl::mathop::+ {*}[lmap a [dict values $registers] {lindex $a 1}]] / [dict size $registers]}]
+  puts $report [format "port registers %d (data ports and scan_out), mean clock arrival %.1f ps at the slow corner, %.1f ps at the fast corner" \
+    [dict size $registers] $mean $fast_mean]
   dict for {pin arrival} $registers {
-    if {$arrival <= $mean + 35} continue
+    lassign $arrival slow fast
+    if {$slow <= $mean + 35 && $fast <= $fast_mean + 35} continue
     set driver [[[sta::sta_to_db_pin [get_pins $pin]] getNet] getFirstOutput]
     set inst [$driver getInst]
     set faster [pmb_faster [$inst getMaster]]
     if {$faster eq "" || [dict exists $swaps [$inst getName]]} {
-      puts $report [format "port register %s %+.1f ps from the mean: clock driver %s kept" $pin [expr {$arrival - $mean}] [$inst getName]]
+      puts $report [format "port register %s %+.1f ps (slow), %+.1f ps (fast) from the means: clock driver %s kept" $pin \
+        [expr {$slow - $mean}] [expr {$fast - $fast_mean}] [$inst getName]]
       continue
     }
-    puts $report [format "port register %s %+.1f ps from the mean: clock driver %s %s -> %s" $pin \
-      [expr {$arrival - $mean}] [$inst getName] [[$inst getMaster] getName] [$faster getName]]
+    puts $report [format "port register %s %+.1f ps (slow), %+.1f ps (fast) from the means: clock driver %s %s -> %s" $pin \
+      [expr {$slow - $mean}] [expr {$fast - $fast_mean}] [$inst getName] [[$inst getMaster] getName] [$faster getName]]
     dict set swaps [$inst getName] [list [[$inst getMaster] getName] [$faster getName]]
     replace_cell [$inst getName] [$faster getName]
   }

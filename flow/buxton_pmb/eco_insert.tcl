@@ -282,17 +282,29 @@ utl::info FLW 788 "$tile_buffers tile clock pins given a buffer"
 
 # 3. PORT REGISTERS BEFORE THE MEAN
 # Sign-off holds every register on a port path within 50 ps of the mean
-# clock arrival of all such registers at each corner. A register more than
-# 40 ps before the slow corner's mean gets a small buffer on its clock pin.
-# The registers at the far end of every timed path from a data input port
-# and at the near end of every path to a data output port.
+# clock arrival of all such registers, at each corner against that corner's
+# own mean. The registers are those at the far end of every timed path from
+# a data input port and at the near end of every path to a data output port
+# or a scan output. The scan inputs, which reach every scan flop while the
+# flow leaves scan_en free, and the reset, which enters through its
+# synchroniser, are left out, as in sign-off's functional mode.
+#
+# Much of a register's offset from the mean lies in clock wires, whose
+# delay is the same at every corner, while a buffer's delay at FF is about
+# half of its delay at SS; so the offsets are read at both corners, the
+# late arrival at the slow corner and the early arrival at the fast one. A
+# register more than 35 ps before one corner's mean and before the other
+# corner's mean too gets a BUFx2 on its clock pin (on the tree stage's
+# estimate one such buffer added up to 45 ps at SS, so a register that is
+# not early at the other corner is left as it is). The means are read again with the new buffers in place, and
+# each pass adds one more buffer in front of every register that is still
+# more than 35 ps early, until none is left or after five passes. A later
+# buffer goes between the earlier one and the register, beside the
+# register, so a register's buffers form a chain there.
 set port_registers {}
 set port_pins {}
-# The scan ports, which reach every scan flop while the flow leaves scan_en
-# free, and the reset, which enters through its synchroniser, are left out,
-# as in sign-off's functional mode.
 set data_inputs [get_ports {s_axis_* m_axis_tready}]
-set data_outputs [get_ports {s_axis_tready m_axis_tdata* m_axis_tvalid m_axis_tlast m_axis_tuser*}]
+set data_outputs [get_ports {s_axis_tready m_axis_tdata* m_axis_tvalid m_axis_tlast m_axis_tuser* scan_out*}]
 foreach end [find_timing_paths -from $data_inputs -path_delay max -corner slow \
                -group_path_count 100000 -endpoint_path_count 1] {
   set pin [get_property $end endpoint]
@@ -308,39 +320,88 @@ foreach pin $port_pins {
   if {$inst eq "NULL" || [[$inst getMaster] isBlock] || ![string match *DF* [[$inst getMaster] getName]]} continue
   dict set port_registers [$inst getName]/CLK 1
 }
-set arrivals {}
-dict for {pin -} $port_registers {
-  lappend arrivals [list $pin [get_property [get_pins $pin] arrival_max_rise]]
-}
-if {![llength $arrivals]} {
+if {![dict size $port_registers]} {
   utl::error FLW 784 "no port registers found"
 }
-set mean [expr {[tcl::mathop::+ {*}[lmap a $arrivals {lindex $a 1}]] / [llength $arrivals]}]
-puts $report [format "port registers %d, mean clock arrival at the slow corner %.1f ps" [llength $arrivals] $mean]
+
+# Each port register's clock pin with its late arrival at the slow corner
+# and its early arrival at the fast one, and the two means.
+proc pmb_port_arrivals {port_registers} {
+  set arrivals {}
+  dict for {pin -} $port_registers {
+    set clock_pin [get_pins $pin]
+    lappend arrivals [list $pin [get_property $clock_pin arrival_max_rise] [get_property $clock_pin arrival_min_rise]]
+  }
+  set count [llength $arrivals]
+  set slow_mean [expr {[tcl::mathop::+ {*}[lmap a $arrivals {lindex $a 1}]] / $count}]
+  set fast_mean [expr {[tcl::mathop::+ {*}[lmap a $arrivals {lindex $a 2}]] / $count}]
+  return [list $arrivals $slow_mean $fast_mean]
+}
+
+# The spread of the port registers about the means, for the report.
+proc pmb_port_spread {report label arrivals slow_mean fast_mean} {
+  set slow [lsort -real [lmap a $arrivals {expr {[lindex $a 1] - $slow_mean}}]]
+  set fast [lsort -real [lmap a $arrivals {expr {[lindex $a 2] - $fast_mean}}]]
+  set over 0
+  foreach a $arrivals {
+    if {abs([lindex $a 1] - $slow_mean) > 40 || abs([lindex $a 2] - $fast_mean) > 40} {
+      incr over
+    }
+  }
+  puts $report [format "%s port registers %d: slow mean %.1f ps, %+.1f to %+.1f; fast mean %.1f ps, %+.1f to %+.1f; %d over 40 ps at either corner" \
+    $label [llength $arrivals] $slow_mean [lindex $slow 0] [lindex $slow end] $fast_mean [lindex $fast 0] [lindex $fast end] $over]
+  flush $report
+}
+
+set early_limit 35
 set delayed 0
-set late {}
-foreach a $arrivals {
-  lassign $a pin arrival
-  if {$arrival < $mean - 40} {
-    set inst_name [file dirname $pin]
+set delayed_registers {}
+for {set pass 1} {$pass <= 5} {incr pass} {
+  lassign [pmb_port_arrivals $port_registers] arrivals slow_mean fast_mean
+  pmb_port_spread $report "pass $pass:" $arrivals $slow_mean $fast_mean
+  set early {}
+  foreach a $arrivals {
+    lassign $a pin slow fast
+    if {($slow < $slow_mean - $early_limit && $fast < $fast_mean) ||
+        ($fast < $fast_mean - $early_limit && $slow < $slow_mean)} {
+      lappend early $a
+    }
+  }
+  if {![llength $early]} break
+  foreach a $early {
+    lassign $a pin slow fast
     set name clkbuf_eco_skew_$delayed
-    puts $report [format "port register %s at %.1f ps (%.1f from the mean): delay buffer %s" $pin $arrival [expr {$arrival - $mean}] $name]
-    lassign [[$block findInst $inst_name] getLocation] px py
+    puts $report [format "port register %s at %+.1f ps (slow) and %+.1f ps (fast) from the means: delay buffer %s" \
+      $pin [expr {$slow - $slow_mean}] [expr {$fast - $fast_mean}] $name]
+    lassign [[$block findInst [file dirname $pin]] getLocation] px py
     insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins [get_pins $pin] \
       -location [list [expr {$px / double($dbu)}] [expr {$py / double($dbu)}]] \
       -buffer_name $name -net_name clknet_eco_skew_$delayed
+    dict set delayed_registers $pin 1
     incr delayed
-  } elseif {$pmb_eco_round == 2 && $arrival > $mean + 35} {
+  }
+  # The new nets from their placement, the rest from the SPEF again.
+  estimate_parasitics -placement
+  foreach corner {slow fast} {
+    read_spef -corner $corner $spef
+  }
+}
+lassign [pmb_port_arrivals $port_registers] arrivals slow_mean fast_mean
+pmb_port_spread $report "after the delay buffers:" $arrivals $slow_mean $fast_mean
+utl::info FLW 785 "$delayed delay buffers on the clock pins of [dict size $delayed_registers] port registers"
+set mean $slow_mean
+set late {}
+foreach a $arrivals {
+  lassign $a pin slow fast
+  if {$pmb_eco_round == 2 && ($slow > $slow_mean + 35 || $fast > $fast_mean + 35)} {
     lappend late $pin
   }
 }
-utl::info FLW 785 "$delayed port registers given a delay buffer on their clock pin"
 
-# In round 2, a register more than 35 ps after the mean (round 1 left
-# u_stream_out.gen_entry[1].stored[2] 53.6 ps after it at sign-off, where
-# this view had it within 45) gets an earlier clock: the buffer that drives
-# its clock pin goes to the next faster threshold variant with the same
-# pins, which needs no new wire. A gate or a buffer that has none stays.
+# In round 2, a register more than 35 ps after either corner's mean gets an
+# earlier clock: the buffer that drives its clock pin goes to the next
+# faster threshold variant with the same pins, which needs no new wire. A
+# gate or a buffer that has none stays.
 pmb_read_dont_use
 set quickened {}
 foreach pin $late {

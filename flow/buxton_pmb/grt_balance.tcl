@@ -48,6 +48,131 @@ proc pmb_ungated {net} {
   return [expr {$net ne "NULL"}]
 }
 
+# PORT REGISTER GROUPS
+# Sign-off holds every register on a port path within 50 ps of the mean
+# clock arrival of all such registers, at each corner. They are the
+# registers at the far end of every timed path from a data input port and
+# at the near end of every path to a data output port or a scan output: the
+# input stream's registers in the trunk's west group and the output unit's
+# in its south group. The trunk (post_cts.tcl) balances the groups on clock
+# wires estimated as M5; on the router's parasitics the west group's wires
+# are slower than that estimate and the south group's are not, so the two
+# sets of port registers drift apart. Here each group's port registers are
+# timed on the router's parasitics at the slow corner, and a group whose
+# port registers lie more than 10 ps before those of the latest group gets
+# pad buffers in front of its group buffer (the group buffer's cell, beside
+# it), one at a time while the next brings it nearer. Groups
+# with fewer than 20 port registers are not moved, nor set the target.
+proc pmb_port_registers {} {
+  set pins {}
+  foreach end [find_timing_paths -from [get_ports {s_axis_* m_axis_tready}] -path_delay max -corner slow \
+                 -group_path_count 100000 -endpoint_path_count 1] {
+    lappend pins [get_property $end endpoint]
+  }
+  foreach end [find_timing_paths -to [get_ports {s_axis_tready m_axis_* scan_out*}] -path_delay max -corner slow \
+                 -group_path_count 100000 -endpoint_path_count 8 -unique_paths_to_endpoint] {
+    lappend pins [get_property $end startpoint]
+  }
+  set registers {}
+  foreach pin $pins {
+    if {[$pin is_top_level_port]} continue
+    set inst [sta::sta_to_db_inst [$pin instance]]
+    if {$inst eq "NULL" || [[$inst getMaster] isBlock] || ![string match *DF* [[$inst getMaster] getName]]} continue
+    dict set registers [$inst getName]/CLK [$inst findITerm CLK]
+  }
+  return $registers
+}
+
+# The trunk group buffer above a clock pin, or "".
+proc pmb_trunk_group_of {iterm} {
+  set net [$iterm getNet]
+  while {$net ne "NULL" && ![llength [$net getBTerms]]} {
+    set driver [[$net getFirstOutput] getInst]
+    if {[string match clkbuf_trunk_* [$driver getName]]} {
+      return [$driver getName]
+    }
+    set input [$driver findITerm A]
+    if {$input eq "NULL"} {
+      set input [$driver findITerm CLK]
+    }
+    if {$input eq "NULL"} break
+    set net [$input getNet]
+  }
+  return ""
+}
+
+proc pmb_mean_of {pins} {
+  return [expr {[tcl::mathop::+ {*}[lmap pin $pins {pmb_arrival $pin}]] / double([llength $pins])}]
+}
+
+proc pmb_group_port_means {groups} {
+  set means {}
+  dict for {group pins} $groups {
+    dict set means $group [expr {[tcl::mathop::+ {*}[lmap pin $pins {pmb_arrival $pin}]] / double([llength $pins])}]
+  }
+  return $means
+}
+
+set port_registers [pmb_port_registers]
+if {![dict size $port_registers]} {
+  utl::error FLW 850 "no port registers found"
+}
+set port_groups {}
+dict for {pin iterm} $port_registers {
+  set group [pmb_trunk_group_of $iterm]
+  if {$group ne ""} {
+    dict lappend port_groups $group $pin
+  }
+}
+dict for {group pins} $port_groups {
+  if {[llength $pins] < 20} {
+    dict unset port_groups $group
+  }
+}
+if {[dict size $port_groups] < 1} {
+  utl::error FLW 851 "no trunk group holds 20 port registers or more"
+}
+set port_means [pmb_group_port_means $port_groups]
+set port_target [tcl::mathfunc::max {*}[dict values $port_means]]
+set grt_pads 0
+dict for {group mean} $port_means {
+  set start $mean
+  set step 20.0
+  set pads_here 0
+  set group_buffer [$block findInst $group]
+  set pad_master [$group_buffer getMaster]
+  while {$port_target - $mean > max(10.0, $step / 2)} {
+    if {$pads_here == 6} {
+      utl::error FLW 852 [format "%s: 6 pad buffers and its port registers still %.1f ps short" $group [expr {$port_target - $mean}]]
+    }
+    global_route -start_incremental
+    set input [$group_buffer findITerm A]
+    set net [$input getNet]
+    set pad [odb::dbInst_create $block $pad_master clkbuf_pad_grt_$grt_pads]
+    set pad_net [odb::dbNet_create $block clknet_pad_grt_$grt_pads]
+    $pad_net setSigType CLOCK
+    $pad setLocation {*}[$group_buffer getLocation]
+    $pad setPlacementStatus PLACED
+    $input disconnect
+    [$pad findITerm A] connect $net
+    [$pad findITerm Y] connect $pad_net
+    $input connect $pad_net
+    pmb_balance_route port_group
+    estimate_parasitics -global_routing
+    incr grt_pads
+    incr pads_here
+    set new [dict get [pmb_group_port_means [dict create $group [dict get $port_groups $group]]] $group]
+    set step [expr {max(10.0, $new - $mean)}]
+    set mean $new
+  }
+  utl::info FLW 853 [format "port registers under %s: %d, mean %.1f ps, with %d pad buffers %.1f ps (latest group %.1f ps)" \
+    $group [llength [dict get $port_groups $group]] $start $pads_here $mean $port_target]
+}
+set port_mean [pmb_mean_of [dict keys $port_registers]]
+set spread [lsort -real [lmap pin [dict keys $port_registers] {expr {[pmb_arrival $pin] - $port_mean}}]]
+utl::info FLW 854 [format "port registers: %d, mean %.1f ps, %+.1f to %+.1f ps from it, %d pad buffers added" \
+  [dict size $port_registers] $port_mean [lindex $spread 0] [lindex $spread end] $grt_pads]
+
 # Target: 60 ps before the mean arrival of the flops on ungated leaves, as
 # at the tree stage.
 set arrivals {}
