@@ -467,6 +467,14 @@ The top's figures are estimates (SRAM views typical only). They are run
   it. The tile's views after commit 2e22ecd carry derated tables over the
   clock's and the pin's slew instead (``doc/flow.rst``); the block's own
   view does not.
+- Port-register clock skew. The layout that ``make signoff`` builds from
+  a clean checkout of 484f760 misses sign-off's 50 ps bound at every
+  corner (61.8 ps at SS, 59.7 ps at TT, 56.5 ps at FF; the output unit's
+  registers early), so the port budgets' reference (the mean arrival) is
+  off by up to that much for those registers. The flow of f084ffb pads the
+  trunk group whose port registers are early at global route and delays
+  early port registers after routing at both corners
+  (``runs/033_port_skew.rst``); no layout from it is signed off yet.
 - Slew at the tiles' ``rst_n`` pins. Up to commit 002a67b the tiles'
   timing views carry no ``max_transition``, so neither the top's repair
   nor sign-off bounds the slew at a tile's pins; timed flat on run 019's

@@ -80,6 +80,8 @@ Run    Stage           WNS (ps)   TNS      Hold      Overflow  DRC    Area (um2)
 031    top global      n/a        n/a      n/a       0         n/a    n/a
 031    top global      n/a        n/a      n/a       0         n/a    n/a
 032    top global      -83.7      -83.7    +16.4     0         n/a    n/a
+033    top global      -85.3      -87.1    +16.4     0         n/a    n/a
+033    top global      -82.1      -82.1    -5.1      0         n/a    n/a
 =====  ==============  =========  =======  ========  ========  =====  ==============
 
 The synthesis slack is without wires. The routed row is signoff's timing on
@@ -205,3 +207,8 @@ overflow cleared after 25 (A) and 9 (B) of its extra rounds.
 
 Run 032 is ``make signoff`` at 478e5df (``032_full_run.rst``); its global
 row is the global-route stage's repair log at its end.
+
+Run 033 repeats 484f760's flow up to the global-route stage
+(``033_port_skew.rst``): its first global row is that stage at 484f760,
+its second the same stage with f084ffb's ``grt_balance.tcl``, which pads
+the trunk group whose port registers are early.

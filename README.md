@@ -21,9 +21,15 @@ of the requirements: nine of its 12 plain tile channels are over 12 um
 137e5c1 a partial placement blockage keeps that corner for wiring (run 031)
 and the tile's port buffers stand at their pins (run 030, the cause of
 flat timing's slew pin); since 478e5df clock nets are routed on M5 to
-M7. Run 032, `make signoff` at 478e5df, is the layout that is to replace
-run 028's; it has not finished, so closure is not complete and no new
-release is made.**
+M7. Run 032, `make signoff` at 478e5df, is the layout that was to replace
+run 028's; it did not finish. `make signoff` from a clean checkout of
+484f760 fails the top's sign-off on port-register clock skew at every
+corner (up to 61.8 ps at SS against 50 ps; row
+`buxton_pmb:clocks:port_skew/*` in `signoff/pending`). Since f084ffb the
+global-route stage pads the trunk group whose port registers are early,
+and the post-route stage delays early port registers at both corners (run
+033, judged at global route); no layout from it has been routed or signed
+off, so closure is not complete and no new release is made.**
 
 - Release 1.0, commit 002a67b (run 022, `runs/022_release_run.rst`):
   `make signoff` from a clean checkout passed as one run and `signoff run
@@ -75,6 +81,13 @@ release is made.**
   with 0 violations, and rounds 1 and 2 of the post-route stage ended with
   their whole routes clean; it was stopped before round 3, with no top
   sign-off yet.
+- Run 033 (`runs/033_port_skew.rst`): 484f760's flow up to the
+  global-route stage at 8 threads. On the router's parasitics the input
+  stream's port registers stood 65 ps after the output unit's at SS
+  (7 ps apart at the tree stage); with f084ffb's global-route hook the
+  south group took two pad buffers and the port registers ended the stage
+  at -19.2 to +28.3 ps about their mean (484f760: -22.5 to +35.4 ps), with
+  hold -5.1 ps at FF on a scan input left to the post-route rounds.
 
 **RTL freeze** is declared at commit d327090. The block outline at freeze is
 449.085 x 300.845 um (135,105 um2), given in `doc/plan.rst` and held as
@@ -125,14 +138,27 @@ top's floorplan with the input stream on the west edge and the output
 stream on the east edge (its tile channels are open, below), its power grid and static IR drop, reserved M7
 tracks, placement, clock tree, global and detailed routing, the post-route
 stage with added cells, its three rounds and the slew repair after them,
-setup and hold of the top in both modes at every corner, port-register
-skew, slew and capacitance, clock slew, DRC, LVS, the top's GDS, the hand-off views with their read-back
+setup and hold of the top in both modes at every corner, slew and capacitance, clock slew, DRC, LVS, the top's GDS, the hand-off views with their read-back
 (`make handoff`), the integration notes (`doc/integration.rst`), the top's
 size estimate (`doc/plan.rst`), the premise of the two scan multicycles
 (`make flat-timing` proves every SE pin at 0 in the functional mode: 19,475
 pins in runs 027 and 028), and CI.
 
 Open, each with its figure in `signoff/pending` or the run records:
+
+- Port-register clock skew. Sign-off holds every register on a port path
+  within 50 ps of their mean clock arrival at each corner. `make signoff`
+  from a clean checkout of 484f760 misses it at SS (61.8 ps,
+  `u_stream_out.skid_entry[55]`, 185 of 839 registers over), TT (59.7 ps)
+  and FF (56.5 ps, `u_stream_out.out_entry[98]`), the output unit's
+  registers early (row `buxton_pmb:clocks:port_skew/*` in
+  `signoff/pending`). The trunk balances its groups on the tree stage's
+  M5 estimate of the clock wires, and the west group's wires are slower
+  on the routed layers (run 033). Since f084ffb the global-route stage
+  pads the group whose port registers are early, and the post-route
+  stage reads both corners and adds delay buffers in up to five passes;
+  a layout made so has not been routed or signed off. Run 028's layout
+  passed this check (39.1 ps at SS).
 
 - Tile channels. The requirements allow plain channels of at most 12 um.
   Run 027's placement, which run 028 keeps, has nine of its 12 channels
