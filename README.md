@@ -251,9 +251,10 @@ view-constraint-faults`), the tile's abstract, the top's synthesis and
 floorplan, the top's floorplan check on that floorplan and on 15 copies of
 it with one fault each (`make floorplan-faults`), and `signoff run --early`
 on both levels.
-`.ci/run` calls it. It took 15.2 minutes on a clean clone of commit
-478e5df, with an empty HOME and 7 threads on 7 cores beside a flow run on
-the other eight, and every step passed.
+`.ci/run` calls it. It took 41.9 minutes on a clean clone of commit
+0c19314, with an empty HOME and its default 8 threads on 7 cores beside a
+detailed route on the other eight, and every step passed (15.2 minutes on
+478e5df beside a lighter load).
 
 `make signoff` rebuilds both levels to GDS (the top on the routed tile's
 views, which it writes first), writes the hand-off views
