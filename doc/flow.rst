@@ -371,7 +371,8 @@ result, and writes ``5_route.odb``. Its first round takes four sessions:
    with more than 250 ps of slew at its end; a buffer beside each tile
    clock pin with more than 100 ps of slew at SS (and one midway when its
    driver is more than 100 um away); a BUFx2 on the clock pin of each port
-   register more than 35 ps before the port registers' mean arrival at the
+   register (data ports, ``scan_out`` and the reset synchroniser's first
+   stage) more than 35 ps before the port registers' mean arrival at the
    slow or at the fast corner (late arrival at SS, early arrival at FF),
    one more in front of each register still that early after the means
    are read again, for up to five passes; then
@@ -404,7 +405,8 @@ from sign-off in run 018b). Then it swaps: the setup paths as in every
 round, with 10 ps kept on the paths that end at a tile's pins (flat timing
 read one of them 1.7 ps short where the tile's view gave slack); the
 buffer that drives the clock of each port register more than 35 ps after
-the port registers' mean at either corner (data ports and ``scan_out``); and, on paths
+the port registers' mean at either corner (data ports, ``scan_out`` and
+the reset synchroniser's first stage); and, on paths
 under +5 ps of hold at the fast corner, each data cell to its next slower
 threshold variant while the worst setup path through it keeps 40 ps, a
 swap that leaves it under 20 ps being taken back (run 019). By default

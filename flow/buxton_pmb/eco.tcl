@@ -127,13 +127,14 @@ for {set pass 1} {$pass <= 20} {incr pass} {
 # LATE PORT REGISTERS (round 3)
 # Sign-off holds every port register within 50 ps of the mean clock
 # arrival of all of them, at each corner against that corner's mean. The
-# buffer that drives the clock pin of each port register (data ports and
-# scan_out) more than 35 ps after the mean at either corner (late arrival
-# at the slow corner, early arrival at the fast one) goes to the next
-# faster threshold variant with the same pins.
+# buffer that drives the clock pin of each port register (data ports,
+# scan_out and the reset synchroniser's first stage) more than 35 ps after
+# the mean at either corner (late arrival at the slow corner, early arrival
+# at the fast one) goes to the next faster threshold variant with the same
+# pins.
 if {$pmb_eco_round == 3} {
   set port_pins {}
-  foreach end [find_timing_paths -from [get_ports {s_axis_* m_axis_tready}] -path_delay max -corner slow \
+  foreach end [find_timing_paths -from [get_ports {s_axis_* m_axis_tready rst_n}] -path_delay max -corner slow \
                  -group_path_count 100000 -endpoint_path_count 1] {
     lappend port_pins [get_property $end endpoint]
   }

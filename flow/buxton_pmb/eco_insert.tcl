@@ -285,9 +285,10 @@ utl::info FLW 788 "$tile_buffers tile clock pins given a buffer"
 # clock arrival of all such registers, at each corner against that corner's
 # own mean. The registers are those at the far end of every timed path from
 # a data input port and at the near end of every path to a data output port
-# or a scan output. The scan inputs, which reach every scan flop while the
-# flow leaves scan_en free, and the reset, which enters through its
-# synchroniser, are left out, as in sign-off's functional mode.
+# or a scan output, and the reset synchroniser's first stage, whose path
+# from rst_n the functional mode bounds with a maximum delay. The scan
+# inputs, which reach every scan flop while the flow leaves scan_en free,
+# are left out, since sign-off's functional mode holds scan_en low.
 #
 # Much of a register's offset from the mean lies in clock wires, whose
 # delay is the same at every corner, while a buffer's delay at FF is about
@@ -303,7 +304,7 @@ utl::info FLW 788 "$tile_buffers tile clock pins given a buffer"
 # register, so a register's buffers form a chain there.
 set port_registers {}
 set port_pins {}
-set data_inputs [get_ports {s_axis_* m_axis_tready}]
+set data_inputs [get_ports {s_axis_* m_axis_tready rst_n}]
 set data_outputs [get_ports {s_axis_tready m_axis_tdata* m_axis_tvalid m_axis_tlast m_axis_tuser* scan_out*}]
 foreach end [find_timing_paths -from $data_inputs -path_delay max -corner slow \
                -group_path_count 100000 -endpoint_path_count 1] {
