@@ -474,7 +474,10 @@ The top's figures are estimates (SRAM views typical only). They are run
   off by up to that much for those registers. The flow of f084ffb pads the
   trunk group whose port registers are early at global route and delays
   early port registers after routing at both corners
-  (``runs/033_port_skew.rst``); no layout from it is signed off yet.
+  (``runs/033_port_skew.rst``). Its routed layout passes sign-off's
+  ``clocks`` check before the post-route rounds (39.0 ps at SS, 38.7 ps at
+  TT, 37.6 ps at FF, ``runs/034_routed_port_skew.rst``); no final layout
+  from it is signed off yet.
 - Slew at the tiles' ``rst_n`` pins. Up to commit 002a67b the tiles'
   timing views carry no ``max_transition``, so neither the top's repair
   nor sign-off bounds the slew at a tile's pins; timed flat on run 019's

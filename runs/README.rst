@@ -82,6 +82,7 @@ Run    Stage           WNS (ps)   TNS      Hold      Overflow  DRC    Area (um2)
 032    top global      -83.7      -83.7    +16.4     0         n/a    n/a
 033    top global      -85.3      -87.1    +16.4     0         n/a    n/a
 033    top global      -82.1      -82.1    -5.1      0         n/a    n/a
+034    top routed      -96.5      -4160.5  -13.4     0         0      n/a
 =====  ==============  =========  =======  ========  ========  =====  ==============
 
 The synthesis slack is without wires. The routed row is signoff's timing on
@@ -212,3 +213,7 @@ Run 033 repeats 484f760's flow up to the global-route stage
 (``033_port_skew.rst``): its first global row is that stage at 484f760,
 its second the same stage with f084ffb's ``grt_balance.tcl``, which pads
 the trunk group whose port registers are early.
+
+Run 034 routes run 033's second global route in detail
+(``034_routed_port_skew.rst``); its row is post-route round 1's reading of
+the flow's extraction before its swaps, not a sign-off run.

@@ -1,0 +1,60 @@
+034 Port-register skew on the routed layout
+===========================================
+
+Run 034 goes on from run 033's global-route stage with f084ffb's
+``grt_balance.tcl`` (``033_port_skew.rst``): the same clone and work folder,
+moved to 203850e, then ``make signoff THREADS=14 SIGNOFF_THREADS=14
+TILE_CPUS=0-13 TOP_CPUS=0-13`` from 20:32 UTC. Every stage up to global
+route was up to date by its content stamps (run at 8 threads); the stages
+from detailed routing on run at 14 threads, so a rebuild at the README's
+8 threads does not repeat this layout exactly. While the detailed route
+ran, the post-route scripts moved to b8264d2 (the reset synchroniser's
+first stage joins the port-register lists); the post-route stage had not
+started, and it reads its scripts when it starts, so rounds 1 to 3 run
+b8264d2's flow. The work folder's stamps for that stage were written again
+to the new content.
+
+Detailed route
+--------------
+
+The flow's detailed route took 1 h 40 min at 14 threads (15,240
+violations after its first pass, peak 31.8 GB) and ended with 0
+violations and 0 antenna violations (987,555 um). Run 032's route of
+478e5df's global route took 63 minutes at 8 threads.
+
+Sign-off's clock check on the routed layout
+-------------------------------------------
+
+``signoff run --only clocks`` on the routed database
+(``5_3_fillcell.odb``, before the post-route rounds), with a copy of
+``signoff/buxton_pmb.toml`` whose ``odb`` names that database (not
+committed; sign-off extracts the wires itself), into a folder of its own,
+one job: ``clocks`` passed, 10 of 10 items.
+
+======  ==========  ===========================================  ===========  =========
+Mode    Corner      Worst port register                          Skew         Over 50 ps
+======  ==========  ===========================================  ===========  =========
+func    SS          ``u_stream_out.skid_entry[55]``, early       39.0 ps      0 of 839
+func    TT          ``u_stream_out.skid_entry[89]``, early       38.7 ps      0 of 839
+func    FF          ``u_stream_out.skid_entry[89]``, early       37.6 ps      0 of 839
+======  ==========  ===========================================  ===========  =========
+
+The means were 833.8 ps (SS), 597.7 ps (TT) and 461.2 ps (FF); the shift
+mode's items (bound 500 ps) were 39.7 to 44.1 ps, and the clock-pin slew at
+TT 51.1 ps against 60 ps. At 484f760 ``make signoff`` had read 61.8, 59.7
+and 56.5 ps on its final layout. This is the layout before the post-route
+rounds, which add and swap cells on the clock tree, and the final layout
+has not been judged; the figures rest on the SRAMs' typical-only models
+and are estimates.
+
+Post-route round 1
+------------------
+
+On the flow's extraction of the routed layout: setup -96.5 ps at SS (123
+endpoints), hold -13.4 ps at FF (9 endpoints). The threshold swaps (594
+cells) took setup to -15.1 ps. The insert stage read the 837 port
+registers at -28.5 to +39.6 ps about the SS mean (872.8 ps) and -24.5 to
++39.5 ps about the FF mean (421.9 ps), none more than 35 ps before both
+means, so it added no delay buffer; it added 67 rail jumpers, repaired
+design, setup and hold (32 cells changed) and ended on the flow's view at
+setup +10.3 ps and hold +8.2 ps. Its whole route started at 22:24 UTC.

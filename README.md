@@ -27,9 +27,12 @@ run 028's; it did not finish. `make signoff` from a clean checkout of
 corner (up to 61.8 ps at SS against 50 ps; row
 `buxton_pmb:clocks:port_skew/*` in `signoff/pending`). Since f084ffb the
 global-route stage pads the trunk group whose port registers are early,
-and the post-route stage delays early port registers at both corners (run
-033, judged at global route); no layout from it has been routed or signed
-off, so closure is not complete and no new release is made.**
+and the post-route stage delays early port registers at both corners. Run
+034 routed that flow's layout (b8264d2's post-route scripts): sign-off's
+`clocks` check passes on it before the post-route rounds (39.0 ps at SS,
+38.7 ps at TT, 37.6 ps at FF), and its `make signoff` had reached round 1
+when these figures were committed; no layout from it is signed off, so
+closure is not complete and no new release is made.**
 
 - Release 1.0, commit 002a67b (run 022, `runs/022_release_run.rst`):
   `make signoff` from a clean checkout passed as one run and `signoff run
@@ -88,6 +91,13 @@ off, so closure is not complete and no new release is made.**
   south group took two pad buffers and the port registers ended the stage
   at -19.2 to +28.3 ps about their mean (484f760: -22.5 to +35.4 ps), with
   hold -5.1 ps at FF on a scan input left to the post-route rounds.
+- Run 034 (`runs/034_routed_port_skew.rst`): run 033's global route with
+  f084ffb's hook, routed in detail at 14 threads (0 violations, 1 h 40
+  min); `signoff run --only clocks` on that routed database passes, port
+  registers 39.0 ps (SS), 38.7 ps (TT) and 37.6 ps (FF) from their mean, 0
+  of 839 over 50 ps. Post-route round 1 (b8264d2) read them at -28.5 to
+  +39.6 ps about its SS mean, added no delay buffer and ended at setup
+  +10.3 ps and hold +8.2 ps on the flow's view.
 
 **RTL freeze** is declared at commit d327090. The block outline at freeze is
 449.085 x 300.845 um (135,105 um2), given in `doc/plan.rst` and held as
@@ -156,9 +166,11 @@ Open, each with its figure in `signoff/pending` or the run records:
   M5 estimate of the clock wires, and the west group's wires are slower
   on the routed layers (run 033). Since f084ffb the global-route stage
   pads the group whose port registers are early, and the post-route
-  stage reads both corners and adds delay buffers in up to five passes;
-  a layout made so has not been routed or signed off. Run 028's layout
-  passed this check (39.1 ps at SS).
+  stage reads both corners and adds delay buffers in up to five passes.
+  Run 034's routed layout from it passes sign-off's `clocks` check before
+  the post-route rounds (39.0 ps at SS, 38.7 ps at TT, 37.6 ps at FF);
+  the final layout of that flow has not been signed off, so the row
+  stays. Run 028's layout passed this check (39.1 ps at SS).
 
 - Tile channels. The requirements allow plain channels of at most 12 um.
   Run 027's placement, which run 028 keeps, has nine of its 12 channels
