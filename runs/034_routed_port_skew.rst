@@ -57,4 +57,34 @@ registers at -28.5 to +39.6 ps about the SS mean (872.8 ps) and -24.5 to
 +39.5 ps about the FF mean (421.9 ps), none more than 35 ps before both
 means, so it added no delay buffer; it added 67 rail jumpers, repaired
 design, setup and hold (32 cells changed) and ended on the flow's view at
-setup +10.3 ps and hold +8.2 ps. Its whole route started at 22:24 UTC.
+setup +10.3 ps and hold +8.2 ps. Its whole route (22:24 to 00:08 UTC)
+ended with 0 violations and 0 antenna violations (``5_4_eco_routed.odb``).
+
+The same clock check on that database (two jobs): ``clocks`` passed, 10 of
+10 items.
+
+======  ==========  ===========================================  ===========  =========
+Mode    Corner      Worst port register                          Skew         Over 50 ps
+======  ==========  ===========================================  ===========  =========
+func    SS          ``u_stream_out.skid_entry[55]``, early       39.8 ps      0 of 839
+func    TT          ``u_stream_out.out_entry[98]``, early        39.4 ps      0 of 839
+func    FF          ``u_stream_out.out_entry[98]``, early        38.3 ps      0 of 839
+======  ==========  ===========================================  ===========  =========
+
+The means were 835.3 ps (SS), 599.0 ps (TT) and 462.3 ps (FF). Sign-off
+reads the output unit's registers about 10 ps earlier against their mean
+than the flow's own reading (-29.0 ps at SS in round 2, below), so the
+flow's 35 ps threshold for delay buffers did not act on them.
+
+Post-route round 2
+------------------
+
+On round 1's extraction: setup -25.0 ps at SS (14 endpoints), hold -1.5 ps
+at FF (2 endpoints), 3 slew violations; the swaps took setup to -25.1 ps
+(8 endpoints). The insert stage read the port registers at -29.0 to +41.0
+ps about the SS mean (874.0 ps) and -24.8 to +40.4 ps about the FF mean
+(422.7 ps): no delay buffer; the drivers of late port registers, leaf
+buffers of the trunk's west group over the input stream, went to the low
+threshold where one exists (19 cells, ``FLW-0789``); repair changed 478
+cells and ended on the flow's view at setup +0.9 ps and hold +17.6 ps. Its
+whole route started at 00:16 UTC.

@@ -30,8 +30,9 @@ global-route stage pads the trunk group whose port registers are early,
 and the post-route stage delays early port registers at both corners. Run
 034 routed that flow's layout (b8264d2's post-route scripts): sign-off's
 `clocks` check passes on it before the post-route rounds (39.0 ps at SS,
-38.7 ps at TT, 37.6 ps at FF), and its `make signoff` had reached round 1
-when these figures were committed; no layout from it is signed off, so
+38.7 ps at TT, 37.6 ps at FF) and after round 1 (39.8, 39.4 and 38.3 ps),
+and its `make signoff` had reached round 2's route when these figures
+were committed; no layout from it is signed off, so
 closure is not complete and no new release is made.**
 
 - Release 1.0, commit 002a67b (run 022, `runs/022_release_run.rst`):
@@ -97,7 +98,10 @@ closure is not complete and no new release is made.**
   registers 39.0 ps (SS), 38.7 ps (TT) and 37.6 ps (FF) from their mean, 0
   of 839 over 50 ps. Post-route round 1 (b8264d2) read them at -28.5 to
   +39.6 ps about its SS mean, added no delay buffer and ended at setup
-  +10.3 ps and hold +8.2 ps on the flow's view.
+  +10.3 ps and hold +8.2 ps on the flow's view; on its routed database
+  the same check passes at 39.8 ps (SS), 39.4 ps (TT) and 38.3 ps (FF).
+  Round 2 swapped 19 clock drivers of late port registers and ended at
+  setup +0.9 ps and hold +17.6 ps on the flow's view.
 
 **RTL freeze** is declared at commit d327090. The block outline at freeze is
 449.085 x 300.845 um (135,105 um2), given in `doc/plan.rst` and held as
@@ -168,7 +172,8 @@ Open, each with its figure in `signoff/pending` or the run records:
   pads the group whose port registers are early, and the post-route
   stage reads both corners and adds delay buffers in up to five passes.
   Run 034's routed layout from it passes sign-off's `clocks` check before
-  the post-route rounds (39.0 ps at SS, 38.7 ps at TT, 37.6 ps at FF);
+  the post-route rounds (39.0 ps at SS, 38.7 ps at TT, 37.6 ps at FF)
+  and after round 1 (39.8, 39.4 and 38.3 ps);
   the final layout of that flow has not been signed off, so the row
   stays. Run 028's layout passed this check (39.1 ps at SS).
 
