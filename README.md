@@ -271,7 +271,9 @@ on both levels.
 `.ci/run` calls it. It took 41.9 minutes on a clean clone of commit
 0c19314, with an empty HOME and its default 8 threads on 7 cores beside a
 detailed route on the other eight, and every step passed (15.2 minutes on
-478e5df).
+478e5df). The commits after 0c19314 change the post-route stage's
+scripts, which `make ci` does not run, the pending list's text and
+documents; `make ci` has not been run on them here.
 
 `make signoff` rebuilds both levels to GDS (the top on the routed tile's
 views, which it writes first), writes the hand-off views
