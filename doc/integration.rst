@@ -476,8 +476,8 @@ The top's figures are estimates (SRAM views typical only). They are run
   early port registers after routing at both corners
   (``runs/033_port_skew.rst``). Its routed layout passes sign-off's
   ``clocks`` check before the post-route rounds (39.0 ps at SS, 38.7 ps at
-  TT, 37.6 ps at FF) and after the first post-route round (39.8, 39.4 and
-  38.3 ps, ``runs/034_routed_port_skew.rst``); no final layout
+  TT, 37.6 ps at FF) and after the three post-route rounds (38.0, 38.1 and
+  37.3 ps, ``runs/034_routed_port_skew.rst``); no final layout
   from it is signed off yet.
 - Slew at the tiles' ``rst_n`` pins. Up to commit 002a67b the tiles'
   timing views carry no ``max_transition``, so neither the top's repair

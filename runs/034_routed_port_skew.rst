@@ -87,4 +87,47 @@ ps about the SS mean (874.0 ps) and -24.8 to +40.4 ps about the FF mean
 buffers of the trunk's west group over the input stream, went to the low
 threshold where one exists (19 cells, ``FLW-0789``); repair changed 478
 cells and ended on the flow's view at setup +0.9 ps and hold +17.6 ps. Its
-whole route started at 00:16 UTC.
+whole route (00:16 to 01:52 UTC) ended with 0 violations and 0 antenna
+violations (``5_5_eco_routed.odb``).
+
+Post-route round 3
+------------------
+
+On round 2's extraction: setup -41.7 ps at SS (84 endpoints), hold
++17.4 ps at FF. The port registers' means were 872.0 ps (SS) and 421.9 ps
+(FF); 27 port registers stood more than 35 ps after the FF mean (at most
++35.7 ps; +25 to +28 ps at SS), and their five leaf buffers (four of the
+west group's, one of the north group's, the driver of ``scan_out[2]``'s
+register) went from the low to the super-low threshold. The report's line
+still names the registers "data ports and scan_out", though the list
+holds the reset stage too. The setup swaps (498 cells in all) left setup at
+-18.3 ps at SS on 13 endpoints, all on ``wd_in`` pins of the SRAM
+``u_node_store.u_node_bank_3.u_macro`` (``wd_in[252]`` the worst), hold
++17.4 ps. The M9 patch followed (``5_6_m9.odb``). The slew repair
+found no pin over its limit and ended on its placement estimate at setup
+-18.3 ps (8 endpoints) and hold +13.0 ps; its whole route started at 01:59
+UTC.
+
+The same clock check on ``5_6_m9.odb``, the routed layout after all three
+rounds (four jobs): ``clocks`` passed, 10 of 10 items.
+
+======  ==========  ===========================================  ===========  =========
+Mode    Corner      Worst port register                          Skew         Over 50 ps
+======  ==========  ===========================================  ===========  =========
+func    SS          ``u_stream_out.skid_entry[55]``, early       38.0 ps      0 of 839
+func    TT          ``u_stream_out.out_entry[98]``, early        38.1 ps      0 of 839
+func    FF          ``u_stream_out.out_entry[98]``, early        37.3 ps      0 of 839
+======  ==========  ===========================================  ===========  =========
+
+The means were 834.2 ps (SS), 598.1 ps (TT) and 461.6 ps (FF); clock-pin
+slew at TT 51.7 ps.
+
+Not done
+--------
+
+The slew repair's route, the final stage, the hand-off views and both
+sign-off runs had not run when these figures were committed; the session
+ended the run in the slew repair's route. The layout's other checks, its
+setup at the SRAM above among them, have not been judged by sign-off.
+The next ``make signoff`` in the same work folder goes on from the slew
+repair. The miss stays in ``signoff/pending`` until a final layout passes.

@@ -30,9 +30,9 @@ global-route stage pads the trunk group whose port registers are early,
 and the post-route stage delays early port registers at both corners. Run
 034 routed that flow's layout (b8264d2's post-route scripts): sign-off's
 `clocks` check passes on it before the post-route rounds (39.0 ps at SS,
-38.7 ps at TT, 37.6 ps at FF) and after round 1 (39.8, 39.4 and 38.3 ps),
-and its `make signoff` had reached round 2's route when these figures
-were committed; no layout from it is signed off, so
+38.7 ps at TT, 37.6 ps at FF) after round 1 (39.8, 39.4 and 38.3 ps) and after round 3 (38.0, 38.1
+and 37.3 ps), and its `make signoff` had reached the slew repair's route, after the
+three post-route rounds, when these figures were committed; no layout from it is signed off, so
 closure is not complete and no new release is made.**
 
 - Release 1.0, commit 002a67b (run 022, `runs/022_release_run.rst`):
@@ -101,7 +101,10 @@ closure is not complete and no new release is made.**
   +10.3 ps and hold +8.2 ps on the flow's view; on its routed database
   the same check passes at 39.8 ps (SS), 39.4 ps (TT) and 38.3 ps (FF).
   Round 2 swapped 19 clock drivers of late port registers and ended at
-  setup +0.9 ps and hold +17.6 ps on the flow's view.
+  setup +0.9 ps and hold +17.6 ps on the flow's view; after its route,
+  round 3's swaps left setup at -18.3 ps at SS on 13 `wd_in` pins of the
+  SRAM `u_node_store.u_node_bank_3.u_macro` (flow's view, an estimate).
+  The slew repair's route, the final stage and sign-off had not run.
 
 **RTL freeze** is declared at commit d327090. The block outline at freeze is
 449.085 x 300.845 um (135,105 um2), given in `doc/plan.rst` and held as
@@ -173,10 +176,16 @@ Open, each with its figure in `signoff/pending` or the run records:
   stage reads both corners and adds delay buffers in up to five passes.
   Run 034's routed layout from it passes sign-off's `clocks` check before
   the post-route rounds (39.0 ps at SS, 38.7 ps at TT, 37.6 ps at FF)
-  and after round 1 (39.8, 39.4 and 38.3 ps);
+  and after the three post-route rounds (38.0, 38.1 and 37.3 ps);
   the final layout of that flow has not been signed off, so the row
   stays. Run 028's layout passed this check (39.1 ps at SS).
 
+- Setup at an SRAM's write-data pins in run 034. After the three
+  post-route rounds the flow's view of run 034 reads setup -18.3 ps at SS
+  on 13 `wd_in` pins of `u_node_store.u_node_bank_3.u_macro`; the slew
+  repair's estimate leaves 8 of them. Whether the final layout keeps the
+  miss is not known, since the run has not reached sign-off; nothing in
+  the flow was changed for it.
 - Tile channels. The requirements allow plain channels of at most 12 um.
   Run 027's placement, which run 028 keeps, has nine of its 12 channels
   over that (12.012 um, and 12.036 um between `u_tile_3` and the core's
