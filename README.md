@@ -30,10 +30,11 @@ global-route stage pads the trunk group whose port registers are early,
 and the post-route stage delays early port registers at both corners. Run
 034 routed that flow's layout (b8264d2's post-route scripts): sign-off's
 `clocks` check passes on it before the post-route rounds (39.0 ps at SS,
-38.7 ps at TT, 37.6 ps at FF) after round 1 (39.8, 39.4 and 38.3 ps) and after round 3 (38.0, 38.1
-and 37.3 ps), and its `make signoff` had reached the slew repair's route, after the
-three post-route rounds, when these figures were committed; no layout from it is signed off, so
-closure is not complete and no new release is made.**
+38.7 ps at TT, 37.6 ps at FF), after round 1 (39.8, 39.4 and 38.3 ps) and
+after round 3 (38.0, 38.1 and 37.3 ps). Its `make signoff` had reached the
+slew repair's route when these figures were committed (commit 6e530a9's
+record); no layout from it is signed off, so closure is not complete and
+no new release is made.**
 
 - Release 1.0, commit 002a67b (run 022, `runs/022_release_run.rst`):
   `make signoff` from a clean checkout passed as one run and `signoff run
